@@ -1,0 +1,125 @@
+Sequencing and arbitration
+==========================
+
+This part of the specification fixes how the top's four units schedule the lanes.
+Everything here is in the top (``oleron_vpu``). The lanes follow the command word
+described in the interface document, and keep no state of their own about the
+schedule.
+
+Instruction queue
+-----------------
+
+The queue takes one dispatch word a cycle while it has a free entry, and holds
+``IQ_DEPTH`` entries. At acceptance it decodes the word, applies a configuration
+packet's ``VL`` and mask, and stores with each entry the ``VL`` and mask then in force.
+Entries leave the queue in order, one a cycle at most, into the sequencer.
+
+Sequencer and the in-flight table
+---------------------------------
+
+Every instruction that has left the queue and has not yet sent its completion has an
+entry in the in-flight table, which holds 8 entries in age order. An instruction
+leaves the queue when the table has a free entry and, for a streaming instruction,
+when its slot is free:
+
+===============  =====  ====================================================================
+slot             count  holds
+===============  =====  ====================================================================
+arithmetic       2      FMA or INT instructions, both may be on one pipe
+load             1      one load
+store            1      one store
+===============  =====  ====================================================================
+
+``config``, ``cntrd`` and illegal instructions need no slot and go straight to the
+table. ``vext`` leaves the queue only when the table is empty, and the queue then
+stops until its read is granted.
+
+A slot is freed in the cycle in which its instruction's last reads are granted (a
+load's: its last write), and a waiting instruction may take it in the next cycle. The
+instruction stays in the table until it completes. The table's oldest entry sends its
+completion once it is done, one a cycle, and ``cntrd`` and the presets of ``config``
+act in that cycle.
+
+Scoreboard
+----------
+
+When an instruction enters the table, the scoreboard records, for each register that
+it reads, the youngest older entry that writes that register (its producer), and for
+the register that it writes, the youngest older writer (WAW) and every older entry in
+a slot that reads it (WAR). Every stream reads and writes groups in ascending order,
+so one counter per operand stream, of groups granted, is enough. Counters are
+registered: a grant in cycle ``d`` is seen by the scoreboard from cycle ``d+1``.
+
+* A read of group ``g`` waits until its producer has been granted the write of ``g``
+  (RAW).
+* A write of group ``g`` waits until every older reader of that register has been
+  granted its read of ``g`` (WAR), and the older writer its write of ``g`` (WAW).
+
+A read is *chained* while its producer is still in the table.
+
+Operand streams and launch
+--------------------------
+
+Each operand channel (FA, FB, FC, IA, IB) has three buffer slots in every lane, and
+group ``g`` of a stream uses slot ``g mod 3``. A channel requests its next group
+while that group is at most two groups ahead of the pipe's front group (the oldest
+group not yet launched) and its slot is free.
+
+A pipe *launches* a group when all its operand words are granted: in the launch cycle
+``d`` the command register gets the group's last reads, and the element selects
+follow at ``d+2`` and ``d+3``. The pipe launches at most one group every two cycles,
+and only the front group. Two rules hold the issue latency at exactly four cycles:
+
+* The front group may be completed by a read only in a cycle in which the pipe may
+  launch. A group already fully read when it becomes the front is launched in the
+  first cycle in which the pipe may launch.
+* For the first group of an instruction that is not yet the front, the channel with
+  the highest number among those still lacking that group does not request it. The
+  last read of an instruction's first group is therefore granted in its launch
+  cycle.
+
+*Issue* is the launch cycle of an instruction's first group. A launch also needs a
+free result buffer slot (four for each pipe), which it reserves.
+
+Store and load streams
+----------------------
+
+The store channel reads one group at a time into a free store buffer word, and the
+top pops each word's two halves, one beat a cycle, while it holds a store credit and
+``st_ready`` is high. Load beats are pushed into the load buffer as they arrive, and a
+word is ready for its bank write once both halves of it are in (or only the low half
+for the last word of a load whose beat count is odd). A load credit is returned for
+every beat whose buffer entry is freed by a granted write, one a cycle.
+
+Bank arbiter
+------------
+
+In every cycle the arbiter grants each bank one read and one write.
+
+At a read port the chained reads go first, in order of the cycle in which they were
+released (the earliest released first), then the other reads, oldest instruction
+first. Among reads released in the same cycle the older instruction goes first. A
+read released in cycle ``d`` is one whose RAW wait ended in cycle ``d``.
+
+At a write port load words go first, then the older instruction's result word.
+
+Latencies
+---------
+
+===========================================  =======  =======================================
+latency                                      limit    measured between
+===========================================  =======  =======================================
+issue to operands at the pipe inputs         4        command register edge of the launch
+                                                      and the pipe input register edge of
+                                                      the first element
+producer write to dependent read of a pair   4        macro write edge ``W`` of a group and
+                                                      the macro read edge of a chained read
+                                                      of that group
+===========================================  =======  =======================================
+
+The second latency is at least 1 (``W+1``). A chained read waits at its bank only for
+chained reads released no later than itself, so it reaches the bank by ``W+n`` when
+at most ``n`` chained reads, its own included, are released at that bank within the
+cycles from its producer's write grant to its own grant. The directed cases of the
+testbench keep ``n`` at 4 or below, and a case with more chained readers of one bank
+in one window is listed as a limit of the design.
