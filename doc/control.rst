@@ -117,9 +117,12 @@ producer write to dependent read of a pair   4        macro write edge ``W`` of 
                                                       of that group
 ===========================================  =======  =======================================
 
-The second latency is at least 1 (``W+1``). A chained read waits at its bank only for
-chained reads released no later than itself, so it reaches the bank by ``W+n`` when
-at most ``n`` chained reads, its own included, are released at that bank within the
-cycles from its producer's write grant to its own grant. The directed cases of the
-testbench keep ``n`` at 4 or below, and a case with more chained readers of one bank
-in one window is listed as a limit of the design.
+The second latency is counted only for a chained read that waits on that write
+alone, that is, a read whose request would otherwise be made in the cycle after the
+producer's write grant (its other operands granted, its buffer slot free and its
+read-ahead window open). It is at least 1 (``W+1``). A chained read waits at its bank
+only for chained reads released no later than itself, so it reaches the bank by
+``W+n``, where ``n`` counts its own read and every chained read at that bank that is
+released before it or in the same cycle and not yet granted. The directed cases of
+the testbench keep ``n`` at 4 or below, and a case with more chained readers of one
+bank at once is a listed limit of the design.

@@ -80,37 +80,37 @@ bits       field     meaning
 127:99     --        ignored
 =========  ========  ============================================================
 
-======  ===========  ====  =====================================================
-opcode  name         pipe  element result
-======  ===========  ====  =====================================================
-0x01    ``vfmadd``   FMA   ``vs1 * op2 + vs3``
-0x02    ``vfmsub``   FMA   ``vs1 * op2 - vs3``
-0x03    ``vfnmsub``  FMA   ``-(vs1 * op2) + vs3``
-0x04    ``vfnmadd``  FMA   ``-(vs1 * op2) - vs3``
-0x05    ``vfmul``    FMA   ``vs1 * op2``
-0x06    ``vfadd``    FMA   ``vs1 + op2``
-0x07    ``vfsub``    FMA   ``vs1 - op2``
-0x10    ``vadd``     INT   ``vs1 + op2``
-0x11    ``vsub``     INT   ``vs1 - op2``
-0x12    ``vand``     INT   ``vs1 & op2``
-0x13    ``vor``      INT   ``vs1 | op2``
-0x14    ``vxor``     INT   ``vs1 ^ op2``
-0x15    ``vsll``     INT   ``vs1 << op2[4:0]``
-0x16    ``vsrl``     INT   ``vs1 >> op2[4:0]``, zero fill
-0x17    ``vsra``     INT   ``vs1 >> op2[4:0]``, sign fill
-0x18    ``vmin``     INT   signed minimum
-0x19    ``vminu``    INT   unsigned minimum
-0x1A    ``vmax``     INT   signed maximum
-0x1B    ``vmaxu``    INT   unsigned maximum
-0x1C    ``vslt``     INT   1 if ``vs1 < op2`` signed, else 0
-0x1D    ``vsltu``    INT   1 if ``vs1 < op2`` unsigned, else 0
-0x1E    ``vmv``      INT   ``op2``
-0x20    ``vld``      load  ``vd`` from the load link
-0x21    ``vst``      store ``vs1`` onto the store link
-0x28    ``vext``     --    element ``scalar[7:0]`` of ``vs1`` as the result
-0x30    ``cntrd``    --    counter ``scalar[2:0]`` as the result
-0x3F    ``config``   --    see below
-======  ===========  ====  =====================================================
+======  ===========  =====  =====================================================
+opcode  name         pipe   element result
+======  ===========  =====  =====================================================
+0x01    ``vfmadd``   FMA    ``vs1 * op2 + vs3``
+0x02    ``vfmsub``   FMA    ``vs1 * op2 - vs3``
+0x03    ``vfnmsub``  FMA    ``-(vs1 * op2) + vs3``
+0x04    ``vfnmadd``  FMA    ``-(vs1 * op2) - vs3``
+0x05    ``vfmul``    FMA    ``vs1 * op2``
+0x06    ``vfadd``    FMA    ``vs1 + op2``
+0x07    ``vfsub``    FMA    ``vs1 - op2``
+0x10    ``vadd``     INT    ``vs1 + op2``
+0x11    ``vsub``     INT    ``vs1 - op2``
+0x12    ``vand``     INT    ``vs1 & op2``
+0x13    ``vor``      INT    ``vs1 | op2``
+0x14    ``vxor``     INT    ``vs1 ^ op2``
+0x15    ``vsll``     INT    ``vs1 << op2[4:0]``
+0x16    ``vsrl``     INT    ``vs1 >> op2[4:0]``, zero fill
+0x17    ``vsra``     INT    ``vs1 >> op2[4:0]``, sign fill
+0x18    ``vmin``     INT    signed minimum
+0x19    ``vminu``    INT    unsigned minimum
+0x1A    ``vmax``     INT    signed maximum
+0x1B    ``vmaxu``    INT    unsigned maximum
+0x1C    ``vslt``     INT    1 if ``vs1 < op2`` signed, else 0
+0x1D    ``vsltu``    INT    1 if ``vs1 < op2`` unsigned, else 0
+0x1E    ``vmv``      INT    ``op2``
+0x20    ``vld``      load   ``vd`` from the load link
+0x21    ``vst``      store  ``vs1`` onto the store link
+0x28    ``vext``     --     element ``scalar[7:0]`` of ``vs1`` as the result
+0x30    ``cntrd``    --     counter ``scalar[2:0]`` as the result
+0x3F    ``config``   --     see below
+======  ===========  =====  =====================================================
 
 Every other opcode completes with status 2 and has no other effect.
 

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began, by
+readers who had no part in it. Each finding below came with a failing case worked
+through the plan by hand, and the plan was fixed before the specification was written.
+No requirement was eased. Rows R1 to R12 come from the first review. Rows S1 to S3 come
+from a second review of the later changes to the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - ``vadd v4 = v2 + v10`` reads two registers in the same bank phase. With one
+       staging word per operand, group 1 overwrites the second element of group 0, or
+       the arbiter realigns every group and the rate falls to 67%. A three-source FMA
+       in one phase falls to 50%.
+     - Three-word buffer per operand channel, reads up to two groups ahead of the
+       pipe, and a lane assertion that no buffered word is overwritten early.
+     - Directed case: full-length two-way and three-way same-phase instructions,
+       checked against the model for 32 cycles of occupancy. Workload run with random
+       registers.
+   * - R2
+     - high
+     - ``vld v1``, ``vfmadd v2``, ``vadd v4``, ``vst v4`` repeated. Slots held until
+       retirement and one producer per register keep the FMA stream busy for only 32
+       of every 35 or more cycles (82% to 89%).
+     - Slot freed when the last reads are granted, completions built from a retire
+       list, two queued producers per register with WAW by group.
+     - Workload run on that loop with fixed and with random registers, chained rate
+       at least 95.
+   * - R3
+     - high
+     - The same loop retires four instructions per 32 cycles, so a rate against one
+       instruction per 32 cycles reads about 400% and passes at a quarter of the real
+       throughput.
+     - The chained rate counts full-length instructions on the busiest stream only,
+       so it cannot exceed 100.
+     - Workload run. Directed case: a single FMA chain reads about 100, and a
+       one-cycle bubble lowers the figure.
+   * - R4
+     - high
+     - Under oldest-first, a dependent read of group ``g`` that competes with four
+       older streams at its bank reaches the bank at ``W+5`` (up to ``W+7``), past the
+       limit of four.
+     - Chained reads first at every read port. The bound claimed then (``W+2``) was
+       wrong, see S3.
+     - Directed case: that register choice. The latency script reports the worst over
+       every group, not only the first.
+   * - R5
+     - high
+     - A load at ``LSB_DEPTH`` = 8 whose write phase matches both result writes. With
+       the credit returned when the entry is free, the loop plus write delay exceeds
+       8 and the load runs at 8 beats in 9 cycles.
+     - Credit returned at the write grant, load words first at a write port, and the
+       loop plus two cycles of write delay bounded at 8.
+     - Workload run at depth 8 with matched write phases, and an assertion that no
+       cycle of a streaming load is short of credit.
+   * - R6
+     - high
+     - ``rst_n`` falls mid-load while the LSU holds 5 credits. After reset it holds 21
+       for 16 entries, the store credits held by Oleron are lost and the first store
+       hangs, and a ready flop is still high at the edge on which reset lands.
+     - ``ld_ready`` low is a reset of both links. Ready and credit outputs are gated
+       by the internal reset, and ``st_credit`` is ignored in reset. The integration
+       notes give the LSU's side.
+     - Directed case: resets at the minimum length in mid-load and mid-store, with
+       the first load and the first store after reset completing. Assertion that
+       neither side holds more than ``LSB_DEPTH`` credits.
+   * - R7
+     - high
+     - A gated flop with a synchronous reset gets no edge in reset. A load buffer left
+       with its pointers at 9 and 4 puts every later pair five beats off.
+     - Each clock gate's wrapper enables the gate while its local reset is asserted,
+       and the minimum reset length counts the latch cycle.
+     - Directed case: gate-level run from a random start, with a load first after a
+       minimum-length reset. RTL reset during a load.
+   * - R8
+     - high
+     - At VL = 9, lane 0 must write both halves of word 0 and lanes 1 to 7 only the
+       low half, which identical lanes with whole-word enables cannot do. An inactive
+       ``0 x Inf`` raises NV.
+     - ``lane_id`` tied at the top, and the element count in the command word drives
+       the write mask and masks the flags.
+     - Directed case: FMA, INT and load at VL = 1, 8, 9, 255 and 256, with NaN and Inf
+       in the inactive elements, stored at full length and compared with the model.
+   * - R9
+     - medium
+     - In shift mode the functional outputs have no output delay, and in functional
+       mode ``scan_out`` has none. A flow run with ``scan_en`` held at 1 leaves the
+       gated registers untimed.
+     - Every port has a delay in both modes, and the flow uses one constraint set with
+       ``scan_en`` and ``scan_mode`` left free.
+     - ``signoff run --early`` on both levels in both modes, and shift-mode hold at
+       FF in the full run.
+   * - R10
+     - high
+     - M5 straps over the macro band only leave the M2 rails of the 76 µm logic area
+       unconnected, since M2 and M6 are both horizontal.
+     - M5 straps across the whole lane.
+     - Power grid check at the lane floorplan in CI, and the layout checks of the lane
+       sign-off.
+   * - R11
+     - medium
+     - Eight 1.2 mW macros in a 117 x 28 µm band draw about 2.9 W/mm². The top's drop
+       there was estimated near 1.7% against a share of 1.75%, and the lane's own drop
+       near 0.2% of its 0.75%.
+     - Shares moved to 0.5% for the lane and 2.0% for the top, and the limits set to
+       match.
+     - Top IR run with the bumps as sources, worst drop read at the south-row macro
+       band, and the lane IR run.
+   * - R12
+     - low
+     - A 64-bit counter with its tag, status and flags does not fit one 64-bit
+       completion packet.
+     - 48-bit counters and results under a 16-bit header, and a configuration packet
+       can preset the cycle counter.
+     - Directed case: counter read after presetting the cycle counter near its wrap,
+       against the model.
+   * - S1
+     - high
+     - Oleron is reset alone. Load beats the LSU had not yet sent and stores it had not
+       finished are then taken by the first new instructions.
+     - The link-reset rule. On ``ld_ready`` low the LSU discards every unsent load beat
+       and every unfinished store.
+     - Directed case: reset of Oleron alone in mid-load and mid-store, then a new
+       load and store whose data must match the model.
+   * - S2
+     - high
+     - One element enable in the command word cannot serve several groups written in
+       the same cycle (an FMA result, an INT result and a load word at different
+       vector lengths).
+     - A count field for each writing stream (``cmd_wr_fma_cnt``, ``cmd_wr_int_cnt``,
+       ``cmd_wr_ld_cnt``) and one for the FMA's flags (``cmd_fma_cnt``).
+     - Directed case: short-vector FMA, INT and load instructions chained so that
+       their writes meet in one cycle.
+   * - S3
+     - high
+     - Five chained reads of different words at one bank. Under oldest-first among
+       the chained reads, later releases of older instructions keep going first and
+       one read lands past ``W+4``.
+     - Chained reads are granted in order of release. The ``W+2`` bound is corrected
+       to ``W+n`` for ``n`` chained reads released in the window. The five-reader case
+       stays within four, and more than four chained readers of one bank in one window
+       is a listed limit of the design.
+     - Directed case: the five-reader register choice, with the latency script
+       reporting the worst group.
