@@ -314,6 +314,11 @@ port                     dir   width  meaning
 ``sts_ext``              out   32     extracted element
 =======================  ====  =====  ===========================================================
 
+Packed fields keep their index order: channel ``c`` of ``cmd_rd_slot`` is bits
+``[2c+1:2c]``, FA, FB and FC of ``cmd_fma_slot`` are bits ``[1:0]``, ``[3:2]`` and
+``[5:4]``, IA and IB of ``cmd_int_slot`` bits ``[1:0]`` and ``[3:2]``, and bank ``b``
+of ``cmd_bank_waddr`` and ``cmd_bank_wsrc`` bits ``[6b+5:6b]`` and ``[2b+1:2b]``.
+
 Lane timing
 -----------
 
@@ -349,6 +354,8 @@ an INT word is written after its high element          write >= high select + 1 
 a load word is written after its high beat             write >= high push + 1
 a store element is popped after its word's read        pop >= read + 2
 a store word is read again only after its last pop     next read >= last pop - 1
+a load word is pushed again only after its write        next push >= write + 1
+a result slot is reserved again only after its write   next select >= write
 =====================================================  =============================================
 
 Inactive halves are masked on every bank write (``wmask``), and an inactive FMA
