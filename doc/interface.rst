@@ -354,7 +354,7 @@ an INT word is written after its high element          write >= high select + 1 
 a load word is written after its high beat             write >= high push + 1
 a store element is popped after its word's read        pop >= read + 2
 a store word is read again only after its last pop     next read >= last pop - 1
-a load word is pushed again only after its write        next push >= write + 1
+a load word is pushed again only after its write        next push >= write    
 a result slot is reserved again only after its write   next select >= write
 =====================================================  =============================================
 
