@@ -55,6 +55,15 @@ registered: a grant in cycle ``d`` is seen by the scoreboard from cycle ``d+1``.
 * A write of group ``g`` waits until every older reader of that register has been
   granted its read of ``g`` (WAR), and the older writer its write of ``g`` (WAW).
 
+An instruction of ``n`` groups (``ceil(VL/16)``, for loads and stores too) reads and
+writes groups 0 to ``n-1`` only, so the waits above apply only to groups that both
+instructions touch. A read of group ``g`` at or beyond its producer's group count
+does not wait on it, and the same holds for WAR and WAW. To keep that safe, an
+instruction whose youngest older writer of its destination has more groups than
+itself stays in the queue until that writer has completed. Every older writer of a
+register in flight then has at most as many groups as the youngest, and a group
+beyond the youngest writer's count has no writer in flight.
+
 A read is *chained* while its producer is still in the table.
 
 Operand streams and launch

@@ -1,0 +1,906 @@
+// Oleron-VPU top-level testbench, replaying the model's cases from tests/cases
+
+`timescale 1ns/1ps
+
+module oleron_tb;
+  import oleron_pkg::*;
+
+  localparam int DISP_MAX = 4096;
+  localparam int STORE_MAX = 4096;
+  localparam int SEGMENT_FIELDS = 16;
+  localparam int SEGMENT_MAX = 128;
+  localparam int STORE_BUFFER = LSB_DEPTH;
+  localparam int RETURN_LINE = 64;
+  localparam int RATE_MAX = 64;
+  localparam int STALL_LIMIT = 3000;
+  localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
+  localparam logic [31:0] MINIMUM_RESET = 32'h0000_FFFF;
+  localparam logic [47:0] MASK48 = 48'hFFFF_FFFF_FFFF;
+
+  // segment fields
+  localparam int F_DISP_START = 0;
+  localparam int F_DISP_COUNT = 1;
+  localparam int F_STORE_START = 2;
+  localparam int F_STORE_COUNT = 3;
+  localparam int F_LOAD_BEATS = 4;
+  localparam int F_LOAD_SEED = 5;
+  localparam int F_LOAD_MODE = 6;
+  localparam int F_RESET_LENGTH = 7;
+  localparam int F_ABORT = 8;
+  localparam int F_ABORT_VALUE = 9;
+  localparam int F_DISP_GAP = 10;
+  localparam int F_CMPL_STALL = 11;
+  localparam int F_LOAD_GAP = 12;
+  localparam int F_STORE_DELAY = 13;
+  localparam int F_STORE_DROP = 14;
+  localparam int F_FLAGS = 15;
+
+  localparam int ABORT_NONE = 0;
+  localparam int ABORT_CYCLES = 1;
+  localparam int ABORT_LOAD_BEATS = 2;
+  localparam int ABORT_STORE_BEATS = 3;
+  localparam int ABORT_COMPLETIONS = 4;
+
+  // ports
+  logic clk;
+  logic scan_clk;
+  logic rst_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic disp_valid;
+  logic disp_ready;
+  logic [127:0] disp_data;
+  logic cmpl_valid;
+  logic cmpl_ready;
+  logic [63:0] cmpl_data;
+  logic ld_valid;
+  logic ld_ready;
+  logic [255:0] ld_data;
+  logic ld_credit;
+  logic st_valid;
+  logic st_ready;
+  logic [255:0] st_data;
+  logic st_credit;
+
+  oleron_vpu dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready),
+    .disp_data(disp_data),
+    .cmpl_valid(cmpl_valid),
+    .cmpl_ready(cmpl_ready),
+    .cmpl_data(cmpl_data),
+    .ld_valid(ld_valid),
+    .ld_ready(ld_ready),
+    .ld_data(ld_data),
+    .ld_credit(ld_credit),
+    .st_valid(st_valid),
+    .st_ready(st_ready),
+    .st_data(st_data),
+    .st_credit(st_credit)
+  );
+
+  // case data
+  logic [127:0] disp_mem [DISP_MAX];
+  logic [127:0] cmpl_mem [DISP_MAX];
+  logic [263:0] store_mem [STORE_MAX];
+  logic [31:0] segment_mem [SEGMENT_MAX * SEGMENT_FIELDS];
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  int errors;
+  longint cycle;
+  bit finished;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // random numbers, one generator per driver so that they stay independent
+  function automatic logic [31:0] step_random(ref logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic bit chance(ref logic [31:0] state, input int unsigned percent);
+    logic [31:0] value;
+    value = step_random(state);
+    return (value % 100) < percent;
+  endfunction
+
+  // load data, the same function as the model's
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    value ^= value >> 16;
+    value = value * 32'h85EB_CA6B;
+    value ^= value >> 13;
+    value = value * 32'hC2B2_AE35;
+    value ^= value >> 16;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] load_element(logic [31:0] data_seed, logic [31:0] mode,
+                                               logic [31:0] beat, logic [31:0] lane);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] sign;
+    logic [31:0] fraction;
+    logic [31:0] kind;
+    logic [31:0] exponent;
+    first = mix32(data_seed + (beat * 8 + lane) * 32'h9E37_79B9);
+    second = mix32(first ^ 32'h5BD1_E995);
+    if (mode == 0) begin
+      return first;
+    end
+    sign = first & 32'h8000_0000;
+    fraction = first & 32'h007F_FFFF;
+    kind = second & 15;
+    if (mode == 1) begin
+      if (kind < 12) begin
+        kind = 0;
+      end else if (kind == 12) begin
+        kind = 9;
+      end else if (kind == 13) begin
+        kind = 10;
+      end else begin
+        kind = 11;
+      end
+    end
+    if (kind <= 8) begin
+      exponent = 119 + (second >> 4) % 17;
+      return sign | (exponent << 23) | fraction;
+    end
+    if (kind == 9) begin
+      return sign;
+    end
+    if (kind == 10) begin
+      return sign | ((fraction != 0) ? fraction : 32'd1);
+    end
+    if (kind == 11 || kind == 12) begin
+      exponent = ((second >> 4) & 1) != 0 ? 1 + (second >> 5) % 10 : 245 + (second >> 5) % 10;
+      return sign | (exponent << 23) | fraction;
+    end
+    if (kind == 13) begin
+      return sign | 32'h7F80_0000;
+    end
+    if (kind == 14) begin
+      return sign | 32'h7FC0_0000 | (fraction & 32'h003F_FFFF);
+    end
+    return sign | 32'h7F80_0000 | (fraction & 32'h003F_FFFF) | 32'd1;
+  endfunction
+
+  function automatic logic [255:0] load_beat(logic [31:0] data_seed, logic [31:0] mode,
+                                             logic [31:0] beat);
+    logic [255:0] data;
+    for (int lane = 0; lane < 8; lane++) begin
+      data[32 * lane +: 32] = load_element(data_seed, mode, beat, lane);
+    end
+    return data;
+  endfunction
+
+  task automatic fail(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= 10 && !finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endtask
+
+  // segment state
+  int segment;
+  logic [31:0] field [SEGMENT_FIELDS];
+  bit running;
+  longint segment_start;
+
+  // The dispatch pointers move to the next segment while its reset is still on, and
+  // the checkers' pointers only at the release, so that late packets and beats of an
+  // aborted segment are still checked against it.
+  int disp_next;
+  int disp_end;
+  logic [31:0] disp_gap;
+  bit disp_enable;
+  int cmpl_next;
+  int cmpl_end;
+  int cmpl_base;
+  logic [31:0] cmpl_stall;
+  int store_next;
+  int store_end;
+  int store_base;
+  int load_sent;
+  int load_total;
+  logic [31:0] load_seed;
+  logic [31:0] load_mode;
+  logic [31:0] load_gap;
+  longint load_start;
+  logic [31:0] store_delay;
+  logic [31:0] store_drop;
+  bit junk_credits;
+  int accepted_dispatches;
+  int store_base_received;
+
+  // counter bases, updated at resets and at presets and clears
+  longint accepted_total;
+  longint disp_stalls;
+  longint cmpl_stalls;
+  logic [47:0] preset_value;
+  longint preset_offer;
+  longint preset_accept;
+  longint clear_offer [4];
+  longint clear_accept [4];
+  bit reset_base_pending;
+
+  // throughput
+  bit rate_enable;
+  int rate_count [5];
+  longint rate_time [5][RATE_MAX];
+
+  // dispatch driver
+  logic [31:0] disp_random;
+
+  always @(posedge clk) begin
+    if (disp_valid && disp_ready) begin
+      accepted_dispatches++;
+    end
+    if (!disp_enable) begin
+      disp_valid <= 1'b0;
+    end else begin
+      int next;
+      next = disp_next;
+      if (disp_valid && disp_ready) begin
+        next = disp_next + 1;
+        disp_next <= next;
+      end
+      if (disp_valid && !disp_ready) begin
+        disp_valid <= 1'b1;
+      end else if (next < disp_end && !chance(disp_random, disp_gap)) begin
+        disp_valid <= 1'b1;
+        disp_data <= disp_mem[next];
+      end else begin
+        disp_valid <= 1'b0;
+      end
+    end
+  end
+
+  // completion checker
+  logic [31:0] cmpl_random;
+  bit cmpl_offered;
+  longint cmpl_offer_cycle;
+  longint offer_snapshot [4];
+  logic [63:0] cmpl_held;
+  bit cmpl_stalled;
+
+  // The packet accepted at the edge that opens the offer cycle may or may not be
+  // counted by a counter read in that cycle, so the bench takes either.
+  longint last_accept;
+  bit accept_at_offer;
+
+  function automatic longint counter_snapshot(int index);
+    case (index)
+      1: return accepted_total;
+      2: return disp_stalls;
+      3: return cmpl_stalls;
+      default: return cycle;
+    endcase
+  endfunction
+
+  task automatic check_counter(int index, logic [47:0] value, int position);
+    longint low;
+    longint high;
+    logic [47:0] distance;
+    if (index == 0) begin
+      distance = value - preset_value;
+      low = cmpl_offer_cycle - preset_accept - 2;
+      high = cmpl_offer_cycle - preset_offer + 1;
+    end else if (index == 1) begin
+      distance = value;
+      low = offer_snapshot[1] - clear_accept[1] - (accept_at_offer ? 1 : 0);
+      high = offer_snapshot[1] - clear_offer[1];
+    end else begin
+      distance = value;
+      low = offer_snapshot[index] - clear_accept[index] - 1;
+      high = offer_snapshot[index] - clear_offer[index] + 1;
+    end
+    if (low < 0) begin
+      low = 0;
+    end
+    if (longint'(distance) < low || longint'(distance) > high) begin
+      fail($sformatf("completion %0d: counter %0d read %h, expected %0d to %0d above %h",
+                     position, index, value, low, high, (index == 0) ? preset_value : 48'h0));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (disp_valid && !disp_ready) begin
+      disp_stalls++;
+    end
+    if (cmpl_valid && !cmpl_ready) begin
+      cmpl_stalls++;
+    end
+
+    if (!rst_n || !rst_previous) begin
+      cmpl_offered = 1'b0;
+    end
+    if (cmpl_valid) begin
+      if (cmpl_stalled && cmpl_data != cmpl_held) begin
+        fail($sformatf("cmpl_data changed from %h to %h while stalled", cmpl_held, cmpl_data));
+      end
+      if (!cmpl_offered) begin
+        cmpl_offered = 1'b1;
+        cmpl_offer_cycle = cycle;
+        accept_at_offer = last_accept == cycle - 1;
+        for (int index = 1; index < 4; index++) begin
+          offer_snapshot[index] = counter_snapshot(index);
+        end
+      end
+      cmpl_held <= cmpl_data;
+      cmpl_stalled <= !cmpl_ready;
+    end else begin
+      cmpl_stalled <= 1'b0;
+      if (cmpl_stalled && rst_n && rst_previous) begin
+        fail("cmpl_valid dropped before the packet was accepted");
+      end
+    end
+
+    if (cmpl_valid && cmpl_ready) begin
+      logic [127:0] expected;
+      logic [3:0] kind;
+      logic [3:0] event_bits;
+      logic [7:0] stream;
+      int position;
+      position = cmpl_next - cmpl_base;
+      expected = cmpl_mem[cmpl_next];
+      kind = expected[127:124];
+      event_bits = expected[123:120];
+      stream = expected[119:112];
+      if (cmpl_next >= cmpl_end) begin
+        fail($sformatf("segment %0d: unexpected completion %h", segment, cmpl_data));
+      end else begin
+        if (kind == 0 && cmpl_data != expected[63:0]) begin
+          fail($sformatf("segment %0d completion %0d (dispatch word %0d): expected %h, seen %h",
+                         segment, position, cmpl_next, expected[63:0], cmpl_data));
+        end
+        if (kind != 0) begin
+          if (cmpl_data[63:48] != expected[63:48]) begin
+            fail($sformatf("segment %0d completion %0d (dispatch word %0d): header expected %h, seen %h",
+                           segment, position, cmpl_next, expected[63:48], cmpl_data[63:48]));
+          end
+          check_counter(kind - 1, cmpl_data[47:0], cmpl_next);
+        end
+
+        // presets and clears take effect between the offer and the acceptance
+        if (event_bits[0] && cmpl_data[55:52] == 4'd0) begin
+          preset_value = expected[111:64];
+          preset_offer = cmpl_offer_cycle;
+          preset_accept = cycle;
+        end
+        if (event_bits[1] && cmpl_data[55:52] == 4'd0) begin
+          for (int index = 1; index < 4; index++) begin
+            clear_offer[index] = offer_snapshot[index];
+            clear_accept[index] = counter_snapshot(index);
+          end
+          clear_accept[1] = accepted_total + 1;
+        end
+
+        if (rate_enable && stream[3] && stream[2:0] != 0 && rate_count[stream[2:0]] < RATE_MAX) begin
+          rate_time[stream[2:0]][rate_count[stream[2:0]]] = cmpl_offer_cycle;
+          rate_count[stream[2:0]]++;
+        end
+      end
+      cmpl_next++;
+      accepted_total++;
+      last_accept = cycle;
+      cmpl_offered = 1'b0;
+    end
+
+    cmpl_ready <= !chance(cmpl_random, cmpl_stall);
+  end
+
+  // load side of the load/store unit
+  logic [31:0] load_random;
+  int load_credits;
+  bit link_up;
+
+  always @(posedge clk) begin
+    int credits;
+    credits = load_credits;
+    if (ld_credit && !ld_ready) begin
+      fail("ld_credit while ld_ready is low");
+    end
+    if (ld_credit && ld_ready) begin
+      credits++;
+    end
+    if (ld_valid && ld_ready) begin
+      credits--;
+      load_sent++;
+    end
+    if (!ld_ready) begin
+      credits = 0;
+    end
+    if (credits > LSB_DEPTH) begin
+      fail($sformatf("the load/store unit holds %0d load credits", credits));
+    end
+    if (credits < 0) begin
+      fail("a load beat was sent without a credit");
+      credits = 0;
+    end
+    load_credits = credits;
+
+    if (running && ld_ready && credits > 0 && load_sent < load_total
+        && cycle >= load_start && !chance(load_random, load_gap)) begin
+      ld_valid <= 1'b1;
+      ld_data <= load_beat(load_seed, load_mode, load_sent);
+    end else begin
+      ld_valid <= 1'b0;
+      ld_data <= '0;
+    end
+  end
+
+  // store side: a buffer that drains at random and returns each credit after a delay
+  logic [31:0] store_random;
+  int store_held;
+  int store_buffered;
+  int return_line [RETURN_LINE];
+  int return_ready;
+  int store_received;
+  bit steady_ready;
+
+  always @(posedge clk) begin
+    bit was_up;
+    was_up = link_up;
+    link_up <= ld_ready;
+
+    if (st_credit && ld_ready && was_up) begin
+      store_held++;
+    end
+
+    if (st_valid && st_ready) begin
+      logic [263:0] expected;
+      store_received++;
+      if (!ld_ready) begin
+        fail("store beat sent while ld_ready is low");
+      end
+      if (store_held <= 0) begin
+        fail("store beat sent without a store credit");
+      end
+      store_held--;
+      store_buffered++;
+      if (store_buffered > STORE_BUFFER) begin
+        fail("store buffer overflow at the load/store unit");
+      end
+      expected = store_mem[store_next];
+      if (store_next >= store_end) begin
+        fail($sformatf("segment %0d: unexpected store beat %h", segment, st_data));
+      end else begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (expected[256 + lane] && st_data[32 * lane +: 32] != expected[32 * lane +: 32]) begin
+            fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h, seen %h",
+                           segment, store_next - store_base, store_next, lane,
+                           expected[32 * lane +: 32], st_data[32 * lane +: 32]));
+          end
+        end
+      end
+      store_next++;
+    end
+    if (store_held > STORE_BUFFER) begin
+      fail($sformatf("Oleron holds %0d store credits", store_held));
+    end
+
+    // drain and schedule the credit returns
+    if (store_buffered > 0 && !chance(store_random, store_drop)) begin
+      int delay;
+      store_buffered--;
+      delay = 1 + int'(step_random(store_random) % (store_delay + 1));
+      return_line[(cycle + delay) % RETURN_LINE]++;
+    end
+    return_ready += return_line[cycle % RETURN_LINE];
+    return_line[cycle % RETURN_LINE] = 0;
+
+    // link reset: drop the buffer and the credits in flight, then return them all
+    if (!ld_ready) begin
+      store_buffered = 0;
+      store_held = 0;
+      return_ready = 0;
+      for (int index = 0; index < RETURN_LINE; index++) begin
+        return_line[index] = 0;
+      end
+    end else if (!was_up) begin
+      return_ready = STORE_BUFFER;
+    end
+
+    if (ld_ready && return_ready > 0) begin
+      st_credit <= 1'b1;
+      return_ready--;
+    end else if (!ld_ready && !rst_n && !rst_previous && junk_credits) begin
+      st_credit <= chance(store_random, 30);
+    end else begin
+      st_credit <= 1'b0;
+    end
+    st_ready <= steady_ready || !chance(store_random, store_drop);
+  end
+
+  // reset behaviour at the ports
+  logic rst_previous;
+  longint release_cycle;
+  bit release_pending;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_previous <= rst_n;
+    if (!rst_previous) begin
+      if (disp_ready || cmpl_valid || ld_ready || ld_credit || st_valid) begin
+        fail($sformatf("an output is active in reset: disp_ready %b cmpl_valid %b ld_ready %b ld_credit %b st_valid %b",
+                       disp_ready, cmpl_valid, ld_ready, ld_credit, st_valid));
+      end
+    end
+    if (rst_n && !rst_previous) begin
+      release_cycle = cycle;
+      release_pending = 1'b1;
+    end
+    if (!rst_n) begin
+      release_pending = 1'b0;
+    end
+    if (release_pending) begin
+      if (ld_ready && disp_ready) begin
+        release_pending = 1'b0;
+      end else if (cycle - release_cycle > RESET_CYCLES) begin
+        fail($sformatf("ld_ready %b and disp_ready %b %0d cycles after rst_n rose",
+                       ld_ready, disp_ready, cycle - release_cycle));
+        release_pending = 1'b0;
+      end
+    end
+
+    // counter bases after a reset: zero from somewhere between the release and ld_ready
+    if (reset_base_pending && ld_ready) begin
+      reset_base_pending = 1'b0;
+      preset_accept = cycle;
+      for (int index = 1; index < 4; index++) begin
+        clear_accept[index] = counter_snapshot(index);
+      end
+      clear_accept[1] = accepted_total;
+    end
+  end
+
+  // sequencing of segments
+  task automatic read_segment(int index);
+    for (int item = 0; item < SEGMENT_FIELDS; item++) begin
+      field[item] = segment_mem[index * SEGMENT_FIELDS + item];
+    end
+  endtask
+
+  task automatic start_checkers();
+    cmpl_next = int'(field[F_DISP_START]);
+    cmpl_base = cmpl_next;
+    cmpl_end = cmpl_next + int'(field[F_DISP_COUNT]);
+    store_next = int'(field[F_STORE_START]);
+    store_base = store_next;
+    store_end = store_next + int'(field[F_STORE_COUNT]);
+    load_sent = 0;
+    load_total = int'(field[F_LOAD_BEATS]);
+    load_seed = field[F_LOAD_SEED];
+    load_mode = field[F_LOAD_MODE];
+    load_gap = field[F_LOAD_GAP];
+    load_start = cycle + longint'(field[F_FLAGS][31:16]);
+    cmpl_stall = field[F_CMPL_STALL];
+    store_delay = field[F_STORE_DELAY];
+    store_drop = field[F_STORE_DROP];
+    junk_credits = field[F_FLAGS][0];
+    rate_enable = field[F_FLAGS][1];
+    for (int stream = 0; stream < 5; stream++) begin
+      rate_count[stream] = 0;
+    end
+    segment_start = cycle;
+  endtask
+
+  task automatic start_dispatch();
+    disp_next = int'(field[F_DISP_START]);
+    disp_end = disp_next + int'(field[F_DISP_COUNT]);
+    disp_gap = field[F_DISP_GAP];
+  endtask
+
+  task automatic apply_reset(int length);
+    rst_n <= 1'b0;
+    running = 1'b0;
+    disp_enable = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    start_dispatch();
+    disp_enable = 1'b1;
+    for (int count = 2; count < length; count++) begin
+      @(posedge clk);
+    end
+    rst_n <= 1'b1;
+    preset_value = '0;
+    preset_offer = cycle;
+    preset_accept = cycle + RESET_CYCLES + 2;
+    for (int index = 1; index < 4; index++) begin
+      clear_offer[index] = counter_snapshot(index);
+      clear_accept[index] = counter_snapshot(index);
+    end
+    reset_base_pending = 1'b1;
+  endtask
+
+  function automatic bit segment_done();
+    return cmpl_next >= cmpl_end && store_next >= store_end && load_sent >= load_total
+      && disp_next >= disp_end;
+  endfunction
+
+  function automatic bit abort_reached();
+    case (int'(field[F_ABORT]))
+      ABORT_CYCLES: return cycle - segment_start >= longint'(field[F_ABORT_VALUE]);
+      ABORT_LOAD_BEATS: return load_sent >= int'(field[F_ABORT_VALUE]);
+      ABORT_STORE_BEATS: return store_received - store_base_received >= int'(field[F_ABORT_VALUE]);
+      ABORT_COMPLETIONS: return cmpl_next - cmpl_base >= int'(field[F_ABORT_VALUE]);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic report_rates();
+    real best;
+    best = 0.0;
+    for (int stream = 1; stream < 5; stream++) begin
+      int count;
+      int first;
+      int last;
+      real rate;
+      count = rate_count[stream];
+      if (count >= 4) begin
+        first = count / 4;
+        last = count - 1 - count / 8;
+        rate = 100.0 * 32.0 * real'(last - first) / real'(rate_time[stream][last] - rate_time[stream][first]);
+        $display("rate segment %0d stream %0d: %0d instructions from cycle %0d to %0d, %0.2f pct",
+                 segment, stream, last - first, rate_time[stream][first], rate_time[stream][last], rate);
+        if (rate > best) begin
+          best = rate;
+        end
+      end
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE chain_rate_pct %0.2f", best);
+    end
+    if (field[F_FLAGS][15:8] != 0 && best < real'(field[F_FLAGS][15:8])) begin
+      fail($sformatf("segment %0d: busiest stream at %0.2f pct of one instruction per 32 cycles, below %0d",
+                     segment, best, field[F_FLAGS][15:8]));
+    end
+  endtask
+
+  task automatic wait_idle_credits();
+    int waited;
+    waited = 0;
+    while (load_credits != LSB_DEPTH && waited < 64) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (load_credits != LSB_DEPTH) begin
+      fail($sformatf("segment %0d: %0d of %0d load credits back at the load/store unit when idle",
+                     segment, load_credits, LSB_DEPTH));
+    end
+  endtask
+
+  longint progress_cycle;
+  longint progress_mark;
+
+  function automatic longint progress_count();
+    return longint'(accepted_dispatches) + accepted_total + longint'(store_received) + longint'(load_sent);
+  endfunction
+
+  initial begin
+    int length;
+    int aborted;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random1";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    steady_ready = $test$plusargs("steady_ready");
+    disp_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    cmpl_random = 32'h2345_6789 ^ (seed * 32'h85EB_CA6B);
+    load_random = 32'h3456_789A ^ (seed * 32'hC2B2_AE35);
+    store_random = 32'h4567_89AB ^ (seed * 32'h27D4_EB2F);
+    for (int index = 0; index < SEGMENT_MAX * SEGMENT_FIELDS; index++) begin
+      segment_mem[index] = END_MARK;
+    end
+    $readmemh({"tests/cases/", test_name, ".seg.hex"}, segment_mem);
+    $readmemh({"tests/cases/", test_name, ".disp.hex"}, disp_mem);
+    $readmemh({"tests/cases/", test_name, ".cmpl.hex"}, cmpl_mem);
+    $readmemh({"tests/cases/", test_name, ".store.hex"}, store_mem);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    rst_n <= 1'b0;
+    rst_previous <= 1'b0;
+    disp_valid <= 1'b0;
+    disp_data <= '0;
+    cmpl_ready <= 1'b0;
+    ld_valid <= 1'b0;
+    ld_data <= '0;
+    st_ready <= 1'b0;
+    st_credit <= 1'b0;
+    cycle <= 0;
+
+    // every bench variable starts known, because gate runs fill the rest at random
+    errors = 0;
+    finished = 1'b0;
+    accepted_dispatches = 0;
+    accepted_total = 0;
+    disp_stalls = 0;
+    cmpl_stalls = 0;
+    disp_next = 0;
+    disp_end = 0;
+    disp_gap = 0;
+    cmpl_next = 0;
+    cmpl_end = 0;
+    cmpl_base = 0;
+    cmpl_stall = 0;
+    cmpl_offer_cycle = 0;
+    cmpl_held = '0;
+    accept_at_offer = 1'b0;
+    store_next = 0;
+    store_end = 0;
+    store_base = 0;
+    store_base_received = 0;
+    store_received = 0;
+    store_held = 0;
+    store_buffered = 0;
+    store_delay = 0;
+    store_drop = 0;
+    return_ready = 0;
+    for (int index = 0; index < RETURN_LINE; index++) begin
+      return_line[index] = 0;
+    end
+    load_sent = 0;
+    load_total = 0;
+    load_seed = 0;
+    load_mode = 0;
+    load_gap = 0;
+    load_start = 0;
+    load_credits = 0;
+    junk_credits = 1'b0;
+    rate_enable = 1'b0;
+    for (int stream = 0; stream < 5; stream++) begin
+      rate_count[stream] = 0;
+    end
+    preset_value = '0;
+    preset_offer = 0;
+    preset_accept = 0;
+    for (int index = 0; index < 4; index++) begin
+      clear_offer[index] = 0;
+      clear_accept[index] = 0;
+      offer_snapshot[index] = 0;
+    end
+    reset_base_pending = 1'b0;
+    release_cycle = 0;
+    release_pending = 1'b0;
+    segment_start = 0;
+    running = 1'b0;
+    disp_enable = 1'b0;
+    link_up = 1'b0;
+    cmpl_offered = 1'b0;
+    cmpl_stalled = 1'b0;
+    last_accept = -10;
+    aborted = 0;
+
+    for (segment = 0; segment < SEGMENT_MAX; segment++) begin
+      read_segment(segment);
+      if (field[F_DISP_COUNT] == END_MARK) begin
+        break;
+      end
+      length = (field[F_RESET_LENGTH] == MINIMUM_RESET) ? RESET_CYCLES : int'(field[F_RESET_LENGTH]);
+      if (length > 0) begin
+        apply_reset(length);
+      end else begin
+        if (aborted != 0) begin
+          fail("segment after an abort has no reset");
+        end
+        start_dispatch();
+        disp_enable = 1'b1;
+      end
+      start_checkers();
+      store_base_received = store_received;
+      running = 1'b1;
+      aborted = 0;
+      progress_cycle = cycle;
+      progress_mark = progress_count();
+
+      forever begin
+        @(posedge clk);
+        if (progress_count() != progress_mark) begin
+          progress_mark = progress_count();
+          progress_cycle = cycle;
+        end
+        if (field[F_ABORT] != ABORT_NONE && abort_reached()) begin
+          aborted = 1;
+          $display("segment %0d reset after %0d cycles: %0d of %0d completions, %0d of %0d store beats, %0d of %0d load beats",
+                   segment, cycle - segment_start, cmpl_next - cmpl_base, cmpl_end - cmpl_base,
+                   store_next - store_base, store_end - store_base, load_sent, load_total);
+          break;
+        end
+        if (segment_done()) begin
+          break;
+        end
+        if (cycle - progress_cycle > STALL_LIMIT) begin
+          $display("ERROR cycle %0d: segment %0d hangs: dispatched %0d of %0d, completions %0d of %0d, store beats %0d of %0d, load beats %0d of %0d, load credits %0d, store credits %0d",
+                   cycle, segment, disp_next - int'(field[F_DISP_START]), field[F_DISP_COUNT],
+                   cmpl_next - cmpl_base, cmpl_end - cmpl_base, store_next - store_base,
+                   store_end - store_base, load_sent, load_total, load_credits, store_held);
+          finished = 1'b1;
+          $display("BENCH FAIL (watchdog)");
+          $finish;
+        end
+      end
+
+      if (aborted == 0) begin
+        if (rate_enable) begin
+          report_rates();
+        end
+        wait_idle_credits();
+        $display("segment %0d done at cycle %0d: %0d completions, %0d store beats, %0d load beats",
+                 segment, cycle, cmpl_end - cmpl_base, store_end - store_base, load_total);
+      end
+    end
+
+    // nothing more may come out
+    running = 1'b0;
+    disp_enable = 1'b0;
+    repeat (40) @(posedge clk);
+    if (aborted != 0) begin
+      fail("the case ends in an abort");
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // watchdog on simulated time, for a clock that stops
+  initial begin
+    longint limit;
+    if (!$value$plusargs("max_cycles=%d", limit)) begin
+      limit = 400000;
+    end
+    #1.0;
+    #(period_ns * real'(limit));
+    if (!finished) begin
+      finished = 1'b1;
+      $display("ERROR: watchdog after %0d cycles", limit);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+endmodule
