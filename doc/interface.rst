@@ -112,7 +112,8 @@ opcode  name         pipe   element result
 0x3F    ``config``   --     see below
 ======  ===========  =====  =====================================================
 
-Every other opcode completes with status 2 and has no other effect.
+Every other opcode completes with status 2 and has no other effect. ``vext`` reads
+the stored element whatever ``VL`` is.
 
 FP arithmetic is IEEE 754 binary32 with round to nearest even. Subnormal inputs and
 results are kept. A NaN result is the canonical NaN ``0x7FC00000``. The product and
@@ -143,7 +144,8 @@ bits      meaning
 
 ``VL`` and the mask take effect at the packet's acceptance on the dispatch link, for
 every instruction accepted after it and for none accepted before. The presets take
-effect in the cycle in which the packet's completion is sent. An illegal packet
+effect at the edge at which the packet's completion is first offered (the edge
+that raises ``cmpl_valid`` for it). An illegal packet
 (status 2) changes nothing. After reset ``VL`` is 256, the mask is ``4'b1111`` and
 every counter is 0.
 
@@ -161,8 +163,8 @@ index  counts
 3      cycles with ``cmpl_valid`` high and ``cmpl_ready`` low
 =====  ===================================================================
 
-A ``cntrd`` reads its counter in the cycle in which its completion packet is first
-offered. Any other index completes with status 2.
+A ``cntrd`` reads its counter at the edge at which its completion packet is first
+offered, so the value counts every event before that edge. Any other index completes with status 2.
 
 Completion packet
 -----------------
@@ -196,7 +198,16 @@ The load and store links are credited. The load/store unit (LSU) sends a load be
 only while it holds a load credit, and Oleron sends a store beat only while it holds
 a store credit and ``st_ready`` is high. One pulse on ``ld_credit`` or ``st_credit``
 returns one beat's credit. ``ld_ready`` is high exactly while Oleron's load link is
-out of reset, and every beat that the LSU sends then is accepted.
+out of reset, and every beat that the LSU sends then is accepted. Likewise
+``st_ready`` is high exactly while the LSU is out of reset. It is a link state and
+not a handshake of each beat: the LSU takes every beat that Oleron sends while it
+is high, and it must not fall except in a reset of the LSU, which comes with a
+reset of Oleron.
+
+The LSU holds a store buffer of ``LSB_DEPTH`` beats for Oleron, so Oleron never
+holds more than ``LSB_DEPTH`` store credits, and it returns each credit within one
+cycle of taking the beat (the same turn-around as on the load side). The sustained
+rates of the specification assume these turn-arounds.
 
 Load beats are taken by load instructions in dispatch order. Beat ``b`` of a load
 carries elements ``8b`` to ``8b+7``. A beat may arrive before its load is
