@@ -79,9 +79,9 @@ A pipe *launches* a group when all its operand words are granted: in the launch 
 follow at ``d+2`` and ``d+3``. The pipe launches at most one group every two cycles,
 and only the front group. Two rules hold the issue latency at exactly four cycles:
 
-* The front group may be completed by a read only in a cycle in which the pipe may
-  launch. A group already fully read when it becomes the front is launched in the
-  first cycle in which the pipe may launch.
+* An instruction's first group, once it is the front, may be completed by a read
+  only in a cycle in which the pipe may launch. A group already fully read when it
+  becomes the front is launched in the first cycle in which the pipe may launch.
 * For the first group of an instruction that is not yet the front, the channel with
   the highest number among those still lacking that group does not request it. The
   last read of an instruction's first group is therefore granted in its launch
@@ -96,8 +96,7 @@ Store and load streams
 The store channel reads one group at a time into a free store buffer word, and the
 top pops each word's two halves, one beat a cycle, while it holds a store credit and
 ``st_ready`` is high. Load beats are pushed into the load buffer as they arrive, and a
-word is ready for its bank write once both halves of it are in (or only the low half
-for the last word of a load whose beat count is odd). A load credit is returned for
+word is ready for its bank write once both halves of it are in. A load credit is returned for
 every beat whose buffer entry is freed by a granted write, one a cycle.
 
 Bank arbiter
@@ -105,7 +104,8 @@ Bank arbiter
 
 In every cycle the arbiter grants each bank one read and one write.
 
-At a read port the chained reads go first, in order of the cycle in which they were
+At a read port a read that runs ahead of its pipe's front group gives way to a
+front-group read of the same pipe. Otherwise the chained reads go first, in order of the cycle in which they were
 released (the earliest released first), then the other reads, oldest instruction
 first. Among reads released in the same cycle the older instruction goes first. A
 read released in cycle ``d`` is one whose RAW wait ended in cycle ``d``.

@@ -38,7 +38,8 @@ The load/store unit's side of the links
 ---------------------------------------
 
 Both links carry lane ``k`` on bits ``[32k+31:32k]``, and beat ``b`` of an instruction
-carries elements ``8b`` to ``8b+7``. The LSU must keep to the rules below.
+carries elements ``8b`` to ``8b+7``. A load or store of ``VL`` elements moves
+``2*ceil(VL/16)`` beats (whole element groups). The LSU must keep to the rules below.
 
 * It sends a load beat only while it holds a load credit. It starts with none, and
   Oleron returns ``LSB_DEPTH`` credits on ``ld_credit``, one a cycle, after

@@ -126,9 +126,13 @@ signaling NaN input, for ``inf * 0`` (also when the addend is a quiet NaN), and 
 
 Element ``e`` takes part in an instruction when ``e < VL``. An inactive element is
 never written and never raises a flag. Every instruction works on whole element
-groups of 16 elements: an arithmetic instruction takes ``ceil(VL/16)`` groups, and a
-load or store takes ``ceil(VL/8)`` beats. A store beat carries the register's stored
-value in every element, active or not.
+groups of 16 elements: every instruction takes ``n = ceil(VL/16)`` groups, and a load
+or store moves ``2n`` beats. A load beat's inactive elements are not written, and a
+store beat carries the register's stored value in every element, active or not.
+Whole groups keep every load on a word boundary of the load buffer, so beats that
+arrive ahead of their load need no knowledge of its length. For example a load at
+``VL`` = 9 moves two beats, and only element 0 of the first and element 8 of the
+second are written.
 
 Configuration packet
 --------------------

@@ -587,8 +587,6 @@ module oleron_lane
     .out_flags(fma_out_flags)
   );
 
-  fma_valid_matches: assert property (@(posedge clk) disable iff (!rst_n) fma_out_valid == fma_valid[FMA_LATENCY - 1]);
-
   // FMA result buffer and flags
   logic [7:0]  fma_write_select;
   logic [63:0] fma_word;

@@ -1,0 +1,277 @@
+// Bank arbiter and the lane command register
+// Each read channel and write source asks for one bank, so a grant is its request
+// masked by every higher-priority request to that bank. Chained reads go first in
+// order of release, then by age, and load words go first at the write ports. The
+// grants are registered straight into the command word for the lanes.
+module oleron_arbiter
+  import oleron_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // read channels FA, FB, FC, IA, IB, ST, EX
+  input  logic [6:0]  read_request,
+  input  logic [20:0] read_bank,
+  input  logic [41:0] read_address,
+  input  logic [6:0]  read_chained,
+  input  logic [6:0]  read_released,
+  input  logic [20:0] read_rank,
+  input  logic [9:0]  read_slot,
+  input  logic [3:0]  read_store_word,
+  input  logic        read_extract_half,
+  output logic [6:0]  read_grant,
+
+  // write sources FMA, INT, load
+  input  logic [2:0]  write_request,
+  input  logic [8:0]  write_bank,
+  input  logic [17:0] write_address,
+  input  logic [5:0]  write_rank,
+  input  logic [1:0]  write_fma_slot,
+  input  logic [4:0]  write_fma_cnt,
+  input  logic [1:0]  write_int_slot,
+  input  logic [4:0]  write_int_cnt,
+  input  logic [3:0]  write_load_word,
+  input  logic [4:0]  write_load_cnt,
+  output logic [2:0]  write_grant,
+
+  // element selects
+  input  logic        fma_go,
+  input  logic        fma_half,
+  input  logic [5:0]  fma_slot,
+  input  logic [1:0]  fma_bsel,
+  input  logic [1:0]  fma_csel,
+  input  logic [1:0]  fma_neg,
+  input  logic [31:0] fma_scalar,
+  input  logic [4:0]  fma_cnt,
+  input  logic [1:0]  fma_rslot,
+  input  logic        int_go,
+  input  logic        int_half,
+  input  logic [3:0]  int_slot,
+  input  logic        int_bsel,
+  input  logic [31:0] int_scalar,
+  input  logic [3:0]  int_op,
+  input  logic [1:0]  int_rslot,
+
+  // load push and store pop
+  input  logic        load_push,
+  input  logic [3:0]  load_word,
+  input  logic        load_half,
+  input  logic        store_pop,
+  input  logic [3:0]  store_word,
+  input  logic        store_half,
+
+  // command word
+  output logic [7:0]  cmd_bank_ren,
+  output logic [47:0] cmd_bank_raddr,
+  output logic [6:0]  cmd_rd_valid,
+  output logic [20:0] cmd_rd_bank,
+  output logic [9:0]  cmd_rd_slot,
+  output logic [3:0]  cmd_rd_st_word,
+  output logic        cmd_rd_ex_half,
+  output logic        cmd_fma_go,
+  output logic        cmd_fma_half,
+  output logic [5:0]  cmd_fma_slot,
+  output logic [1:0]  cmd_fma_bsel,
+  output logic [1:0]  cmd_fma_csel,
+  output logic [1:0]  cmd_fma_neg,
+  output logic [31:0] cmd_fma_scalar,
+  output logic [4:0]  cmd_fma_cnt,
+  output logic [1:0]  cmd_fma_rslot,
+  output logic        cmd_int_go,
+  output logic        cmd_int_half,
+  output logic [3:0]  cmd_int_slot,
+  output logic        cmd_int_bsel,
+  output logic [31:0] cmd_int_scalar,
+  output logic [3:0]  cmd_int_op,
+  output logic [1:0]  cmd_int_rslot,
+  output logic [7:0]  cmd_bank_wen,
+  output logic [47:0] cmd_bank_waddr,
+  output logic [15:0] cmd_bank_wsrc,
+  output logic [1:0]  cmd_wr_fma_slot,
+  output logic [4:0]  cmd_wr_fma_cnt,
+  output logic [1:0]  cmd_wr_int_slot,
+  output logic [4:0]  cmd_wr_int_cnt,
+  output logic [3:0]  cmd_wr_ld_word,
+  output logic [4:0]  cmd_wr_ld_cnt,
+  output logic        cmd_ld_push,
+  output logic [3:0]  cmd_ld_word,
+  output logic        cmd_ld_half,
+  output logic        cmd_st_pop,
+  output logic [3:0]  cmd_st_word,
+  output logic        cmd_st_half
+);
+
+  // release age of each channel's current read, saturating
+  logic [2:0] release_age [CHANNELS];
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!rst_n || read_grant[channel] || !read_released[channel]) begin
+        release_age[channel] <= 3'd0;
+      end else if (release_age[channel] != 3'd7) begin
+        release_age[channel] <= release_age[channel] + 3'd1;
+      end
+    end
+  end
+
+  // read priority, all from registered state
+  logic [CHANNELS-1:0] read_before [CHANNELS];
+
+  always_comb begin
+    for (int first = 0; first < CHANNELS; first++) begin
+      for (int second = 0; second < CHANNELS; second++) begin
+        logic older;
+        older = read_rank[3*first +: 3] < read_rank[3*second +: 3]
+                || (read_rank[3*first +: 3] == read_rank[3*second +: 3] && first < second);
+        if (first == second) begin
+          read_before[first][second] = 1'b0;
+        end else if (read_chained[first] != read_chained[second]) begin
+          read_before[first][second] = read_chained[first];
+        end else if (read_chained[first] && release_age[first] != release_age[second]) begin
+          read_before[first][second] = release_age[first] > release_age[second];
+        end else begin
+          read_before[first][second] = older;
+        end
+      end
+    end
+  end
+
+  // read grants
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_grant[channel] = read_request[channel];
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (read_request[other] && read_before[other][channel]
+            && read_bank[3*other +: 3] == read_bank[3*channel +: 3]) begin
+          read_grant[channel] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // write grants: load first, then the older result
+  logic fma_older;
+
+  assign fma_older = write_rank[2:0] < write_rank[5:3];
+  assign write_grant[2] = write_request[2];
+  assign write_grant[0] = write_request[0]
+                          && !(write_request[2] && write_bank[8:6] == write_bank[2:0])
+                          && !(write_request[1] && write_bank[5:3] == write_bank[2:0] && !fma_older);
+  assign write_grant[1] = write_request[1]
+                          && !(write_request[2] && write_bank[8:6] == write_bank[5:3])
+                          && !(write_request[0] && write_bank[2:0] == write_bank[5:3] && fma_older);
+
+  // bank fields
+  logic [7:0]  bank_ren;
+  logic [47:0] bank_raddr;
+  logic [7:0]  bank_wen;
+  logic [47:0] bank_waddr;
+  logic [15:0] bank_wsrc;
+
+  always_comb begin
+    bank_ren = '0;
+    bank_raddr = '0;
+    bank_wen = '0;
+    bank_waddr = '0;
+    bank_wsrc = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (read_grant[channel] && read_bank[3*channel +: 3] == 3'(bank)) begin
+          bank_ren[bank] = 1'b1;
+          bank_raddr[6*bank +: 6] = bank_raddr[6*bank +: 6] | read_address[6*channel +: 6];
+        end
+      end
+      for (int source = 0; source < 3; source++) begin
+        if (write_grant[source] && write_bank[3*source +: 3] == 3'(bank)) begin
+          bank_wen[bank] = 1'b1;
+          bank_waddr[6*bank +: 6] = bank_waddr[6*bank +: 6] | write_address[6*source +: 6];
+          bank_wsrc[2*bank +: 2] = bank_wsrc[2*bank +: 2] | 2'(source);
+        end
+      end
+    end
+  end
+
+  // command register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_bank_ren <= '0;
+      cmd_rd_valid <= '0;
+      cmd_fma_go <= 1'b0;
+      cmd_int_go <= 1'b0;
+      cmd_bank_wen <= '0;
+      cmd_ld_push <= 1'b0;
+      cmd_st_pop <= 1'b0;
+    end else begin
+      cmd_bank_ren <= bank_ren;
+      cmd_rd_valid <= read_grant;
+      cmd_fma_go <= fma_go;
+      cmd_int_go <= int_go;
+      cmd_bank_wen <= bank_wen;
+      cmd_ld_push <= load_push;
+      cmd_st_pop <= store_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_bank_raddr <= bank_raddr;
+    cmd_rd_bank <= read_bank;
+    cmd_rd_slot <= read_slot;
+    cmd_rd_st_word <= read_store_word;
+    cmd_rd_ex_half <= read_extract_half;
+    cmd_fma_half <= fma_half;
+    cmd_fma_slot <= fma_slot;
+    cmd_fma_bsel <= fma_bsel;
+    cmd_fma_csel <= fma_csel;
+    cmd_fma_neg <= fma_neg;
+    cmd_fma_scalar <= fma_scalar;
+    cmd_fma_cnt <= fma_cnt;
+    cmd_fma_rslot <= fma_rslot;
+    cmd_int_half <= int_half;
+    cmd_int_slot <= int_slot;
+    cmd_int_bsel <= int_bsel;
+    cmd_int_scalar <= int_scalar;
+    cmd_int_op <= int_op;
+    cmd_int_rslot <= int_rslot;
+    cmd_bank_waddr <= bank_waddr;
+    cmd_bank_wsrc <= bank_wsrc;
+    cmd_wr_fma_slot <= write_fma_slot;
+    cmd_wr_fma_cnt <= write_fma_cnt;
+    cmd_wr_int_slot <= write_int_slot;
+    cmd_wr_int_cnt <= write_int_cnt;
+    cmd_wr_ld_word <= write_load_word;
+    cmd_wr_ld_cnt <= write_load_cnt;
+    cmd_ld_word <= load_word;
+    cmd_ld_half <= load_half;
+    cmd_st_word <= store_word;
+    cmd_st_half <= store_half;
+  end
+
+  // one read and one write per bank, never both on one word
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int reads;
+      int writes;
+      reads = 0;
+      writes = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        reads += int'(read_grant[channel] && read_bank[3*channel +: 3] == 3'(bank));
+      end
+      for (int source = 0; source < 3; source++) begin
+        writes += int'(write_grant[source] && write_bank[3*source +: 3] == 3'(bank));
+      end
+      if (rst_n) begin
+        assert (reads <= 1 && writes <= 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (!(cmd_bank_ren[bank] && cmd_bank_wen[bank]
+                  && cmd_bank_raddr[6*bank +: 6] == cmd_bank_waddr[6*bank +: 6]));
+      end
+    end
+  end
+
+endmodule

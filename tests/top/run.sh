@@ -1,0 +1,24 @@
+#!/bin/sh
+# Smoke test of oleron_vpu with its lanes under Verilator
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/top/smoke"
+mkdir -p "$build"
+
+sources="$root/rtl/oleron_pkg.sv $(ls "$root"/rtl/*.sv | grep -v oleron_pkg.sv) $root/macros/fakeregfile_64x64.sv"
+
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  --assert --top-module top_smoke_tb -Mdir "$build" -o top_smoke \
+  -I"$root/rtl" $sources "$root/tests/top/icg_model.sv" "$root/tests/top/top_smoke_tb.sv" \
+  > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+"$build/top_smoke" | tee "$build/run.log"
+grep -q "^PASS top smoke" "$build/run.log"
+
+# four-state check of the control outputs after reset
+iverilog -g2012 -gsupported-assertions -o "$build/xcheck.vvp" -I"$root/rtl" $sources \
+  "$root/tests/top/icg_model.sv" "$root/tests/top/top_xcheck_tb.sv" > "$build/xcheck_build.log" 2>&1 \
+  || { tail -20 "$build/xcheck_build.log"; exit 1; }
+vvp -n "$build/xcheck.vvp" | tee "$build/xcheck.log"
+grep -q "^PASS top four-state check" "$build/xcheck.log"
