@@ -58,6 +58,10 @@ def signed(value):
     return value - (1 << 32) if value >> 31 else value
 
 
+def groups(vl):
+    return (vl + 15) // 16
+
+
 def integer_op(opcode, a, b):
     shift = b & 31
     if opcode == 0x10:
@@ -288,7 +292,7 @@ class Machine:
         return Completion(tag, stream=stream)
 
     def load(self, vd, tag, vl):
-        for beat in range((vl + 7) // 8):
+        for beat in range(2 * groups(vl)):
             data = load_beat(self.load_seed, self.load_mode, self.load_beats)
             self.load_beats += 1
             for lane in range(LANES):
@@ -300,7 +304,7 @@ class Machine:
 
     def store(self, vs1, tag, vl):
         beats = []
-        for beat in range((vl + 7) // 8):
+        for beat in range(2 * groups(vl)):
             elements = self.registers[vs1][beat * 8:beat * 8 + 8]
             known = sum(1 << lane for lane in range(LANES) if elements[lane] is not None)
             beats.append((known, [value or 0 for value in elements]))

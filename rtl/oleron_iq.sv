@@ -13,7 +13,7 @@ module oleron_iq
   input  logic        disp_valid,
   input  logic [127:0] disp_data,
   output logic        disp_ready_q,
-  output logic        disp_stall_q,
+  output logic        disp_stall,
 
   // queue head
   output logic        head_valid,
@@ -29,11 +29,7 @@ module oleron_iq
   output logic [4:0]  head_groups,
   output logic [4:0]  head_last_cnt,
   output logic [3:0]  head_mask,
-  input  logic        head_pop,
-
-  // load lengths for the load push side
-  output logic        load_accept,
-  output logic [5:0]  load_accept_beats
+  input  logic        head_pop
 );
 
   localparam int PTR_BITS = $clog2(IQ_DEPTH);
@@ -53,14 +49,13 @@ module oleron_iq
   logic         accept;
 
   assign accept = disp_valid & disp_ready_q;
+  assign disp_stall = disp_valid & ~disp_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      disp_stall_q <= 1'b0;
     end else begin
       port_valid <= accept;
-      disp_stall_q <= disp_valid & ~disp_ready_q;
     end
   end
 
@@ -118,14 +113,9 @@ module oleron_iq
 
   logic [4:0] groups;
   logic [4:0] last_cnt;
-  logic [5:0] beats;
 
   assign groups = 5'((length + 9'd15) >> 4);
   assign last_cnt = 5'(length - {groups - 5'd1, 4'd0});
-  assign beats = {groups, 1'b0} - {5'd0, last_cnt <= 5'd8};
-
-  assign load_accept = port_valid && kind == KIND_LOAD;
-  assign load_accept_beats = beats;
 
   // queue storage
   logic [2:0]  entry_kind [IQ_DEPTH];

@@ -310,16 +310,24 @@ module oleron_lane
 
   // register banks
 
+  // The enables are held low in reset, because the E1 registers only clear at the
+  // first edge of the reset and may hold any value before it.
+  logic [7:0]  bank_read_enable;
+  logic [7:0]  bank_write_enable;
+
+  assign bank_read_enable = bank_ren_e1 & {8{rst_n}};
+  assign bank_write_enable = bank_wen_e1 & {8{rst_n}};
+
   logic [63:0] bank_rdata [BANKS];
   logic [63:0] bank_wdata [BANKS];
   logic [63:0] bank_wmask [BANKS];
 
   oleron_regfile_bank u_bank0 (
     .clk(clk),
-    .read_enable(bank_ren_e1[0]),
+    .read_enable(bank_read_enable[0]),
     .read_address(bank_raddr_e1[5:0]),
     .read_data(bank_rdata[0]),
-    .write_enable(bank_wen_e1[0]),
+    .write_enable(bank_write_enable[0]),
     .write_address(bank_waddr_e1[5:0]),
     .write_data(bank_wdata[0]),
     .write_mask(bank_wmask[0])
@@ -327,10 +335,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank1 (
     .clk(clk),
-    .read_enable(bank_ren_e1[1]),
+    .read_enable(bank_read_enable[1]),
     .read_address(bank_raddr_e1[11:6]),
     .read_data(bank_rdata[1]),
-    .write_enable(bank_wen_e1[1]),
+    .write_enable(bank_write_enable[1]),
     .write_address(bank_waddr_e1[11:6]),
     .write_data(bank_wdata[1]),
     .write_mask(bank_wmask[1])
@@ -338,10 +346,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank2 (
     .clk(clk),
-    .read_enable(bank_ren_e1[2]),
+    .read_enable(bank_read_enable[2]),
     .read_address(bank_raddr_e1[17:12]),
     .read_data(bank_rdata[2]),
-    .write_enable(bank_wen_e1[2]),
+    .write_enable(bank_write_enable[2]),
     .write_address(bank_waddr_e1[17:12]),
     .write_data(bank_wdata[2]),
     .write_mask(bank_wmask[2])
@@ -349,10 +357,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank3 (
     .clk(clk),
-    .read_enable(bank_ren_e1[3]),
+    .read_enable(bank_read_enable[3]),
     .read_address(bank_raddr_e1[23:18]),
     .read_data(bank_rdata[3]),
-    .write_enable(bank_wen_e1[3]),
+    .write_enable(bank_write_enable[3]),
     .write_address(bank_waddr_e1[23:18]),
     .write_data(bank_wdata[3]),
     .write_mask(bank_wmask[3])
@@ -360,10 +368,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank4 (
     .clk(clk),
-    .read_enable(bank_ren_e1[4]),
+    .read_enable(bank_read_enable[4]),
     .read_address(bank_raddr_e1[29:24]),
     .read_data(bank_rdata[4]),
-    .write_enable(bank_wen_e1[4]),
+    .write_enable(bank_write_enable[4]),
     .write_address(bank_waddr_e1[29:24]),
     .write_data(bank_wdata[4]),
     .write_mask(bank_wmask[4])
@@ -371,10 +379,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank5 (
     .clk(clk),
-    .read_enable(bank_ren_e1[5]),
+    .read_enable(bank_read_enable[5]),
     .read_address(bank_raddr_e1[35:30]),
     .read_data(bank_rdata[5]),
-    .write_enable(bank_wen_e1[5]),
+    .write_enable(bank_write_enable[5]),
     .write_address(bank_waddr_e1[35:30]),
     .write_data(bank_wdata[5]),
     .write_mask(bank_wmask[5])
@@ -382,10 +390,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank6 (
     .clk(clk),
-    .read_enable(bank_ren_e1[6]),
+    .read_enable(bank_read_enable[6]),
     .read_address(bank_raddr_e1[41:36]),
     .read_data(bank_rdata[6]),
-    .write_enable(bank_wen_e1[6]),
+    .write_enable(bank_write_enable[6]),
     .write_address(bank_waddr_e1[41:36]),
     .write_data(bank_wdata[6]),
     .write_mask(bank_wmask[6])
@@ -393,10 +401,10 @@ module oleron_lane
 
   oleron_regfile_bank u_bank7 (
     .clk(clk),
-    .read_enable(bank_ren_e1[7]),
+    .read_enable(bank_read_enable[7]),
     .read_address(bank_raddr_e1[47:42]),
     .read_data(bank_rdata[7]),
-    .write_enable(bank_wen_e1[7]),
+    .write_enable(bank_write_enable[7]),
     .write_address(bank_waddr_e1[47:42]),
     .write_data(bank_wdata[7]),
     .write_mask(bank_wmask[7])

@@ -20,6 +20,7 @@ module oleron_scoreboard
   input  logic        enter_store,
   input  logic [14:0] enter_src,
   input  logic [2:0]  enter_use,
+  output logic        enter_hold,
 
   // retire, always the oldest entry
   input  logic        retire,
@@ -53,9 +54,11 @@ module oleron_scoreboard
   logic       entry_valid [TABLE_DEPTH];
   logic       entry_writer [TABLE_DEPTH];
   logic [4:0] entry_vd [TABLE_DEPTH];
+  logic [4:0] entry_groups [TABLE_DEPTH];
   logic [4:0] entry_written [TABLE_DEPTH];
   logic       waw_valid [TABLE_DEPTH];
   logic [2:0] waw_entry [TABLE_DEPTH];
+  logic [4:0] waw_groups [TABLE_DEPTH];
   logic [5:0] war_arith [TABLE_DEPTH];
   logic       war_store [TABLE_DEPTH];
   logic [2:0] head;
@@ -68,6 +71,7 @@ module oleron_scoreboard
   logic [4:0] slot_read [2][ROLES];
   logic       slot_prod_valid [2][ROLES];
   logic [2:0] slot_prod [2][ROLES];
+  logic [4:0] slot_prod_groups [2][ROLES];
 
   logic       store_valid;
   logic [4:0] store_src;
@@ -75,6 +79,7 @@ module oleron_scoreboard
   logic [4:0] store_read;
   logic       store_prod_valid;
   logic [2:0] store_prod;
+  logic [4:0] store_prod_groups;
 
   // youngest older writer of a register
   function automatic logic [3:0] find_writer(input logic [4:0] register_number);
@@ -100,6 +105,11 @@ module oleron_scoreboard
     end
     dest_writer = find_writer(enter_vd);
   end
+
+  // A writer with fewer groups than the youngest older writer of its register waits
+  // in the queue until that writer completes, so that the groups beyond its own count
+  // have no writer in flight.
+  assign enter_hold = enter_writer && dest_writer[3] && entry_groups[dest_writer[2:0]] > enter_groups;
 
   // reads done this cycle
   logic [4:0] slot_read_next [2][ROLES];
@@ -176,7 +186,9 @@ module oleron_scoreboard
     if (enter) begin
       entry_writer[enter_entry] <= enter_writer;
       entry_vd[enter_entry] <= enter_vd;
+      entry_groups[enter_entry] <= enter_groups;
       waw_entry[enter_entry] <= dest_writer[2:0];
+      waw_groups[enter_entry] <= entry_groups[dest_writer[2:0]];
     end
   end
 
@@ -238,6 +250,7 @@ module oleron_scoreboard
           slot_src[slot][role] <= enter_src[5*role +: 5];
           slot_use[slot][role] <= enter_use[role];
           slot_prod[slot][role] <= src_writer[role][2:0];
+          slot_prod_groups[slot][role] <= entry_groups[src_writer[role][2:0]];
           slot_read[slot][role] <= 5'd0;
         end
       end else begin
@@ -272,6 +285,7 @@ module oleron_scoreboard
       store_src <= enter_src[4:0];
       store_groups <= enter_groups;
       store_prod <= src_writer[0][2:0];
+      store_prod_groups <= entry_groups[src_writer[0][2:0]];
       store_read <= 5'd0;
     end else begin
       store_read <= store_read_next;
@@ -285,12 +299,14 @@ module oleron_scoreboard
         read_count[5*(3*slot+role) +: 5] = slot_read[slot][role];
         chained[3*slot+role] = slot_prod_valid[slot][role];
         raw_ok[3*slot+role] = !slot_prod_valid[slot][role]
-                              || slot_read[slot][role] < entry_written[slot_prod[slot][role]];
+                              || slot_read[slot][role] < entry_written[slot_prod[slot][role]]
+                              || slot_read[slot][role] >= slot_prod_groups[slot][role];
       end
     end
     store_read_count = store_read;
     store_chained = store_prod_valid;
-    store_raw_ok = !store_prod_valid || store_read < entry_written[store_prod];
+    store_raw_ok = !store_prod_valid || store_read < entry_written[store_prod]
+                   || store_read >= store_prod_groups;
   end
 
   // write release
@@ -300,7 +316,8 @@ module oleron_scoreboard
       logic [4:0] group;
       entry = check_entry[3*source +: 3];
       group = {1'b0, check_group[4*source +: 4]};
-      write_ok[source] = !waw_valid[entry] || group < entry_written[waw_entry[entry]];
+      write_ok[source] = !waw_valid[entry] || group < entry_written[waw_entry[entry]]
+                         || group >= waw_groups[entry];
       for (int slot = 0; slot < 2; slot++) begin
         for (int role = 0; role < ROLES; role++) begin
           if (war_arith[entry][3*slot+role] && slot_read[slot][role] <= group

@@ -26,10 +26,6 @@ module oleron_sequencer
   input  logic [3:0]   head_mask,
   output logic         head_pop,
 
-  // load lengths from the queue
-  input  logic         load_accept,
-  input  logic [5:0]   load_accept_beats,
-
   // scoreboard
   output logic         sb_enter,
   output logic [2:0]   sb_enter_entry,
@@ -41,6 +37,7 @@ module oleron_sequencer
   output logic         sb_enter_store,
   output logic [14:0]  sb_enter_src,
   output logic [2:0]   sb_enter_use,
+  input  logic         sb_enter_hold,
   output logic         sb_retire,
   output logic [5:0]   sb_read_grant,
   output logic         sb_store_read_grant,
@@ -109,7 +106,6 @@ module oleron_sequencer
 
   // store link
   input  logic         st_credit_q,
-  input  logic         st_ready,
   input  logic         st_ready_q,
   output logic         store_pop,
   output logic [3:0]   store_word,
@@ -122,7 +118,7 @@ module oleron_sequencer
   output logic [2:0]   extract_lane,
 
   // completion link and counters
-  input  logic         disp_stall_q,
+  input  logic         disp_stall,
   input  logic         cmpl_ready,
   output logic         cmpl_valid_q,
   output logic [63:0]  cmpl_data_q
@@ -248,7 +244,6 @@ module oleron_sequencer
   logic [2:0]  store_entry;
   logic [4:0]  store_src;
   logic [4:0]  store_groups;
-  logic [4:0]  store_last_cnt;
 
   logic        extract_pending;
   logic [2:0]  extract_entry;
@@ -276,7 +271,8 @@ module oleron_sequencer
     endcase
   end
 
-  assign enter = head_valid && enter_ok && table_count != 4'(TABLE_DEPTH) && !extract_pending;
+  assign enter = head_valid && enter_ok && table_count != 4'(TABLE_DEPTH) && !extract_pending
+                 && !sb_enter_hold;
   assign head_pop = enter;
 
   assign sb_enter = enter;
@@ -768,111 +764,26 @@ module oleron_sequencer
 
   // load buffer, pushes and writes
 
-  // push position
-  // Beats of a load that is not yet accepted are placed as if it were long. Its
-  // length is applied once it is accepted, and a load that turns out to be
-  // complete already is closed there, so the next load starts on a new word.
-  logic [5:0]  push_beat;
+  // Every load moves whole words, so beats fill the buffer in arrival order and a
+  // beat that arrives ahead of its load needs no knowledge of its length.
   logic [WORD_BITS-1:0] push_word;
-  logic        push_half;
-  logic        current_known;
-  logic [5:0]  current_length;
-
-  logic [5:0]  accepted_beat;
-  logic [WORD_BITS-1:0] accepted_word;
-  logic        accepted_half;
-  logic        accepted_known;
-  logic [5:0]  accepted_length;
-  logic        queue_length;
+  logic                 push_half;
 
   function automatic logic [WORD_BITS-1:0] next_word(input logic [WORD_BITS-1:0] word);
     return word == WORD_BITS'(LSB_WORDS - 1) ? '0 : word + 1'b1;
   endfunction
 
-  always_comb begin
-    accepted_beat = push_beat;
-    accepted_word = push_word;
-    accepted_half = push_half;
-    accepted_known = current_known;
-    accepted_length = current_length;
-    queue_length = 1'b0;
-    if (load_accept) begin
-      if (current_known) begin
-        queue_length = 1'b1;
-      end else if (push_beat < load_accept_beats) begin
-        accepted_known = 1'b1;
-        accepted_length = load_accept_beats;
-      end else begin
-        accepted_beat = push_beat - load_accept_beats;
-        if (push_beat == load_accept_beats && push_half) begin
-          accepted_word = next_word(push_word);
-          accepted_half = 1'b0;
-        end
-      end
-    end
-  end
+  assign load_word = 4'(push_word);
+  assign load_half = push_half;
 
-  assign load_word = 4'(accepted_word);
-  assign load_half = accepted_half;
-
-  // lengths of accepted loads behind the current one
-  logic [5:0]  length_queue [16];
-  logic [3:0]  length_head;
-  logic [3:0]  length_tail;
-  logic [4:0]  length_count;
-  logic        load_end;
-  logic        length_pop;
-  logic        length_write;
-
-  assign load_end = ld_valid && accepted_known && accepted_beat + 6'd1 == accepted_length;
-  assign length_pop = load_end && length_count != 5'd0;
-  assign length_write = queue_length && !(load_end && length_count == 5'd0);
-
-  // The position moves on the pin so that back-to-back beats get their own word
-  // and half in the command register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_beat <= '0;
       push_word <= '0;
       push_half <= 1'b0;
-      current_known <= 1'b0;
-      current_length <= '0;
-      length_head <= '0;
-      length_tail <= '0;
-      length_count <= '0;
-    end else begin
-      if (length_write) begin
-        length_queue[length_tail] <= load_accept_beats;
-        length_tail <= length_tail + 4'd1;
-      end
-      if (length_pop) begin
-        length_head <= length_head + 4'd1;
-      end
-      length_count <= length_count + {4'd0, length_write} - {4'd0, length_pop};
-
-      if (load_end) begin
-        push_beat <= '0;
-        push_half <= 1'b0;
-        push_word <= next_word(accepted_word);
-        if (length_count != 5'd0) begin
-          current_known <= 1'b1;
-          current_length <= length_queue[length_head];
-        end else begin
-          current_known <= queue_length;
-          current_length <= load_accept_beats;
-        end
-      end else if (ld_valid) begin
-        push_beat <= accepted_beat + 6'd1;
-        push_half <= !accepted_half;
-        push_word <= accepted_half ? next_word(accepted_word) : accepted_word;
-        current_known <= accepted_known;
-        current_length <= accepted_length;
-      end else begin
-        push_beat <= accepted_beat;
-        push_half <= accepted_half;
-        push_word <= accepted_word;
-        current_known <= accepted_known;
-        current_length <= accepted_length;
+    end else if (ld_valid) begin
+      push_half <= !push_half;
+      if (push_half) begin
+        push_word <= next_word(push_word);
       end
     end
   end
@@ -885,11 +796,8 @@ module oleron_sequencer
   logic [WORD_BITS-1:0] drain_word;
   logic [4:0]           load_group;
   logic                 load_last_group;
-  logic                 load_odd_end;
-  logic                 drain_low;
-  logic                 drain_high;
+  logic                 drain_ready;
   logic                 load_write_grant;
-  logic [1:0]           beats_freed;
 
   always_ff @(posedge clk) begin
     pushed_word <= push_word;
@@ -898,14 +806,14 @@ module oleron_sequencer
 
   assign load_group = sb_write_count[5*load_entry +: 5];
   assign load_last_group = load_group == load_groups - 5'd1;
-  assign load_odd_end = load_last_group && load_last_cnt <= 5'd8;
-  assign drain_low = word_low[drain_word] || (ld_push_q && pushed_word == drain_word && !pushed_half);
-  assign drain_high = word_high[drain_word] || (ld_push_q && pushed_word == drain_word && pushed_half);
+
+  // A push in the command register is always the high half when it completes a word.
+  assign drain_ready = word_low[drain_word]
+                       && (word_high[drain_word] || (ld_push_q && pushed_word == drain_word));
 
   logic load_write_request;
 
-  assign load_write_request = load_valid && load_group != load_groups && drain_low
-                            && (drain_high || load_odd_end) && sb_write_ok[2];
+  assign load_write_request = load_valid && load_group != load_groups && drain_ready && sb_write_ok[2];
   assign write_request = {load_write_request, result_write_request};
   assign write_bank = {load_group[2:0] + load_vd[2:0], result_write_bank};
   assign write_address = {load_vd, load_group[3], result_write_address};
@@ -913,7 +821,6 @@ module oleron_sequencer
   assign write_load_word = 4'(drain_word);
   assign write_load_cnt = load_last_group ? load_last_cnt : 5'd16;
   assign load_write_grant = write_grant[2];
-  assign beats_freed = load_write_grant ? (load_odd_end ? 2'd1 : 2'd2) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -931,23 +838,23 @@ module oleron_sequencer
       if (load_write_grant) begin
         word_low[drain_word] <= 1'b0;
         word_high[drain_word] <= 1'b0;
-        drain_word <= drain_word == WORD_BITS'(LSB_WORDS - 1) ? '0 : drain_word + 1'b1;
+        drain_word <= next_word(drain_word);
       end
     end
   end
 
-  // load credits, LSB_DEPTH of them after reset
+  // load credits, LSB_DEPTH of them after reset and two for every word written
   logic [5:0] credits_owed;
   logic       credit_next;
 
-  assign credit_next = credits_owed != 6'd0 || beats_freed != 2'd0;
+  assign credit_next = credits_owed != 6'd0 || load_write_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= 6'(LSB_DEPTH);
       ld_credit_q <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + {4'd0, beats_freed} - {5'd0, credit_next};
+      credits_owed <= credits_owed + {4'd0, load_write_grant, 1'b0} - {5'd0, credit_next};
       ld_credit_q <= credit_next;
     end
   end
@@ -960,14 +867,13 @@ module oleron_sequencer
   logic [WORD_BITS:0]   words_used;
   logic [LSB_WORDS-1:0] word_filled;
   logic [LSB_WORDS-1:0] word_ready;
-  logic [LSB_WORDS-1:0] word_single;
   logic [LSB_WORDS-1:0] word_end;
   logic [2:0]           word_entry [LSB_WORDS];
   logic [5:0]           store_credits;
   logic [4:0]           store_group;
   logic                 store_last_group;
-  logic                 pop_last_half;
   logic                 store_read_grant;
+  logic                 word_popped;
 
   assign store_group = sb_store_read_count;
   assign store_last_group = store_group == store_groups - 5'd1;
@@ -980,44 +886,14 @@ module oleron_sequencer
   assign read_store_word = 4'(fill_word);
   assign sb_store_read_grant = store_read_grant;
 
-  // A beat that meets st_ready low is sent again. The beats behind it are dropped
-  // and popped again from the lane buffer, which keeps every word until both its
-  // beats are taken, so no beat is held at the top.
-  logic       store_stage_valid [STORE_STAGES];
-  logic       store_stage_last [STORE_STAGES];
-  logic       store_stage_end [STORE_STAGES];
-  logic [WORD_BITS-1:0] store_stage_word [STORE_STAGES];
-  logic       store_stage_half [STORE_STAGES];
-  logic [2:0] store_stage_entry [STORE_STAGES];
-
-  logic       answer_valid;
-  logic       answer_taken;
-  logic       answer_last;
-  logic       answer_end;
-  logic [WORD_BITS-1:0] answer_word;
-  logic       answer_half;
-  logic [2:0] answer_entry;
-  logic       beat_taken;
-  logic       beat_refused;
-  logic [2:0] beats_dropped;
-
-  assign beat_taken = answer_valid && answer_taken;
-  assign beat_refused = answer_valid && !answer_taken;
-
-  always_comb begin
-    beats_dropped = 3'd1;
-    for (int stage = 0; stage < STORE_STAGES; stage++) begin
-      beats_dropped = beats_dropped + {2'd0, store_stage_valid[stage]};
-    end
-  end
-
-  assign pop_last_half = pop_half || word_single[pop_word];
-  assign store_pop = word_ready[pop_word] && (store_credits != 6'd0 || st_credit_q) && st_ready_q && !beat_refused;
+  // st_ready is a link state, so every beat sent is taken and a word is free once
+  // its high half is popped.
+  assign store_pop = word_ready[pop_word] && (store_credits != 6'd0 || st_credit_q) && st_ready_q;
   assign store_word = 4'(pop_word);
   assign store_half = pop_half;
+  assign word_popped = store_pop && pop_half;
 
   always_ff @(posedge clk) begin
-    logic [WORD_BITS:0] used;
     if (!rst_n) begin
       fill_word <= '0;
       pop_word <= '0;
@@ -1027,41 +903,35 @@ module oleron_sequencer
       word_ready <= '0;
       store_credits <= '0;
     end else begin
-      used = words_used;
       // a word may be popped from two cycles after its read
       word_ready <= word_ready | word_filled;
       if (store_read_grant) begin
         word_filled[fill_word] <= 1'b1;
-        word_single[fill_word] <= store_last_group && store_last_cnt <= 5'd8;
         word_end[fill_word] <= store_last_group;
         word_entry[fill_word] <= store_entry;
         fill_word <= next_word(fill_word);
-        used = used + 1'b1;
       end
-      if (beat_refused) begin
-        pop_word <= answer_word;
-        pop_half <= answer_half;
-      end else if (store_pop) begin
-        pop_half <= !pop_last_half;
-        if (pop_last_half) begin
-          pop_word <= next_word(pop_word);
-        end
+      if (store_pop) begin
+        pop_half <= !pop_half;
       end
-      if (beat_taken && answer_last) begin
-        word_filled[answer_word] <= 1'b0;
-        word_ready[answer_word] <= 1'b0;
-        used = used - 1'b1;
+      if (word_popped) begin
+        word_filled[pop_word] <= 1'b0;
+        word_ready[pop_word] <= 1'b0;
+        pop_word <= next_word(pop_word);
       end
-      words_used <= used;
-      store_credits <= store_credits + {5'd0, st_credit_q} - {5'd0, store_pop}
-                       + (beat_refused ? {3'd0, beats_dropped} : 6'd0);
+      words_used <= words_used + {{WORD_BITS{1'b0}}, store_read_grant} - {{WORD_BITS{1'b0}}, word_popped};
+      store_credits <= store_credits + {5'd0, st_credit_q} - {5'd0, store_pop};
     end
   end
 
   // beats reach the port register four edges after the pop
+  logic       store_stage_valid [STORE_STAGES];
+  logic       store_stage_end [STORE_STAGES];
+  logic [2:0] store_stage_entry [STORE_STAGES];
+
   always_ff @(posedge clk) begin
     for (int stage = 0; stage < STORE_STAGES; stage++) begin
-      if (!rst_n || beat_refused) begin
+      if (!rst_n) begin
         store_stage_valid[stage] <= 1'b0;
       end else if (stage == 0) begin
         store_stage_valid[stage] <= store_pop;
@@ -1069,38 +939,16 @@ module oleron_sequencer
         store_stage_valid[stage] <= store_stage_valid[stage-1];
       end
       if (stage == 0) begin
-        store_stage_last[stage] <= pop_last_half;
-        store_stage_end[stage] <= pop_last_half && word_end[pop_word];
-        store_stage_word[stage] <= pop_word;
-        store_stage_half[stage] <= pop_half;
+        store_stage_end[stage] <= pop_half && word_end[pop_word];
         store_stage_entry[stage] <= word_entry[pop_word];
       end else begin
-        store_stage_last[stage] <= store_stage_last[stage-1];
         store_stage_end[stage] <= store_stage_end[stage-1];
-        store_stage_word[stage] <= store_stage_word[stage-1];
-        store_stage_half[stage] <= store_stage_half[stage-1];
         store_stage_entry[stage] <= store_stage_entry[stage-1];
       end
     end
   end
 
-  assign st_valid_q = store_stage_valid[STORE_STAGES-1] && !beat_refused;
-
-  // st_ready is taken into answer_taken at the port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      answer_valid <= 1'b0;
-      answer_taken <= 1'b0;
-    end else begin
-      answer_valid <= st_valid_q;
-      answer_taken <= st_ready;
-    end
-    answer_last <= store_stage_last[STORE_STAGES-1];
-    answer_end <= store_stage_end[STORE_STAGES-1];
-    answer_word <= store_stage_word[STORE_STAGES-1];
-    answer_half <= store_stage_half[STORE_STAGES-1];
-    answer_entry <= store_stage_entry[STORE_STAGES-1];
-  end
+  assign st_valid_q = store_stage_valid[STORE_STAGES-1];
 
   // extract
 
@@ -1215,7 +1063,6 @@ module oleron_sequencer
       store_entry <= table_tail;
       store_src <= head_vs1;
       store_groups <= head_groups;
-      store_last_cnt <= head_last_cnt;
     end
     if (enter && head_kind == KIND_EXTRACT) begin
       extract_entry <= table_tail;
@@ -1280,8 +1127,8 @@ module oleron_sequencer
         entry_other_done[flag_stage_entry[FLAG_STAGES-1]] <= 1'b1;
       end
     end
-    if (beat_taken && answer_end) begin
-      entry_other_done[answer_entry] <= 1'b1;
+    if (store_stage_valid[STORE_STAGES-1] && store_stage_end[STORE_STAGES-1]) begin
+      entry_other_done[store_stage_entry[STORE_STAGES-1]] <= 1'b1;
     end
     if (extract_stage_valid[EXTRACT_STAGES-1]) begin
       entry_value[extract_entry] <= {16'd0, extract_q};
@@ -1311,15 +1158,80 @@ module oleron_sequencer
 
   // retire, counters and the completion port
 
+  // A skid register keeps the retire decision off the cmpl_ready pin. Counter reads,
+  // presets and clears act when their packet is loaded into the port register, so
+  // the skid keeps what they need and the counter value is read at that edge.
   logic        skid_valid;
-  logic [63:0] skid_data;
   logic        head_done;
-  logic [63:0] packet;
+  logic        head_counter;
+  logic        head_preset;
+  logic        head_clear;
+  logic [63:0] head_packet;
   logic [3:0]  packet_status;
-  logic [47:0] packet_result;
-  logic        accepted_q;
-  logic        cmpl_stall_q;
 
+  assign head_done = entry_valid[table_head] && entry_write_done[table_head]
+                     && entry_other_done[table_head];
+  assign retire = head_done && !skid_valid;
+  assign sb_retire = retire;
+
+  assign head_counter = entry_kind[table_head] == KIND_COUNTER;
+  assign head_preset = entry_kind[table_head] == KIND_CONFIG && entry_config[table_head][0];
+  assign head_clear = entry_kind[table_head] == KIND_CONFIG && entry_config[table_head][1];
+
+  always_comb begin
+    if (entry_kind[table_head] == KIND_ILLEGAL) begin
+      packet_status = STATUS_ILLEGAL;
+    end else if ((entry_flags[table_head] & ~entry_mask[table_head]) != 4'd0) begin
+      packet_status = STATUS_FP_EXCEPTION;
+    end else begin
+      packet_status = STATUS_DONE;
+    end
+    head_packet = {entry_tag[table_head], packet_status, entry_flags[table_head],
+                   entry_kind[table_head] == KIND_EXTRACT ? entry_value[table_head] : 48'd0};
+  end
+
+  logic [63:0] skid_packet;
+  logic        skid_counter;
+  logic        skid_preset;
+  logic        skid_clear;
+  logic [47:0] skid_value;
+  logic        out_free;
+  logic        out_load;
+  logic [63:0] out_packet;
+  logic        out_counter;
+  logic        out_preset;
+  logic        out_clear;
+  logic [47:0] out_value;
+
+  assign out_free = !cmpl_valid_q || cmpl_ready;
+  assign out_load = out_free && (skid_valid || retire);
+  assign out_packet = skid_valid ? skid_packet : head_packet;
+  assign out_counter = skid_valid ? skid_counter : head_counter;
+  assign out_preset = skid_valid ? skid_preset : head_preset;
+  assign out_clear = skid_valid ? skid_clear : head_clear;
+  assign out_value = skid_valid ? skid_value : entry_value[table_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !out_free;
+    end else begin
+      skid_valid <= retire && !out_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_packet <= head_packet;
+      skid_counter <= head_counter;
+      skid_preset <= head_preset;
+      skid_clear <= head_clear;
+      skid_value <= entry_value[table_head];
+    end
+  end
+
+  // counters
   logic [47:0] cycle_count;
   logic [47:0] accept_count;
   logic [47:0] disp_stall_count;
@@ -1330,43 +1242,25 @@ module oleron_sequencer
   logic [47:0] cmpl_stall_next;
   logic        preset_cycles;
   logic        clear_counters;
+  logic [47:0] counter_value;
 
-  assign head_done = entry_valid[table_head] && entry_write_done[table_head]
-                     && entry_other_done[table_head];
-  assign retire = head_done && !skid_valid;
-  assign sb_retire = retire;
+  assign preset_cycles = out_load && out_preset;
+  assign clear_counters = out_load && out_clear;
 
-  assign preset_cycles = retire && entry_kind[table_head] == KIND_CONFIG && entry_config[table_head][0];
-  assign clear_counters = retire && entry_kind[table_head] == KIND_CONFIG && entry_config[table_head][1];
-
-  assign cycle_next = preset_cycles ? entry_value[table_head] : cycle_count + 48'd1;
-  assign accept_next = clear_counters ? 48'd0 : accept_count + {47'd0, accepted_q};
-  assign disp_stall_next = clear_counters ? 48'd0 : disp_stall_count + {47'd0, disp_stall_q};
-  assign cmpl_stall_next = clear_counters ? 48'd0 : cmpl_stall_count + {47'd0, cmpl_stall_q};
+  assign cycle_next = preset_cycles ? out_value : cycle_count + 48'd1;
+  // A clear leaves the event of its own cycle counted, because a read counts the
+  // events sampled at edges before its own.
+  assign accept_next = (clear_counters ? 48'd0 : accept_count) + {47'd0, cmpl_valid_q && cmpl_ready};
+  assign disp_stall_next = (clear_counters ? 48'd0 : disp_stall_count) + {47'd0, disp_stall};
+  assign cmpl_stall_next = (clear_counters ? 48'd0 : cmpl_stall_count) + {47'd0, cmpl_valid_q && !cmpl_ready};
 
   always_comb begin
-    packet_result = 48'd0;
-    case (entry_kind[table_head])
-      KIND_EXTRACT: packet_result = entry_value[table_head];
-      KIND_COUNTER: begin
-        case (entry_value[table_head][1:0])
-          2'd0: packet_result = cycle_next;
-          2'd1: packet_result = accept_next;
-          2'd2: packet_result = disp_stall_next;
-          default: packet_result = cmpl_stall_next;
-        endcase
-      end
-      default: packet_result = 48'd0;
+    case (out_value[1:0])
+      2'd0: counter_value = cycle_count + 48'd1;
+      2'd1: counter_value = accept_count;
+      2'd2: counter_value = disp_stall_count;
+      default: counter_value = cmpl_stall_count;
     endcase
-
-    if (entry_kind[table_head] == KIND_ILLEGAL) begin
-      packet_status = STATUS_ILLEGAL;
-    end else if ((entry_flags[table_head] & ~entry_mask[table_head]) != 4'd0) begin
-      packet_status = STATUS_FP_EXCEPTION;
-    end else begin
-      packet_status = STATUS_DONE;
-    end
-    packet = {entry_tag[table_head], packet_status, entry_flags[table_head], packet_result};
   end
 
   always_ff @(posedge clk) begin
@@ -1375,45 +1269,26 @@ module oleron_sequencer
       accept_count <= '0;
       disp_stall_count <= '0;
       cmpl_stall_count <= '0;
-      accepted_q <= 1'b0;
-      cmpl_stall_q <= 1'b0;
     end else begin
       cycle_count <= cycle_next;
       accept_count <= accept_next;
       disp_stall_count <= disp_stall_next;
       cmpl_stall_count <= cmpl_stall_next;
-      accepted_q <= cmpl_valid_q && cmpl_ready;
-      cmpl_stall_q <= cmpl_valid_q && !cmpl_ready;
     end
   end
 
-  // A skid register keeps the retire decision off the cmpl_ready pin.
-  logic out_free;
-
-  assign out_free = !cmpl_valid_q || cmpl_ready;
-
+  // completion port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmpl_valid_q <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (skid_valid) begin
-        if (out_free) begin
-          cmpl_valid_q <= 1'b1;
-          cmpl_data_q <= skid_data;
-          skid_valid <= 1'b0;
-        end
-      end else if (retire) begin
-        if (out_free) begin
-          cmpl_valid_q <= 1'b1;
-          cmpl_data_q <= packet;
-        end else begin
-          skid_valid <= 1'b1;
-          skid_data <= packet;
-        end
-      end else if (out_free) begin
-        cmpl_valid_q <= 1'b0;
-      end
+    end else if (out_free) begin
+      cmpl_valid_q <= skid_valid || retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      cmpl_data_q <= {out_packet[63:48], out_counter ? counter_value : out_packet[47:0]};
     end
   end
 

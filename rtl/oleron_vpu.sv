@@ -32,6 +32,8 @@ module oleron_vpu
   // clock and reset
   logic       core_clk;
   logic       reset_n_sync;
+  logic       unit_reset_q;
+  logic [7:0] lane_reset_q;
   logic       unit_rst_n;
   logic [7:0] lane_rst_n;
 
@@ -51,9 +53,14 @@ module oleron_vpu
 
   // One reset flop per lane so that each can be placed at its lane.
   always_ff @(posedge core_clk) begin
-    unit_rst_n <= reset_n_sync;
-    lane_rst_n <= {8{reset_n_sync}};
+    unit_reset_q <= reset_n_sync;
+    lane_reset_q <= {8{reset_n_sync}};
   end
+
+  // The synchronizer output is ANDed in so that the units and lanes are in reset
+  // from the fall of rst_n, before the reset flops have seen an edge.
+  assign unit_rst_n = unit_reset_q & reset_n_sync;
+  assign lane_rst_n = lane_reset_q & {8{reset_n_sync}};
 
   // ports driven low by the synchronized reset itself
   logic disp_ready_q;
@@ -133,9 +140,7 @@ module oleron_vpu
   logic [4:0]  head_last_cnt;
   logic [3:0]  head_mask;
   logic        head_pop;
-  logic        disp_stall_q;
-  logic        load_accept;
-  logic [5:0]  load_accept_beats;
+  logic        disp_stall;
 
   oleron_iq u_iq (
     .clk               (core_clk),
@@ -143,7 +148,7 @@ module oleron_vpu
     .disp_valid        (disp_valid),
     .disp_data         (disp_data),
     .disp_ready_q      (disp_ready_q),
-    .disp_stall_q      (disp_stall_q),
+    .disp_stall        (disp_stall),
     .head_valid        (head_valid),
     .head_kind         (head_kind),
     .head_opcode       (head_opcode),
@@ -157,9 +162,7 @@ module oleron_vpu
     .head_groups       (head_groups),
     .head_last_cnt     (head_last_cnt),
     .head_mask         (head_mask),
-    .head_pop          (head_pop),
-    .load_accept       (load_accept),
-    .load_accept_beats (load_accept_beats)
+    .head_pop          (head_pop)
   );
 
   // scoreboard
@@ -173,6 +176,7 @@ module oleron_vpu
   logic        sb_enter_store;
   logic [14:0] sb_enter_src;
   logic [2:0]  sb_enter_use;
+  logic        sb_enter_hold;
   logic        sb_retire;
   logic [5:0]  sb_read_grant;
   logic        sb_store_read_grant;
@@ -204,6 +208,7 @@ module oleron_vpu
     .enter_store        (sb_enter_store),
     .enter_src          (sb_enter_src),
     .enter_use          (sb_enter_use),
+    .enter_hold         (sb_enter_hold),
     .retire             (sb_retire),
     .read_grant         (sb_read_grant),
     .store_read_grant   (sb_store_read_grant),
@@ -324,8 +329,6 @@ module oleron_vpu
     .head_last_cnt        (head_last_cnt),
     .head_mask            (head_mask),
     .head_pop             (head_pop),
-    .load_accept          (load_accept),
-    .load_accept_beats    (load_accept_beats),
     .sb_enter             (sb_enter),
     .sb_enter_entry       (sb_enter_entry),
     .sb_enter_writer      (sb_enter_writer),
@@ -336,6 +339,7 @@ module oleron_vpu
     .sb_enter_store       (sb_enter_store),
     .sb_enter_src         (sb_enter_src),
     .sb_enter_use         (sb_enter_use),
+    .sb_enter_hold        (sb_enter_hold),
     .sb_retire            (sb_retire),
     .sb_read_grant        (sb_read_grant),
     .sb_store_read_grant  (sb_store_read_grant),
@@ -396,7 +400,6 @@ module oleron_vpu
     .load_half            (load_half),
     .ld_credit_q          (ld_credit_q),
     .st_credit_q          (st_credit_q),
-    .st_ready             (st_ready),
     .st_ready_q           (st_ready_q),
     .store_pop            (store_pop),
     .store_word           (store_word),
@@ -405,7 +408,7 @@ module oleron_vpu
     .fma_flags_q          (fma_flags_q),
     .extract_q            (extract_q),
     .extract_lane         (extract_lane),
-    .disp_stall_q         (disp_stall_q),
+    .disp_stall           (disp_stall),
     .cmpl_ready           (cmpl_ready),
     .cmpl_valid_q         (cmpl_valid_q),
     .cmpl_data_q          (cmpl_data)

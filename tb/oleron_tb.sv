@@ -9,8 +9,6 @@ module oleron_tb;
   localparam int STORE_MAX = 4096;
   localparam int SEGMENT_FIELDS = 16;
   localparam int SEGMENT_MAX = 128;
-  localparam int STORE_BUFFER = LSB_DEPTH;
-  localparam int RETURN_LINE = 64;
   localparam int RATE_MAX = 64;
   localparam int STALL_LIMIT = 3000;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
@@ -31,8 +29,8 @@ module oleron_tb;
   localparam int F_DISP_GAP = 10;
   localparam int F_CMPL_STALL = 11;
   localparam int F_LOAD_GAP = 12;
-  localparam int F_STORE_DELAY = 13;
-  localparam int F_STORE_DROP = 14;
+  localparam int F_CREDIT_DELAY = 13;
+  localparam int F_LSU_RESET = 14;
   localparam int F_FLAGS = 15;
 
   localparam int ABORT_NONE = 0;
@@ -244,21 +242,28 @@ module oleron_tb;
   logic [31:0] load_mode;
   logic [31:0] load_gap;
   longint load_start;
-  logic [31:0] store_delay;
-  logic [31:0] store_drop;
   bit junk_credits;
   int accepted_dispatches;
   int store_base_received;
+  longint lsu_release_cycle;
 
-  // counter bases, updated at resets and at presets and clears
+  // counter references
+  // A counter read offered at edge E counts the events at edges before E, and a preset
+  // or clear offered at edge P stands for every event before P. The bench numbers an
+  // event by the edge at which it samples it and sees a packet first one edge after
+  // its offer, so a read first seen in cycle c after a preset first seen in cycle p
+  // covers the events sampled in cycles p - 1 to c - 2. After a reset the reference is
+  // a range, because the internal reset ends between the rises of rst_n and ld_ready.
   longint accepted_total;
   longint disp_stalls;
   longint cmpl_stalls;
+  longint events_current [4];
+  longint events_previous [4];
   logic [47:0] preset_value;
-  longint preset_offer;
-  longint preset_accept;
-  longint clear_offer [4];
-  longint clear_accept [4];
+  longint preset_early;
+  longint preset_late;
+  longint base_low [4];
+  longint base_high [4];
   bit reset_base_pending;
 
   // throughput
@@ -297,16 +302,11 @@ module oleron_tb;
   logic [31:0] cmpl_random;
   bit cmpl_offered;
   longint cmpl_offer_cycle;
-  longint offer_snapshot [4];
+  longint offer_previous [4];
   logic [63:0] cmpl_held;
   bit cmpl_stalled;
 
-  // The packet accepted at the edge that opens the offer cycle may or may not be
-  // counted by a counter read in that cycle, so the bench takes either.
-  longint last_accept;
-  bit accept_at_offer;
-
-  function automatic longint counter_snapshot(int index);
+  function automatic longint event_count(int index);
     case (index)
       1: return accepted_total;
       2: return disp_stalls;
@@ -321,27 +321,32 @@ module oleron_tb;
     logic [47:0] distance;
     if (index == 0) begin
       distance = value - preset_value;
-      low = cmpl_offer_cycle - preset_accept - 2;
-      high = cmpl_offer_cycle - preset_offer + 1;
-    end else if (index == 1) begin
-      distance = value;
-      low = offer_snapshot[1] - clear_accept[1] - (accept_at_offer ? 1 : 0);
-      high = offer_snapshot[1] - clear_offer[1];
+      low = cmpl_offer_cycle - preset_late;
+      high = cmpl_offer_cycle - preset_early;
     end else begin
       distance = value;
-      low = offer_snapshot[index] - clear_accept[index] - 1;
-      high = offer_snapshot[index] - clear_offer[index] + 1;
+      low = offer_previous[index] - base_high[index];
+      high = offer_previous[index] - base_low[index];
     end
     if (low < 0) begin
       low = 0;
     end
     if (longint'(distance) < low || longint'(distance) > high) begin
-      fail($sformatf("completion %0d: counter %0d read %h, expected %0d to %0d above %h",
-                     position, index, value, low, high, (index == 0) ? preset_value : 48'h0));
+      if (low == high) begin
+        fail($sformatf("completion %0d: counter %0d read %h, expected %h",
+                       position, index, value, ((index == 0) ? preset_value : 48'h0) + 48'(low)));
+      end else begin
+        fail($sformatf("completion %0d: counter %0d read %h, expected %0d to %0d above %h",
+                       position, index, value, low, high, (index == 0) ? preset_value : 48'h0));
+      end
     end
   endtask
 
   always @(posedge clk) begin
+    for (int index = 1; index < 4; index++) begin
+      events_previous[index] = events_current[index];
+      events_current[index] = event_count(index);
+    end
     if (disp_valid && !disp_ready) begin
       disp_stalls++;
     end
@@ -359,9 +364,8 @@ module oleron_tb;
       if (!cmpl_offered) begin
         cmpl_offered = 1'b1;
         cmpl_offer_cycle = cycle;
-        accept_at_offer = last_accept == cycle - 1;
         for (int index = 1; index < 4; index++) begin
-          offer_snapshot[index] = counter_snapshot(index);
+          offer_previous[index] = events_previous[index];
         end
       end
       cmpl_held <= cmpl_data;
@@ -399,18 +403,17 @@ module oleron_tb;
           check_counter(kind - 1, cmpl_data[47:0], cmpl_next);
         end
 
-        // presets and clears take effect between the offer and the acceptance
+        // presets and clears act at the edge that first offered the packet
         if (event_bits[0] && cmpl_data[55:52] == 4'd0) begin
           preset_value = expected[111:64];
-          preset_offer = cmpl_offer_cycle;
-          preset_accept = cycle;
+          preset_early = cmpl_offer_cycle;
+          preset_late = cmpl_offer_cycle;
         end
         if (event_bits[1] && cmpl_data[55:52] == 4'd0) begin
           for (int index = 1; index < 4; index++) begin
-            clear_offer[index] = offer_snapshot[index];
-            clear_accept[index] = counter_snapshot(index);
+            base_low[index] = offer_previous[index];
+            base_high[index] = offer_previous[index];
           end
-          clear_accept[1] = accepted_total + 1;
         end
 
         if (rate_enable && stream[3] && stream[2:0] != 0 && rate_count[stream[2:0]] < RATE_MAX) begin
@@ -420,7 +423,6 @@ module oleron_tb;
       end
       cmpl_next++;
       accepted_total++;
-      last_accept = cycle;
       cmpl_offered = 1'b0;
     end
 
@@ -428,18 +430,41 @@ module oleron_tb;
   end
 
   // load side of the load/store unit
+  // The rate script alone sets load_pause. At that beat of a rate segment the unit
+  // waits until Oleron has drained its load buffer and returned every credit, then
+  // for load_bubble more cycles, so that the load stream sees exactly that bubble.
   logic [31:0] load_random;
   int load_credits;
   bit link_up;
+  int load_pause;
+  int load_bubble;
+  int pause_state;
+  int pause_wait;
+  bit load_link_up;
+  longint load_rise_cycle;
+  int rise_credits;
 
   always @(posedge clk) begin
     int credits;
+    bit hold;
     credits = load_credits;
     if (ld_credit && !ld_ready) begin
       fail("ld_credit while ld_ready is low");
     end
+
+    // every credit back soon after the link comes up
+    if (ld_ready && !load_link_up) begin
+      load_rise_cycle = cycle;
+      rise_credits = 0;
+    end
+    load_link_up = ld_ready;
     if (ld_credit && ld_ready) begin
       credits++;
+      rise_credits++;
+    end
+    if (ld_ready && cycle == load_rise_cycle + LSB_DEPTH + RESET_CYCLES && rise_credits < LSB_DEPTH) begin
+      fail($sformatf("%0d load credits returned in the %0d cycles after ld_ready rose",
+                     rise_credits, LSB_DEPTH + RESET_CYCLES));
     end
     if (ld_valid && ld_ready) begin
       credits--;
@@ -457,8 +482,28 @@ module oleron_tb;
     end
     load_credits = credits;
 
-    if (running && ld_ready && credits > 0 && load_sent < load_total
-        && cycle >= load_start && !chance(load_random, load_gap)) begin
+    // the gap is drawn every cycle, so that the bubble moves no later draw
+    hold = chance(load_random, load_gap);
+    if (running && rate_enable && pause_state == 0 && load_sent == load_pause) begin
+      pause_state = 1;
+    end
+    if (pause_state == 1 && credits == LSB_DEPTH) begin
+      pause_state = 2;
+      pause_wait = load_bubble;
+      $display("load beat %0d paused until cycle %0d with the load buffer empty, then %0d more",
+               load_sent, cycle, load_bubble);
+    end
+    if (pause_state == 2 && pause_wait == 0) begin
+      pause_state = 3;
+    end
+    if (pause_state == 1 || pause_state == 2) begin
+      hold = 1'b1;
+    end
+    if (pause_state == 2) begin
+      pause_wait--;
+    end
+    if (running && ld_ready && credits > 0 && load_sent < load_total && !hold
+        && cycle >= load_start) begin
       ld_valid <= 1'b1;
       ld_data <= load_beat(load_seed, load_mode, load_sent);
     end else begin
@@ -467,24 +512,33 @@ module oleron_tb;
     end
   end
 
-  // store side: a buffer that drains at random and returns each credit after a delay
+  // store side of the load/store unit
+  // Every beat is taken, and its credit goes back in the same cycle or the next. A
+  // credit pushed into the next cycle by the previous beat keeps this one in its own.
   logic [31:0] store_random;
   int store_held;
-  int store_buffered;
-  int return_line [RETURN_LINE];
   int return_ready;
+  bit credit_due;
   int store_received;
-  bit steady_ready;
+  bit lsu_up;
+  logic [31:0] credit_delay;
 
   always @(posedge clk) begin
     bit was_up;
+    bit credit_now;
     was_up = link_up;
-    link_up <= ld_ready;
+    link_up <= ld_ready && st_ready;
+    credit_now = credit_due;
+    credit_due = 1'b0;
 
     if (st_credit && ld_ready && was_up) begin
       store_held++;
     end
 
+    // A beat offered in the edge that starts a reset of both is simply dropped.
+    if (st_valid && !st_ready && rst_n && rst_previous) begin
+      fail("st_valid while st_ready is low");
+    end
     if (st_valid && st_ready) begin
       logic [263:0] expected;
       store_received++;
@@ -495,10 +549,6 @@ module oleron_tb;
         fail("store beat sent without a store credit");
       end
       store_held--;
-      store_buffered++;
-      if (store_buffered > STORE_BUFFER) begin
-        fail("store buffer overflow at the load/store unit");
-      end
       expected = store_mem[store_next];
       if (store_next >= store_end) begin
         fail($sformatf("segment %0d: unexpected store beat %h", segment, st_data));
@@ -512,46 +562,42 @@ module oleron_tb;
         end
       end
       store_next++;
+      if (credit_now || chance(store_random, credit_delay)) begin
+        credit_due = 1'b1;
+      end else begin
+        credit_now = 1'b1;
+      end
     end
-    if (store_held > STORE_BUFFER) begin
+    if (store_held > LSB_DEPTH) begin
       fail($sformatf("Oleron holds %0d store credits", store_held));
     end
 
-    // drain and schedule the credit returns
-    if (store_buffered > 0 && !chance(store_random, store_drop)) begin
-      int delay;
-      store_buffered--;
-      delay = 1 + int'(step_random(store_random) % (store_delay + 1));
-      return_line[(cycle + delay) % RETURN_LINE]++;
-    end
-    return_ready += return_line[cycle % RETURN_LINE];
-    return_line[cycle % RETURN_LINE] = 0;
-
-    // link reset: drop the buffer and the credits in flight, then return them all
-    if (!ld_ready) begin
-      store_buffered = 0;
+    // link reset: drop the credits in flight, then return the whole buffer's
+    if (!ld_ready || !st_ready) begin
       store_held = 0;
       return_ready = 0;
-      for (int index = 0; index < RETURN_LINE; index++) begin
-        return_line[index] = 0;
-      end
+      credit_now = 1'b0;
+      credit_due = 1'b0;
     end else if (!was_up) begin
-      return_ready = STORE_BUFFER;
+      return_ready = LSB_DEPTH;
     end
 
-    if (ld_ready && return_ready > 0) begin
+    if (credit_now) begin
+      st_credit <= 1'b1;
+    end else if (ld_ready && st_ready && return_ready > 0) begin
       st_credit <= 1'b1;
       return_ready--;
-    end else if (!ld_ready && !rst_n && !rst_previous && junk_credits) begin
+    end else if (!ld_ready && !rst_n && !rst_previous && junk_credits && lsu_up) begin
       st_credit <= chance(store_random, 30);
     end else begin
       st_credit <= 1'b0;
     end
-    st_ready <= steady_ready || !chance(store_random, store_drop);
   end
 
   // reset behaviour at the ports
   logic rst_previous;
+  int outstanding;
+  bit links_up;
   longint release_cycle;
   bit release_pending;
 
@@ -581,14 +627,46 @@ module oleron_tb;
       end
     end
 
-    // counter bases after a reset: zero from somewhere between the release and ld_ready
+    // Outside reset ld_ready stays up, and the queue takes words while it has room.
+    // The queue may close one entry early, because its ready is registered.
+    if (!rst_n || !rst_previous) begin
+      outstanding = 0;
+      links_up = 1'b0;
+    end else begin
+      if (links_up && !ld_ready) begin
+        fail("ld_ready fell outside a reset");
+      end
+      if (links_up && !disp_ready && outstanding < IQ_DEPTH - 1) begin
+        fail($sformatf("disp_ready low with %0d instructions in flight", outstanding));
+      end
+      if (disp_valid && disp_ready) begin
+        outstanding++;
+      end
+      if (cmpl_valid && cmpl_ready) begin
+        outstanding--;
+      end
+      if (outstanding > IQ_DEPTH + TABLE_DEPTH + 2) begin
+        fail($sformatf("%0d instructions accepted and not completed", outstanding));
+      end
+      if (ld_ready && disp_ready) begin
+        links_up = 1'b1;
+      end
+    end
+
+    // the counters start between the release and the rise of ld_ready
     if (reset_base_pending && ld_ready) begin
       reset_base_pending = 1'b0;
-      preset_accept = cycle;
+      preset_late = cycle + 1;
       for (int index = 1; index < 4; index++) begin
-        clear_accept[index] = counter_snapshot(index);
+        base_high[index] = event_count(index) + 1;
       end
-      clear_accept[1] = accepted_total;
+    end
+
+    // The load/store unit leaves its own reset no later than the rise of ld_ready, or
+    // it would miss the load credits that follow.
+    if (!lsu_up && rst_n && (ld_ready || cycle >= lsu_release_cycle)) begin
+      lsu_up = 1'b1;
+      st_ready <= 1'b1;
     end
   end
 
@@ -613,8 +691,7 @@ module oleron_tb;
     load_gap = field[F_LOAD_GAP];
     load_start = cycle + longint'(field[F_FLAGS][31:16]);
     cmpl_stall = field[F_CMPL_STALL];
-    store_delay = field[F_STORE_DELAY];
-    store_drop = field[F_STORE_DROP];
+    credit_delay = field[F_CREDIT_DELAY];
     junk_credits = field[F_FLAGS][0];
     rate_enable = field[F_FLAGS][1];
     for (int stream = 0; stream < 5; stream++) begin
@@ -631,6 +708,10 @@ module oleron_tb;
 
   task automatic apply_reset(int length);
     rst_n <= 1'b0;
+    if (field[F_LSU_RESET] != 0) begin
+      lsu_up = 1'b0;
+      st_ready <= 1'b0;
+    end
     running = 1'b0;
     disp_enable = 1'b0;
     @(posedge clk);
@@ -641,12 +722,13 @@ module oleron_tb;
       @(posedge clk);
     end
     rst_n <= 1'b1;
+    lsu_release_cycle = cycle + longint'(field[F_LSU_RESET]) - 1;
     preset_value = '0;
-    preset_offer = cycle;
-    preset_accept = cycle + RESET_CYCLES + 2;
+    preset_early = cycle + 1;
+    preset_late = cycle + 2 * RESET_CYCLES;
     for (int index = 1; index < 4; index++) begin
-      clear_offer[index] = counter_snapshot(index);
-      clear_accept[index] = counter_snapshot(index);
+      base_low[index] = event_count(index) - 1;
+      base_high[index] = event_count(index) + 2 * RESET_CYCLES;
     end
     reset_base_pending = 1'b1;
   endtask
@@ -686,6 +768,7 @@ module oleron_tb;
         end
       end
     end
+    $display("rate segment %0d busiest %0.2f pct", segment, best);
     if (test_name == "workload") begin
       $display("FIGURE chain_rate_pct %0.2f", best);
     end
@@ -724,7 +807,6 @@ module oleron_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    steady_ready = $test$plusargs("steady_ready");
     disp_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     cmpl_random = 32'h2345_6789 ^ (seed * 32'h85EB_CA6B);
     load_random = 32'h3456_789A ^ (seed * 32'hC2B2_AE35);
@@ -765,20 +847,17 @@ module oleron_tb;
     cmpl_stall = 0;
     cmpl_offer_cycle = 0;
     cmpl_held = '0;
-    accept_at_offer = 1'b0;
     store_next = 0;
     store_end = 0;
     store_base = 0;
     store_base_received = 0;
     store_received = 0;
     store_held = 0;
-    store_buffered = 0;
-    store_delay = 0;
-    store_drop = 0;
+    credit_delay = 0;
+    credit_due = 1'b0;
     return_ready = 0;
-    for (int index = 0; index < RETURN_LINE; index++) begin
-      return_line[index] = 0;
-    end
+    lsu_up = 1'b0;
+    lsu_release_cycle = 0;
     load_sent = 0;
     load_total = 0;
     load_seed = 0;
@@ -786,29 +865,43 @@ module oleron_tb;
     load_gap = 0;
     load_start = 0;
     load_credits = 0;
+    load_link_up = 1'b0;
+    load_rise_cycle = 0;
+    rise_credits = 0;
+    pause_state = 0;
+    pause_wait = 0;
+    if (!$value$plusargs("load_pause=%d", load_pause)) begin
+      load_pause = -1;
+    end
+    if (!$value$plusargs("load_bubble=%d", load_bubble)) begin
+      load_bubble = 0;
+    end
     junk_credits = 1'b0;
     rate_enable = 1'b0;
     for (int stream = 0; stream < 5; stream++) begin
       rate_count[stream] = 0;
     end
     preset_value = '0;
-    preset_offer = 0;
-    preset_accept = 0;
+    preset_early = 0;
+    preset_late = 0;
     for (int index = 0; index < 4; index++) begin
-      clear_offer[index] = 0;
-      clear_accept[index] = 0;
-      offer_snapshot[index] = 0;
+      base_low[index] = 0;
+      base_high[index] = 0;
+      events_current[index] = 0;
+      events_previous[index] = 0;
+      offer_previous[index] = 0;
     end
     reset_base_pending = 1'b0;
     release_cycle = 0;
     release_pending = 1'b0;
+    outstanding = 0;
+    links_up = 1'b0;
     segment_start = 0;
     running = 1'b0;
     disp_enable = 1'b0;
     link_up = 1'b0;
     cmpl_offered = 1'b0;
     cmpl_stalled = 1'b0;
-    last_accept = -10;
     aborted = 0;
 
     for (segment = 0; segment < SEGMENT_MAX; segment++) begin

@@ -154,19 +154,18 @@ module latency_tb;
   end
 
   // A granted read reaches the macro two edges after its grant is sampled. We time it
-  // only when it was blocked on RAW in the cycle of the write's grant (sampled at W-2),
-  // the channel had no other grant since then, and it requested in every cycle from
-  // its release to its grant. A read held back by the launch rules after its release
-  // says nothing about the write-to-read path.
+  // only when it waits on the write alone: it was blocked on RAW in the cycle of the
+  // write's grant (sampled at W-2), it requests in the next cycle (sampled at W-1), and
+  // the channel had no other grant in between. A read that the launch rules, a full
+  // slot or the read-ahead window hold back past its release is not counted.
   localparam int HISTORY = 64;
   bit blocked_history [7][HISTORY];
+  bit request_history [7][HISTORY];
   longint last_grant [7];
   bit pending_valid [2][7];
   int pending_bank [2][7];
   int pending_address [2][7];
   longint pending_previous [2][7];
-  longint pending_quiet [2][7];
-  longint last_quiet [7];
   int write_read_worst;
   int write_read_count;
   int write_read_over;
@@ -182,14 +181,15 @@ module latency_tb;
         pending_valid[0][channel] = 1'b0;
         pending_valid[1][channel] = 1'b0;
         last_grant[channel] = -1000;
-        last_quiet[channel] = -1000;
         for (int index = 0; index < HISTORY; index++) begin
           blocked_history[channel][index] = 1'b0;
+          request_history[channel][index] = 1'b0;
         end
       end
     end else begin
       for (int channel = 0; channel < 7; channel++) begin
         blocked_history[channel][edge_count % HISTORY] = blocked[channel];
+        request_history[channel][edge_count % HISTORY] = read_request[channel];
       end
 
       // reads reaching the macros at this edge
@@ -210,7 +210,7 @@ module latency_tb;
           latency = int'(edge_count - written);
           if (latency < HISTORY - 2 && written - 2 > pending_previous[1][channel]
               && blocked_history[channel][(written - 2) % HISTORY]
-              && pending_quiet[1][channel] < written - 1) begin
+              && request_history[channel][(written - 1) % HISTORY]) begin
             write_read_count++;
             if (latency > write_read_worst) begin
               write_read_worst = latency;
@@ -237,15 +237,10 @@ module latency_tb;
         pending_bank[1][channel] = pending_bank[0][channel];
         pending_address[1][channel] = pending_address[0][channel];
         pending_previous[1][channel] = pending_previous[0][channel];
-        pending_quiet[1][channel] = pending_quiet[0][channel];
         pending_valid[0][channel] = read_grant[channel] && read_chained[channel];
         pending_bank[0][channel] = int'(read_bank[3 * channel +: 3]);
         pending_address[0][channel] = int'(read_address[6 * channel +: 6]);
         pending_previous[0][channel] = last_grant[channel];
-        pending_quiet[0][channel] = last_quiet[channel];
-        if (!read_request[channel]) begin
-          last_quiet[channel] = edge_count;
-        end
         if (read_grant[channel]) begin
           last_grant[channel] = edge_count;
         end

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/verif/latency
+out=build/verif2/latency
 mkdir -p "$out"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \

@@ -1,0 +1,138 @@
+# Oleron-VPU implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := lane
+
+export FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+export FLOW_THREADS := 6
+
+include flow/common/platform.mk
+include flow/common/stamp.mk
+include flow/lane/config.mk
+-include flow/top/top.mk
+
+OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl
+
+.PHONY: setup test-withdrawn lane lane-synth lane-floorplan lane-pdn lane-place lane-cells lane-image \
+  check-floorplan test-floorplan clean-lane FORCE
+FORCE:
+
+# platform copy without the withdrawn register file
+
+setup: $(PLATFORM_STAMP)
+
+$(FLOW_BUILD)/setup.sha: FORCE
+	$(call stamp,scripts/setup_platform.sh,$(FLOW_HOME))
+
+$(PLATFORM_STAMP): $(FLOW_BUILD)/setup.sha
+	sh scripts/setup_platform.sh $(PLATFORM_DIR) | tee $(FLOW_BUILD)/setup.log
+	cp $< $@
+
+# The withdrawn 128x64 shape must stop synthesis, and the 64x64 case must
+# go on through synthesis and a floorplan.
+WITHDRAWN_DIR := $(FLOW_BUILD)/withdrawn
+macro_env = MACROS="$(1)" MACRO_LIBS="$(LIB_DIR)/$(1).lib" FAST_MACRO_LIBS="$(LIB_DIR)/$(1).fast.lib" \
+  MACRO_LEFS="$(PLATFORM_DIR)/lef/$(1).lef"
+test-withdrawn: export DESIGN := withdrawn_case
+test-withdrawn: export CLOCK_PERIOD_PS := 1250
+test-withdrawn: export MAX_ROUTING_LAYER := M6
+test-withdrawn: $(PLATFORM_STAMP)
+	rm -rf $(WITHDRAWN_DIR)
+	mkdir -p $(WITHDRAWN_DIR)/128x64 $(WITHDRAWN_DIR)/64x64
+	! STAGE_DIR=$(WITHDRAWN_DIR)/128x64 $(call macro_env,fakeregfile_128x64) \
+	  VERILOG_FILES=tests/cases/withdrawn/regfile_128x64.sv \
+	  yosys -c flow/common/synth.tcl -l $(WITHDRAWN_DIR)/128x64/synth.log > /dev/null
+	grep "ERROR.*fakeregfile_128x64" $(WITHDRAWN_DIR)/128x64/synth.log
+	STAGE_DIR=$(WITHDRAWN_DIR)/64x64 $(call macro_env,fakeregfile_64x64) \
+	  VERILOG_FILES=tests/cases/withdrawn/regfile_64x64.sv \
+	  yosys -c flow/common/synth.tcl -l $(WITHDRAWN_DIR)/64x64/synth.log > /dev/null
+	STAGE_DIR=$(WITHDRAWN_DIR)/64x64 $(call macro_env,fakeregfile_64x64) \
+	  $(OPENROAD) tests/cases/withdrawn/floorplan.tcl 2>&1 | grep -E "withdrawn_case|macros:|Error"
+	@echo "test-withdrawn: 128x64 stops synthesis, 64x64 is floorplanned"
+
+# lane stages: synthesis, floorplan, grid and pins, global placement, buffering
+
+$(LANE_DIR)/%: export DESIGN := $(LANE_DESIGN)
+$(LANE_DIR)/%: export STAGE_DIR := $(LANE_DIR)
+$(LANE_DIR)/%: export MACROS := $(LANE_MACROS)
+$(LANE_DIR)/%: export NETLIST := $(LANE_DIR)/synth.v
+$(LANE_DIR)/%: export FLOW_SDC := $(LANE_FLOW_SDC)
+$(LANE_DIR)/%: export VERILOG_FILES := $(LANE_VERILOG_FILES)
+$(LANE_DIR)/%: export CLOCK_PERIOD_PS := $(LANE_CLOCK_PERIOD_PS)
+$(LANE_DIR)/%: export TOP_PARAMS := $(LANE_TOP_PARAMS)
+$(LANE_DIR)/%: export MAX_ROUTING_LAYER := $(LANE_MAX_ROUTING_LAYER)
+export LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
+  LANE_MACRO_HALO LANE_M5_PITCH LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS
+
+lane: lane-place
+lane-synth: $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/floorplan.odb
+lane-pdn: $(LANE_DIR)/pdn.odb
+lane-place: $(LANE_DIR)/place.odb
+
+$(LANE_DIR)/synth.sha: FORCE
+	$(call stamp,$(LANE_VERILOG_FILES) flow/common/synth.tcl $(PLATFORM_STAMP),\
+	  $(LANE_CLOCK_PERIOD_PS) $(LANE_TOP_PARAMS) $(VT_LIST) $(DONT_USE_CELLS))
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sha $(PLATFORM_STAMP)
+	yosys -c flow/common/synth.tcl -l $(LANE_DIR)/synth.log > /dev/null
+	@tail -n 3 $(LANE_DIR)/synth_stat.txt
+
+$(LANE_DIR)/floorplan.sha: FORCE
+	$(call stamp,$(LANE_DIR)/synth.sha $(COMMON_TCL) flow/lane/floorplan.tcl $(LANE_SDC_FILES),\
+	  $(LANE_UTILIZATION) $(LANE_PIN_CHANNEL) $(LANE_PAIR_GAP) $(LANE_ROW_EDGE) \
+	  $(LANE_CORE_MARGIN) $(LANE_MACRO_HALO))
+
+$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.sha $(LANE_DIR)/synth.v
+	$(OPENROAD) flow/lane/floorplan.tcl 2>&1 | tee $(LANE_DIR)/floorplan.log
+
+$(LANE_DIR)/pdn.sha: FORCE
+	$(call stamp,$(LANE_DIR)/floorplan.sha flow/lane/pdn.tcl,\
+	  $(LANE_M5_PITCH) $(LANE_M6_PITCH) $(LANE_PIN_ORDER))
+
+$(LANE_DIR)/pdn.odb: $(LANE_DIR)/pdn.sha $(LANE_DIR)/floorplan.odb
+	$(OPENROAD) flow/lane/pdn.tcl 2>&1 | grep -v PPL-0070 | tee $(LANE_DIR)/pdn.log
+
+$(LANE_DIR)/global_place.sha: FORCE
+	$(call stamp,$(LANE_DIR)/pdn.sha flow/lane/place.tcl,\
+	  $(LANE_PLACE_DENSITY) $(LANE_SCAN_COLUMNS) $(LANE_MAX_ROUTING_LAYER))
+
+$(LANE_DIR)/global_place.odb: $(LANE_DIR)/global_place.sha $(LANE_DIR)/pdn.odb
+	$(OPENROAD) flow/lane/place.tcl 2>&1 | tee $(LANE_DIR)/global_place.log
+
+$(LANE_DIR)/place.sha: FORCE
+	$(call stamp,$(LANE_DIR)/global_place.sha flow/lane/resize.tcl)
+
+$(LANE_DIR)/place.odb: $(LANE_DIR)/place.sha $(LANE_DIR)/global_place.odb
+	$(OPENROAD) flow/lane/resize.tcl 2>&1 | tee $(LANE_DIR)/place.log
+
+# picture of the placed lane
+lane-image: $(LANE_DIR)/place.png
+$(LANE_DIR)/place.png: $(LANE_DIR)/place.odb flow/common/image.py
+	IMAGE_DEF=$(LANE_DIR)/place.def IMAGE_PNG=$@ IMAGE_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  klayout -zz -r flow/common/image.py
+
+# cell count, flops and area of the synthesized lane
+lane-cells: $(LANE_DIR)/synth.v
+	@awk '/ cells$$/ {print "cells, macros included: " $$1} /Chip area/ {print "area, macros included: " $$NF " um2"}' \
+	  $(LANE_DIR)/synth_stat.txt
+	@echo "flops: $$(grep -c '^ *DFFHQN' $(LANE_DIR)/synth.v)"
+	@echo "macros: $$(grep -c '^ *fakeregfile_' $(LANE_DIR)/synth.v)"
+	@echo "SLVT cells: $$(grep -c '^ *[A-Za-z0-9]*_ASAP7_75t_SL ' $(LANE_DIR)/synth.v)"
+
+# floorplan and scan targets on the placed lane
+check-floorplan: $(LANE_DIR)/place.odb
+	CHECK_LEVEL=lane CHECK_ODB=$(LANE_DIR)/place.odb $(OPENROAD) tests/floorplan/check.tcl
+
+# the check must fail on a lane with a turned macro
+test-floorplan: $(LANE_DIR)/place.odb
+	mkdir -p $(LANE_DIR)/turned
+	CHECK_ODB=$(LANE_DIR)/place.odb TURNED_ODB=$(LANE_DIR)/turned/place.odb \
+	  $(OPENROAD) tests/floorplan/turn_macro.tcl
+	! CHECK_LEVEL=lane CHECK_ODB=$(LANE_DIR)/turned/place.odb $(OPENROAD) tests/floorplan/check.tcl
+
+clean-lane:
+	rm -rf $(LANE_DIR)

@@ -1,0 +1,344 @@
+# Procedures shared by the stages of every level
+
+proc stage_path {name} {
+  return [file join $::env(STAGE_DIR) $name]
+}
+
+proc save_stage {name} {
+  write_db [stage_path $name.odb]
+  puts "saved [stage_path $name.odb]"
+}
+
+# Read an SDC and stop on any name that matches nothing. OpenSTA only
+# warns about those, so the read is captured and searched.
+proc read_checked_sdc {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  set unmatched [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)} $log]
+  if {$unmatched > 0} {
+    error "$sdc: $unmatched constraint(s) name an object that does not exist"
+  }
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
+    -multiple_clock
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {[string trim $log] ne ""} {
+    error "check_setup reports unconstrained or unclocked logic"
+  }
+  puts "constraints: every endpoint constrained, every register clocked"
+}
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# A macro is legal when it is placed and fixed, lies inside the core, sits
+# on the manufacturing grid and overlaps no other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros [block_macros]
+  set errors {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend errors "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+          || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend errors "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend errors "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst || [$other getName] < $name} {
+        continue
+      }
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] \
+            && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        lappend errors "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $errors] > 0} {
+    error "illegal macros:\n[join $errors \n]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# Every supply pin of every instance must be on a supply net, and each
+# supply net must reach its pins through the grid.
+proc check_supplies {nets} {
+  set block [ord::get_db_block]
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        incr loose
+        if {$loose <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "$loose supply pins are not on a supply net"
+  }
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net -error_file [stage_path $net.grid.rpt]} message]} {
+      error "supply net $net is not connected: $message"
+    }
+  }
+  puts "supplies: every supply pin connected, grid of $nets checked"
+}
+
+# Pins named in order, spread evenly along one edge on the tracks of a
+# layer, skipping tracks that a supply strap of that layer covers.
+proc place_edge_pins {pins edge layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set die [$block getDieArea]
+  set width [$layer getWidth]
+  set spacing [$layer getSpacing]
+  set depth [expr {4 * $width}]
+
+  set grid [$block findTrackGrid $layer]
+  if {$edge eq "north" || $edge eq "south"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne $layer} {
+          continue
+        }
+        if {$edge eq "north" || $edge eq "south"} {
+          lappend blocked [list [$wire xMin] [$wire xMax]]
+        } else {
+          lappend blocked [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+  }
+
+  set free {}
+  set margin [expr {$width / 2 + $spacing}]
+  foreach track $tracks {
+    set clear 1
+    foreach span $blocked {
+      if {$track + $margin > [lindex $span 0] && $track - $margin < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $track
+    }
+  }
+
+  set count [llength $pins]
+  if {$count > [llength $free]} {
+    error "$count pins but only [llength $free] free $layer_name tracks on the $edge edge"
+  }
+  set step [expr {double([llength $free]) / $count}]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach pin $pins {
+    set track [lindex $free [expr {int(($index + 0.5) * $step)}]]
+    set along [expr {double($track) / $dbu}]
+    switch $edge {
+      north {set location [list $along [expr {double([$die yMax]) / $dbu}]]}
+      south {set location [list $along [expr {double([$die yMin]) / $dbu}]]}
+      east {set location [list [expr {double([$die xMax]) / $dbu}] $along]}
+      west {set location [list [expr {double([$die xMin]) / $dbu}] $along]}
+    }
+    place_pin -pin_name $pin -layer $layer_name -location $location \
+      -pin_size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]] \
+      -force_to_die_boundary
+    incr index
+  }
+  puts "pins: $count on $layer_name along the $edge edge, [llength $free] free tracks"
+}
+
+# Bus ports in bit order, each bus from bit 0 upwards
+proc ordered_ports {patterns} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend names [$bterm getName]
+  }
+  set ordered {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach name $names {
+      if {[string match $pattern $name] && $name ni $ordered} {
+        set base $name
+        set bit 0
+        regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
+        lappend matched [list $name $base $bit]
+      }
+    }
+    if {[llength $matched] == 0} {
+      error "no port matches $pattern"
+    }
+    foreach entry [lsort -index 1 [lsort -integer -index 2 $matched]] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  return $ordered
+}
+
+# Replace every DFFHQN flop by the SDFH of the same drive and Vt, keeping
+# its name and nets. scan_replace crashes on this kit, and swapMaster
+# refuses masters with more pins, so each flop is rebuilt.
+proc swap_scan_flops {scan_prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+      continue
+    }
+    set scan_master [$db findMaster ${scan_prefix}x${drive}_$suffix]
+    if {$scan_master eq "NULL"} {
+      error "no scan flop for $master_name"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to $scan_prefix"
+}
+
+# Stitch the scan flops into one chain for each scan_in[i] and scan_out[i]
+# pair. The flops are split west to east into equal strips, and each strip
+# is walked in an even number of columns, down and up in turn, so that its
+# chain starts and ends at the north edge where both ports are.
+proc stitch_scan_chains {chains columns} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "" && [$inst findITerm SI] ne "NULL" \
+          && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set count [llength $flops]
+  if {$count < $chains} {
+    error "only $count scan flops for $chains chains"
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set strip [lrange $flops $first $last]
+
+    # walk the strip's columns
+    set size [llength $strip]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set part [lrange $strip [expr {$column * $size / $columns}] \
+        [expr {($column + 1) * $size / $columns - 1}]]
+      if {$column % 2 == 0} {
+        set part [lsort -integer -decreasing -index 2 $part]
+      } else {
+        set part [lsort -integer -index 2 $part]
+      }
+      lappend order {*}$part
+    }
+
+    # scan_in, flop to flop through QN, scan_out
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$out getNet]
+    $out disconnect
+    $out connect $previous
+    remove_dead_net $old
+    lappend lengths [llength $order]
+  }
+  puts "scan: $chains chains of [join $lengths {, }] flops"
+}
+
+# A net left with drivers only loses them and itself, as a scan output's
+# former tie does.
+proc remove_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set net_name [$net getName]
+  foreach inst $drivers {
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set busy 1
+      }
+    }
+    if {!$busy} {
+      delete_instance [sta::find_instance [$inst getName]]
+    }
+  }
+  delete_net [sta::find_net $net_name]
+}

@@ -1,0 +1,37 @@
+# oleron_lane settings, by stage
+
+LANE_DESIGN = oleron_lane
+LANE_DIR = $(FLOW_BUILD)/lane
+LANE_MACROS = fakeregfile_64x64
+
+# synthesis
+LANE_VERILOG_FILES = rtl/oleron_pkg.sv rtl/oleron_lane.sv $(sort $(wildcard rtl/oleron_lane_*.sv)) \
+  $(sort $(wildcard rtl/oleron_fma*.sv)) rtl/oleron_int_alu.sv rtl/oleron_regfile_bank.sv \
+  rtl/oleron_clock_gate.sv
+LANE_CLOCK_PERIOD_PS = 1250
+LANE_TOP_PARAMS =
+
+# constraints: one flow SDC with scan_en free, and one per sign-off mode
+LANE_FLOW_SDC = flow/lane/oleron_lane.flow.sdc
+LANE_MODE_SDCS = flow/lane/oleron_lane.func.sdc flow/lane/oleron_lane.shift.sdc
+LANE_SDC_FILES = $(LANE_FLOW_SDC) $(LANE_MODE_SDCS) flow/lane/oleron_lane.ports.sdc
+
+# floorplan
+LANE_UTILIZATION = 54
+LANE_PIN_CHANNEL = 9.0
+LANE_PAIR_GAP = 4.0
+LANE_ROW_EDGE = 1.5
+LANE_CORE_MARGIN = 1.08
+LANE_MACRO_HALO = 1.0
+
+# power grid and pins
+LANE_M5_PITCH = 5.4
+LANE_M6_PITCH = 5.4
+LANE_PIN_ORDER = cmd_* clk rst_n lane_id* scan_en scan_in* scan_out* ld_data* st_data* sts_*
+
+# routing layers, M1 to M6
+LANE_MAX_ROUTING_LAYER = M6
+
+# placement
+LANE_PLACE_DENSITY = 0.65
+LANE_SCAN_COLUMNS = 8

@@ -1,0 +1,39 @@
+# oleron_vpu settings, by stage
+
+TOP_DESIGN = oleron_vpu
+TOP_DIR ?= build/flowtop/top
+
+# synthesis: the top's own units, with each lane a black box
+TOP_VERILOG_FILES = rtl/oleron_pkg.sv rtl/oleron_vpu.sv rtl/oleron_iq.sv rtl/oleron_sequencer.sv \
+  rtl/oleron_scoreboard.sv rtl/oleron_arbiter.sv rtl/oleron_clock_mux.sv rtl/oleron_reset_sync.sv \
+  rtl/oleron_clock_gate.sv
+TOP_CLOCK_PERIOD_PS = 1250
+
+# hardened lanes: abstract and timing views
+TOP_MACROS = oleron_lane
+TOP_LANE_LEF ?= $(FLOW_BUILD)/lane/oleron_lane.lef
+TOP_LANE_LIB ?= $(FLOW_BUILD)/lane/oleron_lane.slow.lib
+TOP_LANE_FAST_LIB ?= $(FLOW_BUILD)/lane/oleron_lane.fast.lib
+
+# constraints: one flow SDC with scan_en and scan_mode free, and one per sign-off mode
+TOP_FLOW_SDC = flow/top/oleron_vpu.flow.sdc
+TOP_MODE_SDCS = flow/top/oleron_vpu.func.sdc flow/top/oleron_vpu.shift.sdc
+
+# floorplan: lane channels and the north strip
+TOP_CHANNEL_LIMIT = 12.0
+TOP_STRIP_UTILIZATION = 40
+TOP_MAX_ASPECT = 2.1
+TOP_MARGIN_X = 4.32
+TOP_MARGIN_Y = 2.16
+TOP_LANE_HALO = 0.54
+
+# pins and package bumps
+TOP_PINS = flow/top/pins.tsv
+TOP_BUMP_PITCH = 50.0
+TOP_BUMP_PAD = 16.0
+
+# placement
+TOP_PLACE_DENSITY = 0.50
+
+# routing: signals on M2 to M7, M8 and M9 for the grid alone
+TOP_MAX_ROUTING_LAYER = M7

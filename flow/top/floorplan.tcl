@@ -1,0 +1,96 @@
+# oleron_vpu floorplan: outline from the lane abstract, lanes in two rows, pins and taps
+
+source flow/common/setup.tcl
+read_views
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+finish_setup
+read_checked_sdc $::env(FLOW_SDC)
+
+# scan flops first, so that the strip is judged with them
+swap_scan_flops SDFH
+
+# lane outline, by query
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lanes [block_macros]
+set lane_masters [lsort -unique [lmap inst $lanes {[$inst getMaster] getName}]]
+if {[llength $lanes] != 8 || [llength $lane_masters] != 1} {
+  error "expected 8 copies of one lane, found [llength $lanes] of $lane_masters"
+}
+set lane [[lindex $lanes 0] getMaster]
+set lane_width [expr {double([$lane getWidth]) / $dbu}]
+set lane_height [expr {double([$lane getHeight]) / $dbu}]
+
+# Lane columns step on 0.432 um, which both the site (0.054) and the M5 pitch
+# (0.048) divide, so every lane lands its pins on the top's own M5 tracks.
+set column_step 0.432
+set row_height 0.27
+set limit $::env(TOP_CHANNEL_LIMIT)
+set pitch_x [expr {floor(($lane_width + $limit) / $column_step + 1e-6) * $column_step}]
+set pitch_y [expr {floor(($lane_height + $limit) / $row_height + 1e-6) * $row_height}]
+
+# cell area, scan flops included
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# The strip takes the rows that the top's cells need at the strip
+# utilization, or more where the outline would otherwise be wider than the
+# aspect limit.
+set margin_x $::env(TOP_MARGIN_X)
+set margin_y $::env(TOP_MARGIN_Y)
+set core_width [expr {3 * $pitch_x + $lane_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set cell_rows [expr {int(ceil($cell_area / ($::env(TOP_STRIP_UTILIZATION) / 100.0) / $core_width / $row_height))}]
+set lowest_die [expr {$die_width / $::env(TOP_MAX_ASPECT)}]
+set aspect_rows [expr {int(ceil(($lowest_die - 2 * $margin_y - $pitch_y - $lane_height) / $row_height))}]
+set strip_rows [expr {max($cell_rows, $aspect_rows)}]
+set strip_height [expr {$strip_rows * $row_height}]
+set core_height [expr {$pitch_y + $lane_height + $strip_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+puts [format "outline: lane %.3f x %.3f um, channels %.3f and %.3f um" \
+  $lane_width $lane_height [expr {$pitch_x - $lane_width}] [expr {$pitch_y - $lane_height}]]
+puts [format "outline: strip of %d rows (%.2f um): %d for %.1f um2 of cells at %s%%, %d for %s:1" \
+  $strip_rows $strip_height $cell_rows $cell_area $::env(TOP_STRIP_UTILIZATION) $aspect_rows \
+  $::env(TOP_MAX_ASPECT)]
+puts [format "outline: die %.3f x %.3f um (%.2f:1), cells %.1f%% of the strip" \
+  $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {100.0 * $cell_area / ($core_width * $strip_height)}]]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Lane k stands in column k mod 4 and row k div 4, row 0 under the strip.
+# Every lane keeps R0, so all pins face north: the north row's toward the
+# strip and the south row's toward the row channel.
+set core [$block getCoreArea]
+foreach inst $lanes {
+  if {![regexp {^u_lane([0-7])$} [$inst getName] -> k]} {
+    error "hardened block [$inst getName] is not a lane"
+  }
+  set column [expr {$k % 4}]
+  set row [expr {$k / 4}]
+  set x [expr {double([$core xMin]) / $dbu + $column * $pitch_x}]
+  set y [expr {double([$core yMin]) / $dbu + (1 - $row) * $pitch_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus LOCKED
+  puts [format "lane %d: column %d, row %d at %.3f %.3f" $k $column $row $x $y]
+}
+check_macros
+
+source flow/top/pins.tcl
+
+# Rows are cut around the lanes, and the halo keeps cells off their edges.
+set halo $::env(TOP_LANE_HALO)
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+save_stage floorplan

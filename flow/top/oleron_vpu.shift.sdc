@@ -1,0 +1,55 @@
+# Oleron-VPU top, scan shift mode (ps, fF)
+
+# clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 35 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Shift mode: the clock mux passes scan_clk and the synchronized reset is held off.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register-file macro has only a typical view, so it gets 10%. It is seen
+# only in a flat session, because a hardened lane hides it behind its own view.
+if {[llength [get_lib_cells -quiet */fakeregfile_64x64]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+}
+
+# Every port keeps a budget at the tester's shift clock, a fifth of its period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# functional links
+set link_inputs [get_ports {disp_valid disp_data[*] cmpl_ready ld_valid ld_data[*] st_ready st_credit}]
+set link_outputs [get_ports {disp_ready cmpl_valid cmpl_data[*] ld_ready ld_credit st_valid st_data[*]}]
+set_input_delay {*}$outside -max 2000 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 2000 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# scan
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$outside -max 2000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# reset
+# rst_n is asynchronous and enters only the reset synchronizer, so we bound its
+# wire to the first stage instead of giving it a budget, and drop the hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizer's first stage may go metastable on release, so no hold or
+# removal check from rst_n applies.
+set_false_path -hold -from [get_ports rst_n]

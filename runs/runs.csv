@@ -1,0 +1,9 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane_synth_lsb8,uncommitted,synthesis,,,,,,4322.1
+lane_synth_lsb16,uncommitted,synthesis,,,,,,4503.4
+lane_synth_lsb24,uncommitted,synthesis,,,,,,4724.0
+lane_place_scan_en,uncommitted,placement,-196.5,-53544.1,-1.3,,,4906.3
+lane_place_multicycle,uncommitted,placement,246.2,0.0,-0.5,,,4907.0
+lane_place_rtl_update,uncommitted,placement,276.1,0.0,1.0,0,,4860.4
+lane_floorplan_turned_macro,uncommitted,floorplan check (3 items fail as intended),,,,,,
+lane_place_rtl_update2,uncommitted,placement,269.4,0.0,0.9,,,4887.8
