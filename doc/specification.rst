@@ -136,8 +136,10 @@ Load and store streams
 Both links carry one 256-bit beat per cycle, lane ``k`` on bits ``[32k+31:32k]``, and
 both are credited. The top registers every beat at its port, and each lane buffers
 ``LSB_DEPTH`` beats for loads and as many for stores. ``LSB_DEPTH`` moves the lane's
-size more than anything else. It is planned at 16 and will be set from the first
-synthesis within 8 to 24, so one beat per cycle must hold at 8.
+size more than anything else. The first synthesis gave 17,712 cells per lane at a
+depth of 8, 17,911 at 16 and 19,015 at 24 (runs, lane cell count), all short of the
+planned 28,000, so ``LSB_DEPTH`` is set to 24, the nearest. One beat per cycle must
+still hold at every depth from 8 to 24.
 
 Oleron returns a load credit when it grants the bank write that frees the entry, not
 when the entry is free. The count below follows the timing of the Oleron-VPU interface
@@ -237,9 +239,9 @@ Levels and names
 ==============  ===============  ========================  ======  =========================
 level           module           sign-off configuration    copies  planned cells
 ==============  ===============  ========================  ======  =========================
-lane partition  ``oleron_lane``  signoff/oleron_lane.toml  8       about 28,000 each
-top             ``oleron_vpu``   signoff/oleron_vpu.toml   1       about 16,000 of its own,
-                                                                   about 240,000 placed
+lane partition  ``oleron_lane``  signoff/oleron_lane.toml  8       about 19,000 each
+top             ``oleron_vpu``   signoff/oleron_vpu.toml   1       about 21,600 of its own,
+                                                                   about 175,000 in all
 ==============  ===============  ========================  ======  =========================
 
 The lane is hardened once and placed eight times. Its ports are listed in the
@@ -248,9 +250,16 @@ Oleron-VPU interface (Lane ports). Every lane signal pin is on M5 along its nort
 Floorplan
 ---------
 
-The lane figures below are planned ones (4,700 µm² of cells for 28,000 cells, and the
-eight macros). They will be replaced by the measured ones from the first synthesis, and
-both outlines are fixed at RTL freeze.
+The requirements planned 28,000 cells per lane and 16,000 for the top, about 240,000
+in all. Trial synthesis gives about 19,000 per lane (about 2,900 µm² of cells with
+scan flops, against the planned 4,700) and about 21,600 for the top's own logic, so
+the planned size is corrected to about 175,000 cells before placement. No logic is
+added to reach the old figure. The derivation below still shows the planned figures,
+and the measured outlines are in the run records (lane floorplan, top floorplan).
+The smaller lane keeps the 117 µm width of its macro row and is about 78 µm high, so
+the top is about 524 x 250 µm and holds its 2.1 aspect with a taller north strip, which
+also carries the command fan-out buffers and the south-row data routes. Both outlines
+are fixed at RTL freeze.
 
 A macro is 8.36 x 28.0 µm, so the eight take 1,873 µm². With 4,700 µm² of cells a lane
 needs 6,573 µm², which at 54% utilization is about 12,170 µm². The macros stand in one

@@ -2,7 +2,7 @@
 package oleron_pkg;
 
   // buffer depth per lane, in beats
-  parameter int LSB_DEPTH = 16;
+  parameter int LSB_DEPTH = 24;
   parameter int LSB_WORDS = LSB_DEPTH / 2;
 
   parameter int FMA_LATENCY = 4;

@@ -1249,10 +1249,21 @@ module oleron_sequencer
 
   assign cycle_next = preset_cycles ? out_value : cycle_count + 48'd1;
   // A clear leaves the event of its own cycle counted, because a read counts the
-  // events sampled at edges before its own.
-  assign accept_next = (clear_counters ? 48'd0 : accept_count) + {47'd0, cmpl_valid_q && cmpl_ready};
-  assign disp_stall_next = (clear_counters ? 48'd0 : disp_stall_count) + {47'd0, disp_stall};
-  assign cmpl_stall_next = (clear_counters ? 48'd0 : cmpl_stall_count) + {47'd0, cmpl_valid_q && !cmpl_ready};
+  // events sampled at edges before its own. The events come from pins late in the
+  // cycle, so they only select between precomputed values.
+  logic accept_event;
+  logic cmpl_stall_event;
+
+  assign accept_event = cmpl_valid_q && cmpl_ready;
+  assign cmpl_stall_event = cmpl_valid_q && !cmpl_ready;
+
+  assign cycle_next = preset_cycles ? out_value : cycle_count + 48'd1;
+  assign accept_next = clear_counters ? {47'd0, accept_event}
+                       : accept_event ? accept_count + 48'd1 : accept_count;
+  assign disp_stall_next = clear_counters ? {47'd0, disp_stall}
+                           : disp_stall ? disp_stall_count + 48'd1 : disp_stall_count;
+  assign cmpl_stall_next = clear_counters ? {47'd0, cmpl_stall_event}
+                           : cmpl_stall_event ? cmpl_stall_count + 48'd1 : cmpl_stall_count;
 
   always_comb begin
     case (out_value[1:0])

@@ -482,7 +482,7 @@ module oleron_tb;
     end
     load_credits = credits;
 
-    // the gap is drawn every cycle, so that the bubble moves no later draw
+    // draw the gap every cycle, so that a pause shifts no later draw
     hold = chance(load_random, load_gap);
     if (running && rate_enable && pause_state == 0 && load_sent == load_pause) begin
       pause_state = 1;
@@ -513,8 +513,8 @@ module oleron_tb;
   end
 
   // store side of the load/store unit
-  // Every beat is taken, and its credit goes back in the same cycle or the next. A
-  // credit pushed into the next cycle by the previous beat keeps this one in its own.
+  // Every beat is taken, and its credit goes back in the same cycle or the next. When
+  // the previous beat's credit is already due in this cycle, this one takes the next.
   logic [31:0] store_random;
   int store_held;
   int return_ready;
@@ -627,8 +627,7 @@ module oleron_tb;
       end
     end
 
-    // Outside reset ld_ready stays up, and the queue takes words while it has room.
-    // The queue may close one entry early, because its ready is registered.
+    // outside reset ld_ready stays up, and the queue takes words while it has room
     if (!rst_n || !rst_previous) begin
       outstanding = 0;
       links_up = 1'b0;
@@ -636,7 +635,7 @@ module oleron_tb;
       if (links_up && !ld_ready) begin
         fail("ld_ready fell outside a reset");
       end
-      if (links_up && !disp_ready && outstanding < IQ_DEPTH - 1) begin
+      if (links_up && !disp_ready && outstanding < IQ_DEPTH) begin
         fail($sformatf("disp_ready low with %0d instructions in flight", outstanding));
       end
       if (disp_valid && disp_ready) begin
