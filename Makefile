@@ -17,6 +17,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl
 
 .PHONY: setup test-withdrawn lane lane-synth lane-floorplan lane-pdn lane-place lane-cells lane-image \
+  lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-signoff \
   check-floorplan test-floorplan clean-lane FORCE
 FORCE:
 
@@ -65,7 +66,8 @@ $(LANE_DIR)/%: export CLOCK_PERIOD_PS := $(LANE_CLOCK_PERIOD_PS)
 $(LANE_DIR)/%: export TOP_PARAMS := $(LANE_TOP_PARAMS)
 $(LANE_DIR)/%: export MAX_ROUTING_LAYER := $(LANE_MAX_ROUTING_LAYER)
 export LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
-  LANE_MACRO_HALO LANE_M5_PITCH LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS
+  LANE_MACRO_HALO LANE_M5_PITCH LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
+  LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_LAYER_ADJUSTMENT LANE_FILL_CELLS
 
 lane: lane-place
 lane-synth: $(LANE_DIR)/synth.v
@@ -73,11 +75,13 @@ lane-floorplan: $(LANE_DIR)/floorplan.odb
 lane-pdn: $(LANE_DIR)/pdn.odb
 lane-place: $(LANE_DIR)/place.odb
 
+# Each stage names the database before it ahead of its own stamp, so that
+# the stamps along the chain are renewed in order in a single run.
 $(LANE_DIR)/synth.sha: FORCE
 	$(call stamp,$(LANE_VERILOG_FILES) flow/common/synth.tcl $(PLATFORM_STAMP),\
 	  $(LANE_CLOCK_PERIOD_PS) $(LANE_TOP_PARAMS) $(VT_LIST) $(DONT_USE_CELLS))
 
-$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sha $(PLATFORM_STAMP)
+$(LANE_DIR)/synth.v: $(PLATFORM_STAMP) $(LANE_DIR)/synth.sha
 	yosys -c flow/common/synth.tcl -l $(LANE_DIR)/synth.log > /dev/null
 	@tail -n 3 $(LANE_DIR)/synth_stat.txt
 
@@ -86,28 +90,87 @@ $(LANE_DIR)/floorplan.sha: FORCE
 	  $(LANE_UTILIZATION) $(LANE_PIN_CHANNEL) $(LANE_PAIR_GAP) $(LANE_ROW_EDGE) \
 	  $(LANE_CORE_MARGIN) $(LANE_MACRO_HALO))
 
-$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.sha $(LANE_DIR)/synth.v
+$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.sha
 	$(OPENROAD) flow/lane/floorplan.tcl 2>&1 | tee $(LANE_DIR)/floorplan.log
 
 $(LANE_DIR)/pdn.sha: FORCE
 	$(call stamp,$(LANE_DIR)/floorplan.sha flow/lane/pdn.tcl,\
 	  $(LANE_M5_PITCH) $(LANE_M6_PITCH) $(LANE_PIN_ORDER))
 
-$(LANE_DIR)/pdn.odb: $(LANE_DIR)/pdn.sha $(LANE_DIR)/floorplan.odb
+$(LANE_DIR)/pdn.odb: $(LANE_DIR)/floorplan.odb $(LANE_DIR)/pdn.sha
 	$(OPENROAD) flow/lane/pdn.tcl 2>&1 | grep -v PPL-0070 | tee $(LANE_DIR)/pdn.log
 
 $(LANE_DIR)/global_place.sha: FORCE
 	$(call stamp,$(LANE_DIR)/pdn.sha flow/lane/place.tcl,\
 	  $(LANE_PLACE_DENSITY) $(LANE_SCAN_COLUMNS) $(LANE_MAX_ROUTING_LAYER))
 
-$(LANE_DIR)/global_place.odb: $(LANE_DIR)/global_place.sha $(LANE_DIR)/pdn.odb
+$(LANE_DIR)/global_place.odb: $(LANE_DIR)/pdn.odb $(LANE_DIR)/global_place.sha
 	$(OPENROAD) flow/lane/place.tcl 2>&1 | tee $(LANE_DIR)/global_place.log
 
 $(LANE_DIR)/place.sha: FORCE
 	$(call stamp,$(LANE_DIR)/global_place.sha flow/lane/resize.tcl)
 
-$(LANE_DIR)/place.odb: $(LANE_DIR)/place.sha $(LANE_DIR)/global_place.odb
+$(LANE_DIR)/place.odb: $(LANE_DIR)/global_place.odb $(LANE_DIR)/place.sha
 	$(OPENROAD) flow/lane/resize.tcl 2>&1 | tee $(LANE_DIR)/place.log
+
+# clock tree, routing, fill and the final database
+
+lane-cts: $(LANE_DIR)/cts.odb
+lane-global-route: $(LANE_DIR)/global_route.odb
+lane-route: $(LANE_DIR)/route.odb
+lane-final: $(LANE_DIR)/final.odb
+
+$(LANE_DIR)/cts.sha: FORCE
+	$(call stamp,$(LANE_DIR)/place.sha flow/lane/cts.tcl,$(LANE_SETUP_MARGIN) $(LANE_HOLD_MARGIN))
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/place.odb $(LANE_DIR)/cts.sha
+	$(OPENROAD) flow/lane/cts.tcl 2>&1 | tee $(LANE_DIR)/cts.log
+
+$(LANE_DIR)/global_route.sha: FORCE
+	$(call stamp,$(LANE_DIR)/cts.sha flow/lane/global_route.tcl,$(LANE_LAYER_ADJUSTMENT))
+
+$(LANE_DIR)/global_route.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/global_route.sha
+	$(OPENROAD) flow/lane/global_route.tcl 2>&1 | tee $(LANE_DIR)/global_route.log
+
+$(LANE_DIR)/route.sha: FORCE
+	$(call stamp,$(LANE_DIR)/global_route.sha flow/lane/route.tcl)
+
+$(LANE_DIR)/route.odb: $(LANE_DIR)/global_route.odb $(LANE_DIR)/route.sha
+	$(OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE_DIR)/route.log
+
+$(LANE_DIR)/final.sha: FORCE
+	$(call stamp,$(LANE_DIR)/route.sha flow/lane/final.tcl,$(LANE_FILL_CELLS))
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb $(LANE_DIR)/final.sha
+	$(OPENROAD) flow/lane/final.tcl 2>&1 | tee $(LANE_DIR)/final.log
+
+# GDS, streamed from the final DEF with the platform's layer map
+lane-gds: $(LANE_DIR)/final.gds
+
+LANE_GDS_FILES = $(foreach vt,$(VIEW_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(LANE_DIR)/gds.sha: FORCE
+	$(call stamp,$(LANE_DIR)/final.sha flow/common/stream.py,$(LANE_GDS_ALLOW_EMPTY))
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(LANE_DIR)/gds.sha
+	STREAM_DEF=$(LANE_DIR)/final.def STREAM_OUT=$@ STREAM_TOP=$(LANE_DESIGN) \
+	  STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" STREAM_GDS="$(LANE_GDS_FILES)" \
+	  STREAM_ALLOW_EMPTY='$(LANE_GDS_ALLOW_EMPTY)' \
+	  klayout -zz -r flow/common/stream.py 2>&1 | tee $(LANE_DIR)/gds.log
+
+# Liberty views for the top, one session a corner
+lane-views: $(LANE_DIR)/oleron_lane.slow.lib $(LANE_DIR)/oleron_lane.fast.lib
+
+$(LANE_DIR)/views.sha: FORCE
+	$(call stamp,$(LANE_DIR)/final.sha flow/lane/views.tcl flow/lane/oleron_lane.views.sdc)
+
+$(LANE_DIR)/oleron_lane.%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views.sha
+	FLOW_CORNERS=$* $(OPENROAD) flow/lane/views.tcl 2>&1 | tee $(LANE_DIR)/views_$*.log
+
+# the whole sign-off run on the lane
+lane-signoff: $(LANE_DIR)/final.gds lane-views
+	signoff run signoff/oleron_lane.toml -j $(FLOW_THREADS)
 
 # picture of the placed lane
 lane-image: $(LANE_DIR)/place.png
@@ -136,3 +199,8 @@ test-floorplan: $(LANE_DIR)/place.odb
 
 clean-lane:
 	rm -rf $(LANE_DIR)
+
+# checks of every landing, as .ci/run calls them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

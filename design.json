@@ -68,7 +68,8 @@
   "spec": "doc/specification.rst",
   "model": "model/oleron_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "oleron_lane"
   ],
   "platform": "asap7",
   "flow": {

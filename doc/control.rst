@@ -38,7 +38,7 @@ A slot is freed in the cycle in which its instruction's last reads are granted (
 load's: its last write), and a waiting instruction may take it in the next cycle. The
 instruction stays in the table until it completes. The table's oldest entry sends its
 completion once it is done, one a cycle, and ``cntrd`` and the presets of ``config``
-act in that cycle.
+act at the edge at which that completion is first offered.
 
 Scoreboard
 ----------

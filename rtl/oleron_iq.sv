@@ -11,7 +11,10 @@ module oleron_iq
 
   // dispatch pins
   input  logic        disp_valid,
+  // bits 127:99 of the dispatch word are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] disp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        disp_ready_q,
   output logic        disp_stall,
 

@@ -1247,30 +1247,25 @@ module oleron_sequencer
   assign preset_cycles = out_load && out_preset;
   assign clear_counters = out_load && out_clear;
 
-  assign cycle_next = preset_cycles ? out_value : cycle_count + 48'd1;
-  // A clear leaves the event of its own cycle counted, because a read counts the
-  // events sampled at edges before its own. The events come from pins late in the
-  // cycle, so they only select between precomputed values.
-  logic accept_event;
-  logic cmpl_stall_event;
-
-  assign accept_event = cmpl_valid_q && cmpl_ready;
-  assign cmpl_stall_event = cmpl_valid_q && !cmpl_ready;
+  // The events come from pins late in the cycle, so each is registered first and a
+  // counter is the sum of its register and the event register. A clear keeps the
+  // event sampled at its own edge, because a read counts the events sampled at
+  // edges before its own.
+  logic        accept_q;
+  logic        disp_stall_q;
+  logic        cmpl_stall_q;
 
   assign cycle_next = preset_cycles ? out_value : cycle_count + 48'd1;
-  assign accept_next = clear_counters ? {47'd0, accept_event}
-                       : accept_event ? accept_count + 48'd1 : accept_count;
-  assign disp_stall_next = clear_counters ? {47'd0, disp_stall}
-                           : disp_stall ? disp_stall_count + 48'd1 : disp_stall_count;
-  assign cmpl_stall_next = clear_counters ? {47'd0, cmpl_stall_event}
-                           : cmpl_stall_event ? cmpl_stall_count + 48'd1 : cmpl_stall_count;
+  assign accept_next = clear_counters ? 48'd0 : accept_count + {47'd0, accept_q};
+  assign disp_stall_next = clear_counters ? 48'd0 : disp_stall_count + {47'd0, disp_stall_q};
+  assign cmpl_stall_next = clear_counters ? 48'd0 : cmpl_stall_count + {47'd0, cmpl_stall_q};
 
   always_comb begin
     case (out_value[1:0])
       2'd0: counter_value = cycle_count + 48'd1;
-      2'd1: counter_value = accept_count;
-      2'd2: counter_value = disp_stall_count;
-      default: counter_value = cmpl_stall_count;
+      2'd1: counter_value = accept_count + {47'd0, accept_q};
+      2'd2: counter_value = disp_stall_count + {47'd0, disp_stall_q};
+      default: counter_value = cmpl_stall_count + {47'd0, cmpl_stall_q};
     endcase
   end
 
@@ -1280,11 +1275,17 @@ module oleron_sequencer
       accept_count <= '0;
       disp_stall_count <= '0;
       cmpl_stall_count <= '0;
+      accept_q <= 1'b0;
+      disp_stall_q <= 1'b0;
+      cmpl_stall_q <= 1'b0;
     end else begin
       cycle_count <= cycle_next;
       accept_count <= accept_next;
       disp_stall_count <= disp_stall_next;
       cmpl_stall_count <= cmpl_stall_next;
+      accept_q <= cmpl_valid_q && cmpl_ready;
+      disp_stall_q <= disp_stall;
+      cmpl_stall_q <= cmpl_valid_q && !cmpl_ready;
     end
   end
 

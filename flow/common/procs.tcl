@@ -342,3 +342,28 @@ proc remove_dead_net {net} {
   }
   delete_net [sta::find_net $net_name]
 }
+
+# Setup at the slow corner and hold at the fast one, into STAGE_timing.rpt
+# and a one-line STAGE_summary.txt
+proc report_stage_timing {stage} {
+  set report [stage_path ${stage}_timing.rpt]
+  report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -format end > $report
+  report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+    -digits 1 >> $report
+  report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set area [expr {[rsz::design_area] * 1e12}]
+  set summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, cell area %.1f um2, utilization %.1f%%" \
+    $stage $setup_wns $setup_tns $hold_wns $hold_tns $area [expr {[rsz::utilization] * 100}]]
+  puts $summary
+  set file [open [stage_path ${stage}_summary.txt] w]
+  puts $file $summary
+  close $file
+}

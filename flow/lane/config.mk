@@ -35,3 +35,14 @@ LANE_MAX_ROUTING_LAYER = M6
 # placement
 LANE_PLACE_DENSITY = 0.65
 LANE_SCAN_COLUMNS = 8
+
+# clock tree and repair, in ps
+LANE_SETUP_MARGIN = 20
+LANE_HOLD_MARGIN = 15
+
+# routing
+LANE_LAYER_ADJUSTMENT = 0.25
+
+# fill, GDS and the top's views
+LANE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+LANE_GDS_ALLOW_EMPTY = fakeregfile_.*

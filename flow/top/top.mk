@@ -62,3 +62,16 @@ top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl
 	$(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
+
+# interim lane views from the placed lane, for top synthesis and early checks
+LANE_PLACED_VIEWS := $(FLOW_BUILD)/lane/placed
+top-lane-views: $(LANE_PLACED_VIEWS)/oleron_lane.slow.lib
+
+$(LANE_PLACED_VIEWS)/oleron_lane.slow.lib: $(FLOW_BUILD)/lane/place.odb flow/top/lane_views.tcl
+	mkdir -p $(LANE_PLACED_VIEWS)
+	for corner in fast typical slow; do \
+	  LANE_VIEW_ODB=$< LANE_VIEW_DIR=$(LANE_PLACED_VIEWS) LANE_VIEW_CORNER=$$corner \
+	    $(OPENROAD) flow/top/lane_views.tcl > $(LANE_PLACED_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(LANE_PLACED_VIEWS)/oleron_lane.lef $(LANE_PLACED_VIEWS)/oleron_lane.fast.lib \
+	  $(LANE_PLACED_VIEWS)/oleron_lane.typical.lib $@
