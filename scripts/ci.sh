@@ -34,15 +34,21 @@ step setup make setup
 step withdrawn-macro make test-withdrawn
 
 # function checks of both levels beside the lane's flow
-signoff_step lane-function signoff/oleron_lane.toml --only lock,design,bench,mutants -j 3 --out build/ci/lane-function &
+signoff run signoff/oleron_lane.toml --only lock,design,bench,mutants -j 3 --out build/ci/lane-function \
+  > build/ci/lane-function.log 2>&1 &
 lane_function=$!
-signoff_step top-function signoff/oleron_vpu.toml --only lock,design,bench,mutants -j 3 --out build/ci/top-function &
+signoff run signoff/oleron_vpu.toml --only lock,design,bench,mutants -j 3 --out build/ci/top-function \
+  > build/ci/top-function.log 2>&1 &
 top_function=$!
 step lane-place make lane-place
-wait $lane_function || true
-wait $top_function || true
 for name in lane-function top-function; do
-  if grep -q "^SIGNOFF PARTIAL" build/ci/$name.log; then
+  if [ "$name" = lane-function ]; then
+    wait $lane_function
+  else
+    wait $top_function
+  fi
+  status=$?
+  if [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci/$name.log; then
     passed=$((passed + 1))
     echo "pass  $name"
   else

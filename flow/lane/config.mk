@@ -38,7 +38,7 @@ LANE_SCAN_COLUMNS = 8
 
 # clock tree and repair, in ps
 LANE_SETUP_MARGIN = 20
-LANE_HOLD_MARGIN = 15
+LANE_HOLD_MARGIN = 10
 
 # routing
 LANE_LAYER_ADJUSTMENT = 0.25

@@ -112,6 +112,11 @@ report_stage_timing cts_before_repair
 # channels. The extra margin covers flat timing at the top, where hold
 # inside a lane reads a few ps worse than alone.
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns 100
+
+# The HB delay cells are barred with the other weak cells, but hold repair
+# takes them back. With BUFx2 alone it needed 8,450 buffers, and global
+# route was still removing overflow after 90 iterations.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,7 @@ report_stage_timing global_route_before_repair
 # repair on the routed estimate
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
