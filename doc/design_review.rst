@@ -130,8 +130,8 @@ from a second review of the later changes to the architecture.
        finished are then taken by the first new instructions.
      - The link-reset rule. On ``ld_ready`` low the LSU discards every unsent load beat
        and every unfinished store.
-     - Directed case: reset of Oleron alone in mid-load and mid-store, then a new
-       load and store whose data must match the model.
+     - Run ``+test=reset``: a 32-beat load reset after 12 beats, then a new load and
+       store whose data must match the model.
    * - S2
      - high
      - One element enable in the command word cannot serve several groups written in
@@ -139,8 +139,8 @@ from a second review of the later changes to the architecture.
        vector lengths).
      - A count field for each writing stream (``cmd_wr_fma_cnt``, ``cmd_wr_int_cnt``,
        ``cmd_wr_ld_cnt``) and one for the FMA's flags (``cmd_fma_cnt``).
-     - Directed case: short-vector FMA, INT and load instructions chained so that
-       their writes meet in one cycle.
+     - Run ``+test=vl``: an FMA at ``VL`` = 250 and a later load, swept over the load's
+       start so that their writes meet in one cycle, stored at full length.
    * - S3
      - high
      - Five chained reads of different words at one bank. Under oldest-first among
@@ -150,5 +150,5 @@ from a second review of the later changes to the architecture.
        to ``W+n`` for ``n`` chained reads released in the window. The five-reader case
        stays within four, and more than four chained readers of one bank in one window
        is a listed limit of the design.
-     - Directed case: the five-reader register choice, with the latency script
-       reporting the worst group.
+     - Run ``+test=review`` holds the five-reader sequence, and the latency script
+       reports the worst group over it (3 cycles).
