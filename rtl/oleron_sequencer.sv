@@ -466,15 +466,18 @@ module oleron_sequencer
     arith_read_rank = '0;
     read_slot = '0;
 
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int role = 0; role < ROLES; role++) begin
-        int channel;
+    // The loop runs over channels so that every index written below is a constant.
+    // Yosys, reading through slang, dropped the bank, address and rank writes of
+    // channel FC when the channel was picked from arith_pipe at run time.
+    for (int channel = 0; channel < 5; channel++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        int role;
         logic [3:0] group;
         logic [4:0] source;
-        channel = arith_pipe[slot] ? 3 + role : role;
+        role = channel < 3 ? channel : channel - 3;
         group = role_count[slot][role][3:0];
         source = arith_src[slot][role];
-        if (channel < 5 && role_current[slot][role]) begin
+        if (arith_pipe[slot] == (channel >= 3) && role_current[slot][role]) begin
           arith_read_request[channel] = role_request[slot][role];
           arith_read_bank[3*channel +: 3] = group[2:0] + source[2:0];
           arith_read_address[6*channel +: 6] = {source, group[3]};
