@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl
 
 .PHONY: setup test-withdrawn lane lane-synth lane-floorplan lane-pdn lane-place lane-cells lane-image \
-  lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-signoff \
+  lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-signoff lane-final-image \
   check-floorplan test-floorplan clean-lane FORCE
 FORCE:
 
@@ -67,7 +67,7 @@ $(LANE_DIR)/%: export TOP_PARAMS := $(LANE_TOP_PARAMS)
 $(LANE_DIR)/%: export MAX_ROUTING_LAYER := $(LANE_MAX_ROUTING_LAYER)
 export LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
   LANE_MACRO_HALO LANE_M5_PITCH LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
-  LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_LAYER_ADJUSTMENT LANE_FILL_CELLS
+  LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_LAYER_ADJUSTMENT LANE_ROUTE_ITERATIONS LANE_FILL_CELLS
 
 lane: lane-place
 lane-synth: $(LANE_DIR)/synth.v
@@ -133,7 +133,7 @@ $(LANE_DIR)/global_route.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/global_route.sha
 	$(OPENROAD) flow/lane/global_route.tcl 2>&1 | tee $(LANE_DIR)/global_route.log
 
 $(LANE_DIR)/route.sha: FORCE
-	$(call stamp,$(LANE_DIR)/global_route.sha flow/lane/route.tcl)
+	$(call stamp,$(LANE_DIR)/global_route.sha flow/lane/route.tcl,$(LANE_ROUTE_ITERATIONS))
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/global_route.odb $(LANE_DIR)/route.sha
 	$(OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE_DIR)/route.log
@@ -176,6 +176,12 @@ lane-signoff: $(LANE_DIR)/final.gds lane-views
 lane-image: $(LANE_DIR)/place.png
 $(LANE_DIR)/place.png: $(LANE_DIR)/place.odb flow/common/image.py
 	IMAGE_DEF=$(LANE_DIR)/place.def IMAGE_PNG=$@ IMAGE_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  klayout -zz -r flow/common/image.py
+
+# picture of the routed lane
+lane-final-image: $(LANE_DIR)/final.png
+$(LANE_DIR)/final.png: $(LANE_DIR)/final.odb flow/common/image.py
+	IMAGE_DEF=$(LANE_DIR)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
 	  klayout -zz -r flow/common/image.py
 
 # cell count, flops and area of the synthesized lane

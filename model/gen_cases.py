@@ -557,6 +557,8 @@ def counter_case():
     segment.cntrd(1)
     for register in (8, 9, 10, 11, 12, 13, 14, 15, 16):
         segment.vst(register)
+
+    product_segment(case)
     return case
 
 
@@ -672,6 +674,52 @@ def reset_random_case():
     load_all(segment, generator.sample(range(32), 4))
     random_stream(segment, generator, 30, BASE_WEIGHTS)
     return case
+
+
+# FMA products and stream rates, run after the counter checks
+def product_segment(case):
+    segment = case.segment(0, LIGHT, mode=1)
+    load_all(segment, (20, 21, 22, 23))
+
+    # mantissa patterns on random signs and exponents
+    segment.op("vor", 24, 20, scalar=0x007FFFFF)
+    segment.op("vand", 25, 21, scalar=0xFF800000)
+    segment.op("vor", 25, 25, scalar=0x002AAAAA)
+    segment.op("vand", 26, 22, scalar=0xFF80F00F)
+    segment.op("vand", 27, 23, scalar=0xFF8000FF)
+
+    # The product is rounded once, so vs1 * op2 - round(vs1 * op2) is exact and shows
+    # every bit of the carry-save product, sticky bits included.
+    pairs = [(20, 21), (24, 24), (24, 20), (25, 21), (25, 24), (26, 22), (26, 27), (27, 23)]
+    for first, second in pairs:
+        segment.op("vfmul", 28, first, second)
+        segment.op("vfmsub", 29, first, second, 28)
+        segment.vst(29)
+    for scalar in (0x3FFFFFFF, 0x3FAAAAAA, 0x3FD55555, 0x3F800001, 0x3FFFFFFE, 0x4B7FFFFF):
+        segment.op("vfmul", 28, 20, scalar=scalar)
+        segment.op("vfmsub", 31, 20, 0, 28, scalar=scalar)
+        segment.vst(31)
+
+    # Independent instructions on one stream follow each other without a bubble, so
+    # these segments are held to 100 and not to the chained 95. The sources share one
+    # bank phase, which works only when the next instruction reads ahead.
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (100 << 8))
+    for index in range(8):
+        segment.op("vfmadd", 17 + index % 2, 20, 28, 4)
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (100 << 8))
+    for index in range(8):
+        segment.op("vxor", 19 + index % 3, 1, 9)
+    segment.vst(17)
+    segment.vst(19)
+
+    # A full-length store reads the groups beyond its short producer at once, without
+    # waiting for that producer to retire behind the store ahead.
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    for index in range(8):
+        segment.config(16)
+        segment.op("vadd", 10 + index % 2, 1, 9)
+        segment.config(256)
+        segment.vst(10 + index % 2)
 
 
 def main():

@@ -7,3 +7,8 @@ lane_place_multicycle,uncommitted,placement,246.2,0.0,-0.5,,,4907.0
 lane_place_rtl_update,uncommitted,placement,276.1,0.0,1.0,0,,4860.4
 lane_floorplan_turned_macro,uncommitted,floorplan check (3 items fail as intended),,,,,,
 lane_place_rtl_update2,uncommitted,placement,269.4,0.0,0.9,,,4887.8
+lane_place_lsb24,uncommitted,placement,266.8,0.0,-12.5,,,5201.7
+lane_cts_bufx2_hold,uncommitted,clock tree (global route stopped with overflow),229.3,0.0,13.3,,,5990.9
+lane_cts_hb_hold,uncommitted,clock tree,229.2,0.0,8.5,,,5754.9
+lane_global_route,uncommitted,global route,113.8,0.0,0.2,0,,5821.5
+lane_route_two_passes,uncommitted,final (detailed route stopped after 2 passes),90.0,0.0,1.0,0,2202,5821.5

@@ -6,7 +6,7 @@ finish_setup
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 
-# Plain fillers only, without decaps, because the rows are filled after
+# Plain fillers of each Vt only, without decaps, because the rows are filled after
 # routing and a decap's M1 could break spacing to the wires.
 filler_placement -prefix FILLER_ $::env(LANE_FILL_CELLS)
 check_placement -verbose

@@ -5,7 +5,7 @@ read_db [stage_path global_route.odb]
 finish_setup
 
 detailed_route -output_drc [stage_path route_drc.rpt] -output_maze [stage_path maze.log] \
-  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -droute_end_iter $::env(LANE_ROUTE_ITERATIONS) -verbose 1
 
 # The kit has no antenna rules, so this only confirms that none apply.
 check_antennas -report_file [stage_path antenna.rpt]

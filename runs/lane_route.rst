@@ -1,0 +1,65 @@
+Lane routing
+============
+
+``make lane-gds lane-views`` takes the lane from the clock tree to the final database,
+the GDS and the top's views. Global route runs on M2 to M6 with a 0.25 adjustment on
+every layer (``flow/lane/global_route.tcl``), then repairs slew, setup and hold on its
+own parasitics and routes the moved nets again. Detailed route, fill and the final
+database follow in their own stages.
+
+Global route
+------------
+
+The first global route, on the clock tree with 8,450 ``BUFx2`` hold buffers, was still
+removing overflow after two rounds of extra iterations and was stopped (see the clock
+tree record). A short trial on the database with HB hold cells, five congestion
+iterations and ``-allow_congestion``, left 50 overflowed edges, all in the banks' pin
+channels and the strip under the macro row:
+
+  violation type: Horizontal congestion
+  comment: capacity:6 usage:7 overflow:1
+  bbox = (69.5400, 17.1000) - (70.1100, 17.6700)
+
+The full run needed about 6.5 minutes of extra iterations and ended with no overflow:
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              195982         97637           49.82%             0 /  0 /  0
+  M3              270770        136563           50.44%             0 /  0 /  0
+  M4              211223         71033           33.63%             0 /  0 /  0
+  M5              221765         60721           27.38%             0 /  0 /  0
+  M6              160303         47865           29.86%             0 /  0 /  0
+  Total          1060043        413819           39.04%             0 /  0 /  0
+
+Setup lost 175 ps against the placement estimate. The worst paths end at the banks'
+write data, where hold buffers from the clock tree stage (``HB4xp67``) sit inside the
+write-data select and a ``BUFx2`` drives 53 fF:
+
+  global_route_before_repair: setup WNS 54.5 ps, TNS 0.0 ps, hold WNS -3.0 ps, ...
+  [INFO RSZ-0034] Found 109 slew violations.
+  [INFO RSZ-0038] Inserted 219 buffers in 109 nets.
+  [INFO RSZ-0046] Found 138 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 129 hold buffers.
+  global_route: setup WNS 113.8 ps, TNS 0.0 ps, hold WNS 0.2 ps, TNS 0.0 ps, cell area 5821.5 um2
+
+The repair left 81 pins over the 320 ps slew limit (down from 662 before it), the worst
+at 735 ps on ``B1`` inputs of the write-data selects. The hold buffers of the same
+repair load those nets after ``repair_design`` has run.
+
+Detailed route
+--------------
+
+Detailed route with the stock 64 iterations was slow on this lane. Pin access took
+1.2 minutes, and the first pass 11 minutes on 6 threads, after which 11,277 markers
+were left:
+
+  [INFO DRT-0267] cpu time = 01:03:09, elapsed time = 00:10:59, memory = 8620.19 (MB), peak = 9731.93 (MB)
+  [INFO DRT-0199]   Number of violations = 11277.
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 40% with 8586 violations.
+      elapsed time = 00:05:47, memory = 10207.70 (MB).
+
+At about 14 minutes a pass the run could not end in the time we had, so we stopped it
+and routed with ``LANE_ROUTE_ITERATIONS=1`` on the make command line (the setting
+stays 64 in ``flow/lane/config.mk``, and the stamp holds the value, so a plain
+``make lane-final`` routes again in full). The database, GDS and views below are
+therefore not clean-routed.
