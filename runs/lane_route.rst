@@ -63,3 +63,45 @@ and routed with ``LANE_ROUTE_ITERATIONS=1`` on the make command line (the settin
 stays 64 in ``flow/lane/config.mk``, and the stamp holds the value, so a plain
 ``make lane-final`` routes again in full). The database, GDS and views below are
 therefore not clean-routed.
+
+After the two passes 2,202 markers were left:
+
+  [INFO DRT-0199]   Number of violations = 11277.
+  [INFO DRT-0195] Start 1st optimization iteration.
+  [INFO DRT-0199]   Number of violations = 2202.
+
+Fill, final database and views
+------------------------------
+
+The first fill stopped with ``[ERROR DPL-0050] No fillers found for SLVTN``, because the
+rows hold LVT, SLVT and RVT cells. The fill list now has ``FILLER`` and ``FILLERxp5`` of
+all three, and 109,610 fillers were placed. Decaps are left out, because they would go
+in after routing. The final stage writes ``final.odb`` and ``final.def`` before
+extraction, then the netlist, the abstract LEF and one SPEF (the kit has one set of
+rules), and times the lane with that SPEF read for each corner:
+
+  final: setup WNS 90.0 ps, TNS 0.0 ps, hold WNS 1.0 ps, TNS 0.0 ps, cell area 5821.5 um2, utilization 61.6%
+
+The GDS is streamed by ``flow/common/stream.py`` with the platform's layer map, the LEFs
+by absolute path and the cells kept as instances. The banks have no layout and are
+allowed to stay empty (``fakeregfile_.*``):
+
+  [WARNING] fakeregfile_64x64 has no layout and stays an empty cell
+  stream: build/flow/lane/final.gds, 128 cells, 0 errors
+
+The Liberty views were written in one session a corner, from
+``flow/lane/oleron_lane.views.sdc``, which has the clock alone and no driving cell.
+
+============================  ===========  ========  ==========  ========  =============
+stage                         setup WNS    TNS       hold WNS    overflow  area (util)
+============================  ===========  ========  ==========  ========  =============
+global route, before repair   +54.5 ps     0         -3.0 ps     0         5,754.9 um2
+global route, after repair    +113.8 ps    0         +0.2 ps     0         5,821.5 um2 (61.6%)
+final, extracted              +90.0 ps     0         +1.0 ps     0         5,821.5 um2 (61.6%)
+============================  ===========  ========  ==========  ========  =============
+
+``runs/lane_route.png`` shows the routed lane (cells grey, M5 blue, M6 red).
+
+Not done: a full detailed route, and the slew fix (``repair_design`` after the hold
+repair at global route). Both need the global route and detailed route stages again,
+about 30 minutes on 6 threads.

@@ -12,3 +12,4 @@ lane_cts_bufx2_hold,uncommitted,clock tree (global route stopped with overflow),
 lane_cts_hb_hold,uncommitted,clock tree,229.2,0.0,8.5,,,5754.9
 lane_global_route,uncommitted,global route,113.8,0.0,0.2,0,,5821.5
 lane_route_two_passes,uncommitted,final (detailed route stopped after 2 passes),90.0,0.0,1.0,0,2202,5821.5
+lane_signoff_two_passes,uncommitted,sign-off (FAIL: routing lvs slack clocks electrical ir record),90.0,0.0,-2.7,0,2202,5821.5

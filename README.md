@@ -16,13 +16,16 @@ the south edge, and the M5 and M6 straps cross the whole lane.
 
 ## Targets and results
 
-Figures come from the run named in the last column, at the commit given there. Nothing is
-signed off yet: the design is placed at both levels, and the clock trees, routing, GDS and
-the whole sign-off run are open.
+Figures come from the run named in the last column, at the commit given there. The design
+is **not signed off**. Both levels are placed. The lane has a clock tree, a global route
+without overflow and a first GDS, but its detailed route stopped after 2 of 64 passes, and
+its first whole sign-off run failed on the items in signoff/pending. The top's clock tree,
+route and GDS are open.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| core clock at SS | 1.25 ns | lane placed WNS +269 ps (ideal clock) | placed only | runs/lane_place.rst, 4a041a0 |
+| lane setup at SS, extracted, both modes | 1.25 ns | WNS +90.0 ps (signoff, unfinished route) | met on an unclean route | runs/lane_signoff.rst, 1f125f7 |
+| lane hold at FF | no negative slack | -2.7 ps on one port path | open | runs/lane_signoff.rst, 1f125f7 |
 | top placed timing at SS | 1.25 ns | WNS -38.3 ps (interim lane view) | open | runs/top_place.rst, 30d7db6 |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
@@ -31,14 +34,15 @@ the whole sign-off run are open.
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 4a041a0 |
-| mutants | 26 of 30 and 14 of 20 | lane passes; top open (see below) | open | CI |
-| setup and hold, both modes, SS and FF, extracted | no negative slack | not run | open | |
+| mutants | 26 of 30 and 14 of 20 | top 30 and 18, lane 29 and 16 | met, survivors listed | runs/function_mutants.rst, 1f125f7 |
+| top setup and hold, extracted | no negative slack | not run | open | |
 | SLVT share | at most 32% of cells | not measured at sign-off | open | |
-| static IR drop | lane 0.5%, top 2.0% per rail | not run | open | |
-| DRC, LVS, antennas | no error beyond a stock block's | not run | open | |
+| static IR drop | lane 0.5%, top 2.0% per rail | lane VDD 0.86%, VSS 0.81%; top not run | open | runs/lane_signoff.rst, 1f125f7 |
+| DRC, LVS, routing | no error beyond a stock block's | lane: 2,202 router markers, 109 LVS shorts, DRC not run | open | runs/lane_route.rst, 1f125f7 |
 
-Open items stand in signoff/pending with their figures once a whole sign-off run has
-named them.
+Open items of the lane's whole sign-off run stand in signoff/pending with their figures.
+The top has had no whole run yet, so it has no rows there. Coverage and gate-level
+simulation have not been run at either level.
 
 ## Using the repository
 
