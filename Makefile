@@ -6,19 +6,20 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
-export FLOW_THREADS := 6
+export FLOW_THREADS ?= 8
 
 include flow/common/platform.mk
 include flow/common/stamp.mk
 include flow/lane/config.mk
 -include flow/top/top.mk
+include scripts/flat_timing.mk
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl
 
 .PHONY: setup test-withdrawn lane lane-synth lane-floorplan lane-pdn lane-place lane-cells lane-image \
   lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-signoff lane-final-image \
-  check-floorplan test-floorplan clean-lane FORCE
+  check-floorplan test-floorplan lane-tcl clean-lane FORCE
 FORCE:
 
 # platform copy without the withdrawn register file
@@ -160,7 +161,8 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(LANE_DIR)/gds.sha
 	  klayout -zz -r flow/common/stream.py 2>&1 | tee $(LANE_DIR)/gds.log
 
 # Liberty views for the top, one session a corner
-lane-views: $(LANE_DIR)/oleron_lane.slow.lib $(LANE_DIR)/oleron_lane.fast.lib
+lane-views: $(LANE_DIR)/oleron_lane.slow.lib $(LANE_DIR)/oleron_lane.fast.lib \
+  $(LANE_DIR)/oleron_lane.typical.lib
 
 $(LANE_DIR)/views.sha: FORCE
 	$(call stamp,$(LANE_DIR)/final.sha flow/lane/views.tcl flow/lane/oleron_lane.views.sdc)
@@ -202,6 +204,11 @@ test-floorplan: $(LANE_DIR)/place.odb
 	CHECK_ODB=$(LANE_DIR)/place.odb TURNED_ODB=$(LANE_DIR)/turned/place.odb \
 	  $(OPENROAD) tests/floorplan/turn_macro.tcl
 	! CHECK_LEVEL=lane CHECK_ODB=$(LANE_DIR)/turned/place.odb $(OPENROAD) tests/floorplan/check.tcl
+
+# any Tcl script in the lane's stage settings (make lane-tcl SCRIPT=file)
+lane-tcl: $(LANE_DIR)/.tcl
+$(LANE_DIR)/.tcl: FORCE
+	$(OPENROAD) $(SCRIPT)
 
 clean-lane:
 	rm -rf $(LANE_DIR)

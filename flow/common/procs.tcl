@@ -367,3 +367,103 @@ proc report_stage_timing {stage} {
   puts $file $summary
   close $file
 }
+
+# Registers and macros that a port reaches through logic alone, found on the
+# database, forward from the inputs and backward from the outputs
+proc port_registers {skipped_ports} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $skipped_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          dict set found [string map {\\ {}} [$inst getName]] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {$forward != [$other isOutputSignal]} {
+            continue
+          }
+          if {![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Clock figures at the register and macro clock pins, at the slow corner:
+# arrival spread over all of them and over those on port paths, and slew.
+proc report_clock_pins {slew_limit_ps port_window_ps skipped_ports} {
+  set clock_pins [get_pins -quiet [all_registers -clock_pins]]
+  set port_instances {}
+  foreach name [port_registers $skipped_ports] {
+    dict set port_instances $name 1
+  }
+  set all_arrivals {}
+  set port_arrivals {}
+  set over 0
+  set worst_slew 0
+  set worst_pin ""
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    lappend all_arrivals $arrival
+    if {[dict exists $port_instances [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_arrivals $arrival
+    }
+    if {$slew > $slew_limit_ps} {
+      incr over
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  foreach {label values} [list all $all_arrivals "port registers" $port_arrivals] {
+    if {[llength $values] == 0} {
+      puts "clock pins, $label: none"
+      continue
+    }
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock pins, %s: %d, arrival %.1f to %.1f ps, mean %.1f ps" $label \
+      [llength $values] [lindex $sorted 0] [lindex $sorted end] $mean]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+  set far 0
+  foreach arrival $port_arrivals {
+    if {abs($arrival - $mean) > $port_window_ps} {
+      incr far
+    }
+  }
+  puts [format "clock pins: %d port registers over %.1f ps from the mean of all; slew worst %.1f ps at %s, %d over %.0f ps (slow corner)" \
+    $far $port_window_ps $worst_slew $worst_pin $over $slew_limit_ps]
+}

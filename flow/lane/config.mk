@@ -25,7 +25,9 @@ LANE_CORE_MARGIN = 1.08
 LANE_MACRO_HALO = 1.0
 
 # power grid and pins
-LANE_M5_PITCH = 5.4
+# The banks' M4 supply pins are fed only where M5 straps cross them, so M5
+# keeps the kit's 2.7 um pitch (0.86% IR drop at the banks with 5.4 um).
+LANE_M5_PITCH = 2.7
 LANE_M6_PITCH = 5.4
 LANE_PIN_ORDER = cmd_* clk rst_n lane_id* scan_en scan_in* scan_out* ld_data* st_data* sts_*
 
@@ -41,7 +43,9 @@ LANE_SETUP_MARGIN = 20
 LANE_HOLD_MARGIN = 10
 
 # routing
-LANE_LAYER_ADJUSTMENT = 0.25
+# M2 and M3 carry the pin access, so they get the larger share of the
+# reserve (one adjustment of 0.25 left 11,277 markers after the first pass)
+LANE_LAYER_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15
 LANE_ROUTE_ITERATIONS = 64
 
 # fill, GDS and the top's views

@@ -51,8 +51,10 @@ foreach inst [block_macros] {
 set clock_buffer [regsub {^BUFx2} $::env(BUFFER_CELL) BUFx12]
 estimate_parasitics -placement
 repair_clock_inverters
+# The clock gates go on the macro tree, so without level balancing the gated
+# branches came out about 95 ps ahead of the register tree.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 
 # Each bank clock pin goes onto the leaf net of the nearest register that
 # the tree feeds straight from the port, with no clock gate between.
@@ -75,9 +77,16 @@ foreach inst [$block getInsts] {
 if {[llength $sinks] == 0} {
   error "no register is clocked straight from the clock port"
 }
+# Each bank clock pin loads 25 fF, so a bank gets a clock buffer of its own
+# beside its pins. It is fed from the net above the nearest register's leaf
+# buffer, which puts it beside that buffer in the tree. Fed from the leaf
+# net itself, the banks came 75 ps after the mean register arrival and
+# needed 3,275 hold buffers.
 set dbu [$block getDbUnitsPerMicron]
-foreach iterm $bank_pins {
-  set box [$iterm getBBox]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+foreach {rclk wclk} $bank_pins {
+  set bank [$rclk getInst]
+  set box [$rclk getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -89,15 +98,35 @@ foreach iterm $bank_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ne $clock_buffer} {
+    error "[$best getName] is not driven by a clock buffer"
+  }
+  set best [[$leaf_buffer findITerm A] getNet]
+  set name [string map {. _} [$bank getName]]_clock
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set bank_net [odb::dbNet_create $block $name]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $bank_net
+  $rclk connect $bank_net
+  $wclk connect $bank_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on %s through %s, %.1f um from its register" [$bank getName] \
+    [$best getName] [$buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
+report_clock_pins 60 62.5 {clk scan_en}
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before repair.

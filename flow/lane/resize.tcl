@@ -8,6 +8,7 @@ check_constraints
 
 # buffering and legal placement
 estimate_parasitics -placement
+buffer_ports -inputs
 repair_design
 repair_tie_fanout -separation 1 $::env(TIELO_CELL)/L
 repair_tie_fanout -separation 1 $::env(TIEHI_CELL)/H

@@ -8,12 +8,9 @@ source flow/common/procs.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
 define_corners $corner
-if {$corner eq "slow"} {
-  set libs [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)]
-} else {
-  set libs [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)]
-}
-foreach lib $libs {
+set corner_libs [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]
+set macro_libs [dict get {slow MACRO_LIBS fast FAST_MACRO_LIBS typical MACRO_LIBS} $corner]
+foreach lib [concat $::env($corner_libs) $::env($macro_libs)] {
   read_liberty -corner $corner $lib
 }
 
