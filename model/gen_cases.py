@@ -385,6 +385,14 @@ def review_case():
     segment.config(256, 0xF)
     for register in (21, 22, 23):
         segment.vst(register)
+
+    # An INT to FMA chain whose three FMA operands share one bank phase. The FMA's
+    # reads ahead hold the full rate only if they give way to its own front group.
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    for _ in range(8):
+        segment.op("vadd", 3, 5, 9)
+        segment.op("vfmadd", 20, 3, 11, 11)
+    segment.vst(20)
     return case
 
 
@@ -559,6 +567,8 @@ def counter_case():
         segment.vst(register)
 
     product_segment(case)
+    normalize_segment(case)
+    extract_segment(case)
     return case
 
 
@@ -655,6 +665,25 @@ def reset_sweep_case():
     segment.op("vadd", 2, 1, 1)
     segment.vst(2)
     segment.vst(1)
+
+    # The same sweep on the FMA pipe, so that some reset meets each step of its
+    # launch, including the launch of a last group
+    for cycle in range(0, 40):
+        segment = case.segment(MINIMUM_RESET, QUIET, mode=1, abort=ABORT_CYCLES,
+                               abort_value=cycle, flags=FLAG_JUNK_CREDITS,
+                               lsu_reset=3 * (cycle % 2))
+        segment.config(64)
+        segment.vmv(1, TWO)
+        segment.op("vfmul", 2, 1, scalar=HALF)
+        segment.op("vfadd", 3, 2, 1)
+        segment.vst(3)
+    segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
+    segment.config(64)
+    segment.vmv(1, TWO)
+    segment.op("vfmul", 2, 1, scalar=HALF)
+    segment.op("vfadd", 3, 2, 1)
+    segment.vst(3)
+    segment.vst(2)
     return case
 
 
@@ -720,6 +749,44 @@ def product_segment(case):
         segment.op("vadd", 10 + index % 2, 1, 9)
         segment.config(256)
         segment.vst(10 + index % 2)
+
+
+# The FMA's normalization shift for every leading-one position of the product field.
+# With a = 1 + 2**-23 and b = 1 + 2**(j-23), round(a * b) drops exactly 2**(j-46), so
+# a * b - round(a * b) leaves a single bit at product bit j, and b - 1 one at bit
+# j + 23. Each is also taken with the opposite sign. VL = 16 keeps every instruction
+# to one group of each lane.
+def normalize_segment(case):
+    segment = case.segment(0, QUIET, mode=1)
+    segment.config(16)
+    segment.vmv(25, ONE | 1)
+    segment.vmv(30, ONE)
+    for position in range(23):
+        factor = ONE | (1 << position)
+        segment.vmv(29, factor)
+        segment.op("vfmul", 26, 25, scalar=factor)
+        segment.op("vfmsub", 27, 25, 0, 26, scalar=factor)
+        segment.op("vfnmsub", 28, 25, 0, 26, scalar=factor)
+        segment.op("vfsub", 31, 29, scalar=ONE)
+        segment.op("vfsub", 24, 30, scalar=factor)
+        for register in (27, 28, 31, 24):
+            segment.vst(register)
+    segment.config(256)
+
+
+# Elements 0 to 127 of one register take every lane through its extract channel from
+# each bank and half, and a few more reach the upper word address. Then one element
+# of every other register whose contents are known, for the register address bits.
+def extract_segment(case):
+    segment = case.segment(0, LIGHT, mode=0)
+    load_all(segment, (5,))
+    for element in list(range(128)) + list(range(131, ELEMENTS, 17)):
+        segment.vext(5, element)
+    machine = case.machine
+    for register in range(32):
+        element = (37 * register + 11) % ELEMENTS
+        if register != 5 and machine.registers[register][element] is not None:
+            segment.vext(register, element)
 
 
 def main():

@@ -34,10 +34,10 @@ step setup make setup
 step withdrawn-macro make test-withdrawn
 
 # function checks of both levels beside the lane's flow
-signoff run signoff/oleron_lane.toml --only lock,design,bench,mutants -j 3 --out build/ci/lane-function \
+signoff run signoff/oleron_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/lane-function \
   > build/ci/lane-function.log 2>&1 &
 lane_function=$!
-signoff run signoff/oleron_vpu.toml --only lock,design,bench,mutants -j 3 --out build/ci/top-function \
+signoff run signoff/oleron_vpu.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top-function \
   > build/ci/top-function.log 2>&1 &
 top_function=$!
 step lane-place make lane-place
