@@ -1,0 +1,28 @@
+# Design figures, included from the project's Makefile
+
+FIGURES_LANE_ODB ?= $(FLOW_BUILD)/lane/final.odb
+FIGURES_TOP_ODB ?= $(or $(TOP_DIR),build/flowtop/top)/final.odb
+FIGURES_DIR ?= build/figures
+FIGURES_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
+
+.PHONY: figures figures-lane test-figures
+
+# SLVT share of the lane alone
+figures-lane:
+	FIGURES_LANE_ODB=$(FIGURES_LANE_ODB) FIGURES_TOP_ODB= $(FIGURES_OPENROAD) scripts/figures.tcl
+
+# SLVT share of each level and of the whole design
+figures:
+	FIGURES_LANE_ODB=$(FIGURES_LANE_ODB) FIGURES_TOP_ODB=$(FIGURES_TOP_ODB) \
+	  $(FIGURES_OPENROAD) scripts/figures.tcl
+
+# The count must fail on the lane with its LVT cells swapped to SLVT.
+test-figures:
+	@mkdir -p $(FIGURES_DIR)
+	@if FIGURES_BAD=slvt FIGURES_LANE_ODB=$(FIGURES_LANE_ODB) FIGURES_TOP_ODB= \
+	    $(FIGURES_OPENROAD) scripts/figures.tcl > $(FIGURES_DIR)/bad.log 2>&1; then \
+	  cat $(FIGURES_DIR)/bad.log; echo "test-figures: the SLVT-heavy lane passed"; exit 1; \
+	fi
+	@grep -q "^FAIL  lane .*: SLVT" $(FIGURES_DIR)/bad.log \
+	  || { cat $(FIGURES_DIR)/bad.log; echo "test-figures: failed for another reason"; exit 1; }
+	@echo "test-figures: $$(grep -m 1 '^FAIL' $(FIGURES_DIR)/bad.log)"
