@@ -23,7 +23,7 @@ Package parameters
 =================  =======  =====================================================
 name               value    meaning
 =================  =======  =====================================================
-``LSB_DEPTH``      16       load and store buffer entries per lane, in beats
+``LSB_DEPTH``      24       load and store buffer entries per lane, in beats
                             (even, 8 to 24)
 ``FMA_LATENCY``    4        FMA pipe input register to result buffer, cycles
 ``INT_LATENCY``    1        INT pipe input register to result buffer, cycles
