@@ -13,6 +13,8 @@ include flow/common/stamp.mk
 include flow/lane/config.mk
 -include flow/top/top.mk
 include scripts/flat_timing.mk
+include tests/scan/scan.mk
+include scripts/figures.mk
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl
@@ -67,7 +69,7 @@ $(LANE_DIR)/%: export CLOCK_PERIOD_PS := $(LANE_CLOCK_PERIOD_PS)
 $(LANE_DIR)/%: export TOP_PARAMS := $(LANE_TOP_PARAMS)
 $(LANE_DIR)/%: export MAX_ROUTING_LAYER := $(LANE_MAX_ROUTING_LAYER)
 export LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
-  LANE_MACRO_HALO LANE_M5_PITCH LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
+  LANE_MACRO_HALO LANE_M5_PITCH LANE_BANK_M5_PITCH LANE_ROUTE_HOLD_MARGIN LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
   LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_LAYER_ADJUSTMENT LANE_ROUTE_ITERATIONS LANE_FILL_CELLS
 
 lane: lane-place
@@ -96,7 +98,7 @@ $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.sha
 
 $(LANE_DIR)/pdn.sha: FORCE
 	$(call stamp,$(LANE_DIR)/floorplan.sha flow/lane/pdn.tcl,\
-	  $(LANE_M5_PITCH) $(LANE_M6_PITCH) $(LANE_PIN_ORDER))
+	  $(LANE_M5_PITCH) $(LANE_BANK_M5_PITCH) $(LANE_M6_PITCH) $(LANE_PIN_ORDER))
 
 $(LANE_DIR)/pdn.odb: $(LANE_DIR)/floorplan.odb $(LANE_DIR)/pdn.sha
 	$(OPENROAD) flow/lane/pdn.tcl 2>&1 | grep -v PPL-0070 | tee $(LANE_DIR)/pdn.log
@@ -128,7 +130,7 @@ $(LANE_DIR)/cts.odb: $(LANE_DIR)/place.odb $(LANE_DIR)/cts.sha
 	$(OPENROAD) flow/lane/cts.tcl 2>&1 | tee $(LANE_DIR)/cts.log
 
 $(LANE_DIR)/global_route.sha: FORCE
-	$(call stamp,$(LANE_DIR)/cts.sha flow/lane/global_route.tcl,$(LANE_LAYER_ADJUSTMENT))
+	$(call stamp,$(LANE_DIR)/cts.sha flow/lane/global_route.tcl,$(LANE_LAYER_ADJUSTMENT) $(LANE_ROUTE_HOLD_MARGIN))
 
 $(LANE_DIR)/global_route.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/global_route.sha
 	$(OPENROAD) flow/lane/global_route.tcl 2>&1 | tee $(LANE_DIR)/global_route.log
@@ -139,10 +141,18 @@ $(LANE_DIR)/route.sha: FORCE
 $(LANE_DIR)/route.odb: $(LANE_DIR)/global_route.odb $(LANE_DIR)/route.sha
 	$(OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE_DIR)/route.log
 
-$(LANE_DIR)/final.sha: FORCE
-	$(call stamp,$(LANE_DIR)/route.sha flow/lane/final.tcl,$(LANE_FILL_CELLS))
+# hold and slew repair on the routed lane, with its own incremental route
+$(LANE_DIR)/eco.sha: FORCE
+	$(call stamp,$(LANE_DIR)/route.sha flow/lane/extract.tcl flow/lane/eco.tcl)
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb $(LANE_DIR)/final.sha
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(LANE_DIR)/eco.sha
+	$(OPENROAD) flow/lane/extract.tcl 2>&1 | tee $(LANE_DIR)/extract.log
+	$(OPENROAD) flow/lane/eco.tcl 2>&1 | tee $(LANE_DIR)/eco.log
+
+$(LANE_DIR)/final.sha: FORCE
+	$(call stamp,$(LANE_DIR)/eco.sha flow/lane/final.tcl,$(LANE_FILL_CELLS))
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb $(LANE_DIR)/final.sha
 	$(OPENROAD) flow/lane/final.tcl 2>&1 | tee $(LANE_DIR)/final.log
 
 # GDS, streamed from the final DEF with the platform's layer map
@@ -165,10 +175,12 @@ lane-views: $(LANE_DIR)/oleron_lane.slow.lib $(LANE_DIR)/oleron_lane.fast.lib \
   $(LANE_DIR)/oleron_lane.typical.lib
 
 $(LANE_DIR)/views.sha: FORCE
-	$(call stamp,$(LANE_DIR)/final.sha flow/lane/views.tcl flow/lane/oleron_lane.views.sdc)
+	$(call stamp,$(LANE_DIR)/final.sha flow/common/views.tcl flow/lane/oleron_lane.views.sdc)
 
+lane_view_macro_libs = $(if $(filter fast,$(1)),$(FAST_MACRO_LIBS),$(MACRO_LIBS))
 $(LANE_DIR)/oleron_lane.%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views.sha
-	FLOW_CORNERS=$* $(OPENROAD) flow/lane/views.tcl 2>&1 | tee $(LANE_DIR)/views_$*.log
+	FLOW_CORNERS=$* VIEW_SDC=flow/lane/oleron_lane.views.sdc VIEW_MACRO_LIBS="$(call lane_view_macro_libs,$*)" \
+	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(LANE_DIR)/views_$*.log
 
 # the whole sign-off run on the lane
 lane-signoff: $(LANE_DIR)/final.gds lane-views
@@ -212,6 +224,26 @@ $(LANE_DIR)/.tcl: FORCE
 
 clean-lane:
 	rm -rf $(LANE_DIR)
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+HANDOFF_DIR := build/handoff
+.PHONY: handoff signoff
+handoff: lane-gds lane-views top-gds top-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/oleron_lane $(HANDOFF_DIR)/oleron_vpu
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/oleron_lane/oleron_lane.gds
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/oleron_lane/oleron_lane.v
+	cp $(LANE_DIR)/oleron_lane.lef $(LANE_DIR)/oleron_lane.spef $(LANE_DIR)/oleron_lane.*.lib \
+	  $(LANE_MODE_SDCS) flow/lane/oleron_lane.ports.sdc $(HANDOFF_DIR)/oleron_lane/
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/oleron_vpu/oleron_vpu.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/oleron_vpu/oleron_vpu.v
+	cp $(TOP_DIR)/oleron_vpu.lef $(TOP_DIR)/oleron_vpu.spef $(TOP_DIR)/oleron_vpu.*.lib \
+	  $(TOP_MODE_SDCS) $(HANDOFF_DIR)/oleron_vpu/
+	ls -l $(HANDOFF_DIR)/*
+
+# every level to GDS, the sign-off runs and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # checks of every landing, as .ci/run calls them
 .PHONY: ci

@@ -294,6 +294,25 @@ the row channel. Its 422 pins need 23% of the 1,828 M7 tracks across a lane. The
 clock trunk runs north from the south edge up the centre channel to the row channel and
 the strip. The pin order is given in the integration notes.
 
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen from this version on, together with both outlines. A later change to
+the RTL needs a reason from a report, a review or a failing test, and the outlines
+stay as below unless the specification changes.
+
+================  ===================  ===================  =================
+level             die (µm)             core (µm)            core origin (µm)
+================  ===================  ===================  =================
+``oleron_lane``   120.042 x 82.350     117.882 x 80.190     (1.080, 1.080)
+``oleron_vpu``    523.962 x 249.750    515.322 x 245.430    (4.320, 2.160)
+================  ===================  ===================  =================
+
+The lane's height follows from 54% utilization of its synthesized cells and macros at
+``LSB_DEPTH`` = 24. The top is 2.10:1 with channels of 11.718 µm between lane columns
+and 11.880 µm between the rows. Die areas are 9,885 µm² for a lane and 130,860 µm² for
+the top.
+
 Layers and power grid
 ---------------------
 

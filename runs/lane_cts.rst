@@ -68,3 +68,37 @@ Open
 The 95 ps between the register tree and the gated branches is still there, and it is
 what the bank inputs' hold buffers pay for. Balancing the two trees by hand (the banks on
 an earlier level of the register tree, or delay on the gate inputs) was not tried.
+
+Bank clock buffers
+------------------
+
+The first whole sign-off run found 25 clock pins over the 60 ps slew limit at TT,
+all on register leaf nets near the banks. Each bank clock pin loads 25 fF (the
+register file's Liberty is in pF), and ``cts.tcl`` had hung both pins of a bank on
+the leaf net of the nearest register, so some leaf buffers drove four bank pins and
+20 um of wire:
+
+  clock: u_bank6.u_macro/rclk on clknet_leaf_45_clk_regs, 11.2 um from its register
+  clock: u_bank7.u_macro/rclk on clknet_leaf_45_clk_regs, 20.3 um from its register
+
+Each bank now gets a ``BUFx12`` of its own beside its pins. Fed from the leaf net, the
+banks came 75 ps after the mean register arrival, 8 port registers fell outside the
+62.5 ps window, and hold repair needed 3,275 buffers. Fed from the net above the leaf
+buffer, the bank buffer stands level with that leaf buffer in the tree. The tree also
+balances levels across the clock gates (``-balance_levels``), which an earlier trial
+showed to change nothing by itself. ``report_clock_pins`` in ``flow/common/procs.tcl``
+prints the figures below at the slow corner, on placement parasitics, for every
+register and macro clock pin and for the 588 on port paths.
+
+========================  ==============  ============  ================  ============
+bank clock                arrival (SS)    port regs     worst clock slew  hold buffers
+                                          outside 62.5  (SS)
+========================  ==============  ============  ================  ============
+leaf net of a register    258 to 362 ps   8             48.1 ps           3,275
+net above the leaf        258 to 337 ps   0             49.3 ps           3,093
+========================  ==============  ============  ================  ============
+
+After repair the tree stage reads setup WNS +166.4 ps and hold WNS +8.8 ps (flow SDC,
+placement parasitics), at 5,715.9 um2 (60.5%). Most hold buffers still sit on the
+banks' write inputs, which need 50 ps of hold, and on scan hops between gated and
+ungated branches.

@@ -105,3 +105,50 @@ final, extracted              +90.0 ps     0         +1.0 ps     0         5,821
 Not done: a full detailed route, and the slew fix (``repair_design`` after the hold
 repair at global route). Both need the global route and detailed route stages again,
 about 30 minutes on 6 threads.
+
+Full detailed route
+-------------------
+
+The second global route used per-layer adjustments (M2 0.5, M3 0.4, M4 0.2, M5 and M6
+0.15) in place of a flat 0.25, to keep the pin-access layers light, and a second slew
+repair on the repaired routes. The first repair had left 121 pins over the slew limit,
+worst a ``BUFx2`` from placement driving seven write-data selects (722 ps). After the
+second repair the routed estimate showed no slew violation, at setup +191.1 ps and hold
+-6.1 ps (one endpoint). The detailed route then ended clean after five passes in 38
+minutes on 8 threads:
+
+  [INFO DRT-0199]   Number of violations = 9562.
+  [INFO DRT-0199]   Number of violations = 1803.
+  [INFO DRT-0199]   Number of violations = 1286.
+  [INFO DRT-0199]   Number of violations = 64.
+  [INFO DRT-0199]   Number of violations = 0.
+
+=======================  ==============  ==============  ===============
+pass                     markers (flat   markers (per-   time, 8 threads
+                         0.25)           layer)
+=======================  ==============  ==============  ===============
+first                    11,277          9,562           8.5 min
+second                   2,202           1,803           13.4 min
+third                    not run         1,286           9.8 min
+fourth, fifth            not run         64, 0           6 min
+=======================  ==============  ==============  ===============
+
+The flat-adjustment column is from the earlier run on 6 threads, with another
+placement, so it shows the order of size only. The extracted final database read
+setup +226.8 ps and hold -8.6 ps at FF (7 bank write-data and ``pop_select`` endpoints,
+-50.9 ps in all).
+
+ECO on the routed database
+--------------------------
+
+A first ECO stage extracted parasitics, repaired hold with a 10 ps margin (135 hold
+buffers, 70 output port buffers) and routed the 413 touched nets again. The detailed
+router crashed after its first pass, with ``checkConnectivity break`` on nets that the
+ECO had not touched and ``bp.y() >= ep.y()`` on zero-length segments. Extraction drops
+the router's patches from the database in memory, and the same session had extracted
+before it routed. Extraction now runs in a session of its own
+(``flow/lane/extract.tcl``) that writes ``route.spef``, and the ECO session only reads it.
+The output port buffers moved to the placement stage, and the global route stage now
+repairs hold once more after its last slew repair, with a 15 ps margin, so that the ECO
+has little left to do.
+

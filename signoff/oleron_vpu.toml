@@ -1,13 +1,16 @@
-include = "signoff/oleron_vpu.limits.toml"
+# The bump feed points are written by the top's grid stage and committed,
+# and [[rebuilt]] holds the copy to the one that the flow builds.
+include = ["signoff/oleron_vpu.limits.toml", "signoff/oleron_vpu.power.toml"]
 design = "design.json"
 
 [vars]
 lane_views = "build/flow/lane"
+top_dir = "build/flowtop/top"
 
 [files]
-synth = "build/flowtop/top/synth.v"
-odb = "build/flowtop/top/final.odb"
-gds = "build/flowtop/top/final.gds"
+synth = "$top_dir/synth.v"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -31,7 +34,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 name = "oleron_lane"
 lef = "$lane_views/oleron_lane.lef"
 lib = { slow = "$lane_views/oleron_lane.slow.lib", fast = "$lane_views/oleron_lane.fast.lib", typical = "$lane_views/oleron_lane.typical.lib" }
-gds = "build/flow/lane/final.gds"
+gds = "$lane_views/final.gds"
 
 # Scan ports in both modes and every port in shift; the functional links are
 # bound by the specification's entries
@@ -58,3 +61,7 @@ reason = "scan_mode holds the synchronizer's output inactive in shift"
 what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch joins each top chain segment to its lane's chain, for hold across the lane boundary"
+
+[[rebuilt]]
+committed = "signoff/oleron_vpu.power.toml"
+built = "$top_dir/power_sources.toml"

@@ -25,9 +25,11 @@ LANE_CORE_MARGIN = 1.08
 LANE_MACRO_HALO = 1.0
 
 # power grid and pins
-# The banks' M4 supply pins are fed only where M5 straps cross them, so M5
-# keeps the kit's 2.7 um pitch (0.86% IR drop at the banks with 5.4 um).
+# The banks' M4 supply pins are fed only where M5 straps cross them. The
+# whole lane keeps the kit's 2.7 um pitch, and the banks get twice as many
+# (IR drop at the banks 0.86% with 5.4 um everywhere, 0.56% with 2.7 um).
 LANE_M5_PITCH = 2.7
+LANE_BANK_M5_PITCH = 1.35
 LANE_M6_PITCH = 5.4
 LANE_PIN_ORDER = cmd_* clk rst_n lane_id* scan_en scan_in* scan_out* ld_data* st_data* sts_*
 
@@ -41,6 +43,10 @@ LANE_SCAN_COLUMNS = 8
 # clock tree and repair, in ps
 LANE_SETUP_MARGIN = 20
 LANE_HOLD_MARGIN = 10
+
+# global route: hold repair once more after the last slew repair, with more
+# margin, because extraction read up to 8 ps worse than the routed estimate
+LANE_ROUTE_HOLD_MARGIN = 15
 
 # routing
 # M2 and M3 carry the pin access, so they get the larger share of the

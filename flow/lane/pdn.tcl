@@ -23,10 +23,11 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# The banks' M4 supply pins are taken by the M5 straps that cross them.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(MACROS) \
-  -grid_over_boundary
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_M5_PITCH) \
+# The banks' M4 supply pins are taken by the M5 straps that cross them. The
+# straps stay inside each bank, because at the banks' 1.35 um pitch, straps
+# reaching over the edges overflowed the pin channels at global route.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(MACROS)
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_BANK_M5_PITCH) \
   -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

@@ -8,7 +8,9 @@ check_constraints
 
 # buffering and legal placement
 estimate_parasitics -placement
-buffer_ports -inputs
+# The chains are stitched to scan_out in global placement, so the outputs
+# are buffered here with the inputs.
+buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout -separation 1 $::env(TIELO_CELL)/L
 repair_tie_fanout -separation 1 $::env(TIEHI_CELL)/H

@@ -14,6 +14,7 @@ TOP_MACROS = oleron_lane
 TOP_LANE_LEF ?= $(FLOW_BUILD)/lane/oleron_lane.lef
 TOP_LANE_LIB ?= $(FLOW_BUILD)/lane/oleron_lane.slow.lib
 TOP_LANE_FAST_LIB ?= $(FLOW_BUILD)/lane/oleron_lane.fast.lib
+TOP_LANE_TYPICAL_LIB ?= $(FLOW_BUILD)/lane/oleron_lane.typical.lib
 
 # constraints: one flow SDC with scan_en and scan_mode free, and one per sign-off mode
 TOP_FLOW_SDC = flow/top/oleron_vpu.flow.sdc
@@ -37,3 +38,15 @@ TOP_PLACE_DENSITY = 0.50
 
 # routing: signals on M2 to M7, M8 and M9 for the grid alone
 TOP_MAX_ROUTING_LAYER = M7
+
+# clock tree and repair, in ps
+TOP_SETUP_MARGIN = 20
+TOP_HOLD_MARGIN = 10
+
+# routing
+TOP_LAYER_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+TOP_ROUTE_ITERATIONS = 64
+
+# fill and GDS, with the lanes' own GDS
+TOP_FILL_CELLS = $(LANE_FILL_CELLS)
+TOP_LANE_GDS ?= $(FLOW_BUILD)/lane/final.gds

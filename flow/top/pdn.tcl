@@ -113,6 +113,7 @@ puts "pdn: [llength $points] bump points on their M9 straps"
 
 # The same points as signoff's power sources
 set sources [open [stage_path power_sources.toml] w]
+puts $sources "# Bump feed points of the top's grid, written by flow/top/pdn.tcl"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set entries {}

@@ -14,35 +14,119 @@ $(TOP_DIR)/%: export VERILOG_FILES := $(TOP_VERILOG_FILES)
 $(TOP_DIR)/%: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
 $(TOP_DIR)/%: export TOP_PARAMS :=
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
-export TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts check-top-floorplan \
-  clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
+  top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/synth.v: $(TOP_VERILOG_FILES) $(TOP_LANE_LIB) flow/common/synth.tcl $(PLATFORM_STAMP)
-	mkdir -p $(TOP_DIR)
+# Each stage renews its stamp from the stamp before it, the scripts and the
+# settings, so that a stage reruns only when the content of an input changes.
+$(TOP_DIR)/synth.sha: FORCE
+	$(call stamp,$(TOP_VERILOG_FILES) $(TOP_LANE_LIB) flow/common/synth.tcl $(PLATFORM_STAMP),\
+	  $(TOP_CLOCK_PERIOD_PS) $(VT_LIST) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/synth.v: $(PLATFORM_STAMP) $(TOP_DIR)/synth.sha
 	yosys -c flow/common/synth.tcl -l $(TOP_DIR)/synth.log > /dev/null
 	@tail -n 3 $(TOP_DIR)/synth_stat.txt
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_LANE_LEF) $(TOP_FLOW_SDC) $(TOP_PINS) \
-    flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl $(COMMON_TCL)
+$(TOP_DIR)/floorplan.sha: FORCE
+	$(call stamp,$(TOP_DIR)/synth.sha $(TOP_LANE_LEF) $(TOP_FLOW_SDC) $(TOP_PINS) $(COMMON_TCL) \
+	  flow/top/floorplan.tcl flow/top/pins.tcl,\
+	  $(TOP_CHANNEL_LIMIT) $(TOP_STRIP_UTILIZATION) $(TOP_MAX_ASPECT) $(TOP_MARGIN_X) $(TOP_MARGIN_Y) \
+	  $(TOP_LANE_HALO))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.sha
 	$(OPENROAD) flow/top/floorplan.tcl 2>&1 | grep -v PPL-0070 | tee $(TOP_DIR)/floorplan.log
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/config.mk flow/top/pdn.tcl
+$(TOP_DIR)/pdn.sha: FORCE
+	$(call stamp,$(TOP_DIR)/floorplan.sha flow/top/pdn.tcl,$(TOP_BUMP_PITCH) $(TOP_BUMP_PAD))
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/pdn.sha
 	$(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/pdn.log
 
-$(TOP_DIR)/global_place.odb: $(TOP_DIR)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl
+$(TOP_DIR)/global_place.sha: FORCE
+	$(call stamp,$(TOP_DIR)/pdn.sha flow/top/place.tcl flow/top/scan_stitch.tcl,$(TOP_PLACE_DENSITY))
+
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/pdn.odb $(TOP_DIR)/global_place.sha
 	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/global_place.log
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb flow/top/resize.tcl
+$(TOP_DIR)/place.sha: FORCE
+	$(call stamp,$(TOP_DIR)/global_place.sha flow/top/resize.tcl)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(TOP_DIR)/place.sha
 	$(OPENROAD) flow/top/resize.tcl 2>&1 | tee $(TOP_DIR)/place.log
+
+# The tree balances against the lanes' insertion delay, so it follows the
+# content of their timing views.
+$(TOP_DIR)/cts.sha: FORCE
+	$(call stamp,$(TOP_DIR)/place.sha $(TOP_LANE_LIB) $(TOP_LANE_FAST_LIB) flow/top/cts.tcl,\
+	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_DIR)/cts.sha
+	$(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
+
+$(TOP_DIR)/global_route.sha: FORCE
+	$(call stamp,$(TOP_DIR)/cts.sha flow/top/global_route.tcl,$(TOP_LAYER_ADJUSTMENT))
+
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.sha
+	$(OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
+
+$(TOP_DIR)/route.sha: FORCE
+	$(call stamp,$(TOP_DIR)/global_route.sha flow/top/route.tcl,$(TOP_ROUTE_ITERATIONS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.sha
+	$(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
+
+$(TOP_DIR)/final.sha: FORCE
+	$(call stamp,$(TOP_DIR)/route.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/final.sha
+	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
+
+# GDS with the lanes' own GDS merged in
+$(TOP_DIR)/gds.sha: FORCE
+	$(call stamp,$(TOP_DIR)/final.sha $(TOP_LANE_GDS) flow/common/stream.py,$(LANE_GDS_ALLOW_EMPTY))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/gds.sha
+	STREAM_DEF=$(TOP_DIR)/final.def STREAM_OUT=$@ STREAM_TOP=$(TOP_DESIGN) \
+	  STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(TOP_LANE_LEF)" STREAM_GDS="$(LANE_GDS_FILES) $(TOP_LANE_GDS)" \
+	  STREAM_ALLOW_EMPTY='$(LANE_GDS_ALLOW_EMPTY)' \
+	  klayout -zz -r flow/common/stream.py 2>&1 | tee $(TOP_DIR)/gds.log
+
+# Liberty views for hand-off, one session a corner
+top-views: $(TOP_DIR)/oleron_vpu.slow.lib $(TOP_DIR)/oleron_vpu.fast.lib $(TOP_DIR)/oleron_vpu.typical.lib
+
+$(TOP_DIR)/views.sha: FORCE
+	$(call stamp,$(TOP_DIR)/final.sha flow/common/views.tcl flow/top/oleron_vpu.views.sdc \
+	  $(TOP_LANE_LIB) $(TOP_LANE_FAST_LIB) $(TOP_LANE_TYPICAL_LIB))
+
+top_view_macro_libs = $(if $(filter fast,$(1)),$(TOP_LANE_FAST_LIB),$(if $(filter typical,$(1)),$(TOP_LANE_TYPICAL_LIB),$(TOP_LANE_LIB)))
+$(TOP_DIR)/oleron_vpu.%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/views.sha
+	FLOW_CORNERS=$* VIEW_SDC=flow/top/oleron_vpu.views.sdc VIEW_MACRO_LIBS="$(call top_view_macro_libs,$*)" \
+	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_DIR)/views_$*.log
+
+# the whole sign-off run on the top
+top-signoff: $(TOP_DIR)/final.gds
+	signoff run signoff/oleron_vpu.toml -j $(FLOW_THREADS)
+
+# picture of the routed top
+top-final-image: $(TOP_DIR)/final.png
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/common/image.py
+	IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_PNG=$@ \
+	  IMAGE_LEFS="$(TECH_LEF) $(SC_LEFS) $(TOP_LANE_LEF)" klayout -zz -r flow/common/image.py
 
 # floorplan and scan targets on the placed top
 check-top-floorplan: $(TOP_DIR)/place.odb
@@ -54,14 +138,8 @@ clean-top:
 # placed timing in each sign-off mode
 top-timing: $(TOP_DIR)/timing_func.txt $(TOP_DIR)/timing_shift.txt
 
-$(TOP_DIR)/timing_%.txt: $(TOP_DIR)/place.odb flow/top/timing.tcl flow/top/oleron_vpu.%.sdc
+$(TOP_DIR)/timing_%.txt: $(TOP_DIR)/place.odb $(TOP_DIR)/place.sha flow/top/timing.tcl flow/top/oleron_vpu.%.sdc
 	TIMING_MODE=$* $(OPENROAD) flow/top/timing.tcl 2>&1 | tee $(TOP_DIR)/timing_$*.log
-
-# clock tree and repair
-top-cts: $(TOP_DIR)/cts.odb
-
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl
-	$(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 
 # interim lane views from the placed lane, for top synthesis and early checks
 LANE_PLACED_VIEWS := $(FLOW_BUILD)/lane/placed

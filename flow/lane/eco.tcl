@@ -1,0 +1,113 @@
+# oleron_lane hold and slew repair on the routed database, with extracted parasitics
+
+source flow/common/setup.tcl
+read_db [stage_path route.odb]
+finish_setup
+set ::clock_tree_built 1
+read_checked_sdc $::env(FLOW_SDC)
+
+# parasitics from the extraction session, the kit's one set of rules for both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner [stage_path route.spef]
+}
+report_stage_timing eco_before
+
+# Cells already in place stay there, so that only new and resized cells
+# move, and only nets whose pins changed are routed again.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# Hold inside a lane reads a few ps worse in flat timing than alone, so the
+# repair keeps the flow's 10 ps margin.
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) -max_buffer_percent 10
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set reroute {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    dict set reroute $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $reroute] nets routed again"
+global_route -end_incremental
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch, because a new cell stands beside it. That
+# net loses its wires too, and the route runs again.
+proc eco_route {} {
+  detailed_route -output_drc [stage_path eco_drc.rpt] -droute_end_iter $::env(LANE_ROUTE_ITERATIONS) \
+    -verbose 1
+}
+set attempts 0
+while {[dict size $reroute] > 0} {
+  utl::redirectStringBegin
+  set failed [catch eco_route message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {[incr attempts] > 10 || [llength $pins] == 0} {
+    error "eco route: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco route: no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] routed again for $pin"
+  }
+}
+
+global_connect
+check_supplies {VDD VSS}
+save_stage eco
