@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Oleron is placed in the core as one hard block (``oleron_vpu``, 512 x 245 µm) that
+Oleron is placed in the core as one hard block (``oleron_vpu``, 523.962 x 249.750 µm) that
 contains its eight lanes. The scalar core abuts its north edge, where the dispatch and
 completion pins are, and the load/store unit (LSU) sits across a spine to the north,
 facing the load and store pins. It has one functional clock, ``clk`` at 800 MHz, and
@@ -101,7 +101,11 @@ shift   1              1            ``scan_clk`` at every register, internal res
 ======  =============  ===========  ==================================================
 
 Shift runs at 100 MHz on ``scan_clk``. ``scan_en`` is also the test enable of every
-clock gate.
+clock gate. The register-file macros are not held off in shift mode, so they see the
+random read and write enables that the shifted flops give them, including a read and a
+write of one word on the same edge. Their contents after a scan test are undefined, and
+a tester model of the macro must tolerate that. ``make scan-lane`` and ``make scan-top``
+shift a pattern through every chain of the final netlists and check what comes out.
 
 Power
 -----
@@ -114,12 +118,17 @@ every register-file macro at 1.2 mW.
 Hand-off views
 --------------
 
-The Makefile is to build the views below from the routed databases. None of them is
-built yet.
+``make handoff`` builds the views below from the routed databases into
+``build/handoff``. The lane's set is complete; the top's needs its routed database,
+which is not built yet.
 
-* GDS of the top with its eight lanes, and of the lane.
-* LEF abstract of the top, for the core's floorplan.
-* Liberty timing model of the top at the slow and fast corners.
+* GDS of the top with its eight lanes merged in, and of the lane.
+* LEF abstract of the top and of the lane.
+* Liberty timing models at the slow, fast and typical corners, each written in a
+  session with only that corner loaded.
 * Verilog netlist of the top and of the lane.
-* SPEF of the top and of the lane at both corners.
-* SDC of the top for the func and shift modes.
+* SPEF of the top and of the lane. The kit has one set of extraction rules, so one
+  SPEF serves every corner.
+* SDC of each level for the func and shift modes. They read their port budgets from
+  the mean clock arrival with the sign-off command's ``sdc.tcl`` helper
+  (``at_mean_arrival``), which the integrating flow must provide.

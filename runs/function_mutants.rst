@@ -45,3 +45,36 @@ stays a listed weakness of the bench:
   the same slot with the same value until the next select opens the gate;
 * lane 105, the reset of ``int_go_e1`` lost: it follows ``cmd_int_go``, which the top
   clears at the first edge of the shared reset.
+
+Directed cases for other draws
+------------------------------
+
+The default draw still leaves top mutants 93 and 112 and lane mutants 15, 94, 100, 105
+and 107. For each we looked for a legal input that tells it apart and found none:
+
+* Top 93 (the extract read request no longer blocks other reads). A ``vext`` enters
+  only when the in-flight table is empty, and no new entry is accepted until its read
+  is granted, so the request never meets another. A probe over all ten runs saw 39
+  extract requests, none beside another request.
+* Top 112 and lane 15 (``capture_e2`` loses its reset). ``capture_e1`` clears on the
+  first reset edge, so ``capture_e2`` is zero from the second, and in that one cycle its
+  loads are clock gates forced open in reset and a register that is itself reset.
+* Lane 94 (a load-buffer gate not forced open in reset). Nothing behind that gate has
+  a reset, and a load word reaches a bank only after both its halves are pushed after
+  reset. The probe counted no bank write of an unpushed word.
+* Lane 100 (``int_valid`` left out of the INT pipe's gate enable). While the gate is
+  closed the operands, ``int_valid`` and the result slot all hold, so the pipe writes
+  back the value that the slot already holds.
+* Lanes 105 and 107 (``int_go_e1`` and ``capture_e1`` lose their resets). Their inputs
+  come from the top's command registers, which reset on the lane's own edges, so both
+  are zero from the second reset edge.
+
+These are arguments, not proofs, so the mutants stay listed as survivors. The draw with
+``--seed 2`` left others, and four directed cases now cover them: the FMA's leading one
+at every product bit (a leading-zero count mutant), every lane, bank and half through
+the extract channel, an INT-to-FMA chain with all operands in one bank phase held to
+95% (a read priority mutant; the RTL gives 100%), and a reset at each of 40 cycles of a
+short FMA chain. Each case was seen to fail on its mutant. With them the top's seed-2
+draw went from 26 to 29 of 30 mutants. The lane's function check takes about 2 minutes
+and the top's about 11 at ``-j 3``, most of it in the tool's equivalence attempts before
+it simulates each mutant.

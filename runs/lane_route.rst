@@ -152,3 +152,14 @@ The output port buffers moved to the placement stage, and the global route stage
 repairs hold once more after its last slew repair, with a 15 ps margin, so that the ECO
 has little left to do.
 
+
+Route with the banks' denser straps
+-----------------------------------
+
+With M5 straps at 1.35 um over the banks, the global route left nine edges one track
+over (three on M3, six on M5) in the pin channel between banks 4 and 5, whether or not
+the banks' straps reached over their edges. The stage now allows that congestion and
+leaves it to the detailed router, which ended clean after seven passes in 44 minutes
+(11,348, 1,879, 1,440, 76, 5, 5 and 0 markers). The global route read setup +127.3 ps
+and hold +8.3 ps after 750 hold buffers, and the extracted final database setup
++138.0 ps and hold +1.5 ps, so the ECO stage found no hold miss and routed nothing.

@@ -57,3 +57,65 @@ None of these was fixed or rerun today. Each stands in ``signoff/pending``.
   worst points are at the middle of the banks' pin edges.
 * Port skew and the hold miss: balance the register tree against the gated branches,
   and give port inputs the same 10 ps hold margin as the rest.
+
+Second whole run
+----------------
+
+The second run is on the lane of commit 3db42d2 with the ECO stage of this commit: the
+full clean route, M5 straps at 1.35 um over the banks, output port buffers, a bank
+clock buffer per bank and hold repair after the last slew repair. The ECO stage found
+no hold miss and so routed nothing. The whole run took about 7.5 minutes on 8 threads:
+
+  signoff run signoff/oleron_lane.toml -j 8 --out build/signoff-lane2
+  SIGNOFF FAIL oleron_lane (not signed off): 20 passed; failed: routing, ir, drc, lvs,
+  slack, clocks, electrical; open: record
+
+Every failure but one was a stale row of ``signoff/pending`` ("nothing fails under the
+pending row ... remove the row"): routing, DRC, LVS, hold, clock slew, port skew, port
+buffers and IR drop now pass. The one real miss is slew:
+
+  fail slew/func/SS: 26 pins over; worst _20193_/A2 0.6405 ns (at most 0.32)
+
+All 26 pins are inputs of the bank write-data selects on nets that a ``BUFx2`` from the
+placement repair drives across the bank row. The routed estimate at global route read
+them under the limit after two slew repairs, but the extracted route reads up to twice
+the estimate. An ECO with slew repair on the extracted route (4 cells, 8 nets) stopped
+the detailed router in every attempt with ``DRT-1231`` on the scan-enable pin of
+``u_load.g_half[0].stored[4]``, even after the wires of all 83 nets within 1 um of that
+cell were taken up, so the ECO now repairs hold only. The next step is to repair those
+nets at global route with a wire length limit, so that the estimate no longer matters.
+
+====================  =====================  =====================  ===============
+figure                first run (2 passes)   second run             limit
+====================  =====================  =====================  ===============
+router markers        2,202                  0                      0
+LVS shorts            109                    0                      0
+DRC                   not run                0 (21,358 stock)       stock only
+setup, SS             +90.0 ps               +138.0 ps              0
+hold, FF              -2.7 ps                +1.5 ps                0
+clock-pin slew, TT    126 ps                 24.7 ps                60 ps
+port skew             75 ps                  32.5 ps                62.5 ps
+slew, SS              123 pins (765 ps)      26 pins (640 ps)       320 ps
+ports without buffer  51                     0                      0
+IR drop, VDD          0.86%                  0.34% (2.35 mV)        0.5%
+power                 52.8 mW                52.9 mW
+====================  =====================  =====================  ===============
+
+Other figures of the second run: 24,681 placed cells (17,799 logic cells, 4,203
+registers), cell area 3,951.5 µm² and 62.4% utilization with the macros, clock latency
+276 ps at SS with 66 ps of skew, coverage 100% of lines and branches, mutants 96.7% of
+all and 80% of control, wire length 245,658 µm. Hold at FF is +1.5 ps, under the 4 to
+6 ps that flat timing at the top is known to take away, so flat timing may still show
+a miss inside the lanes.
+
+The project's own checks on the final lane netlist and database:
+
+  pass chain 0: 2101 flops, 2167 bits back after exactly 2101 cycles, inverted
+  pass chain 1: 2102 flops, 2166 bits back after exactly 2102 cycles
+  PASS  lane (build/flow/lane/final.odb): SLVT 1758 of 24681 cells, 7.1% (at most 32%)
+
+``make test-scan`` saw each of its three mutants fail. The floorplan check
+(``tests/floorplan/check.tcl``) passed its macro, keep-out and pin items on the final
+database and then stopped at its routing-layer item (``invalid command name
+odb::getWireShapes``), which it reads only on a placed database, so that item was not
+checked on the routed lane.

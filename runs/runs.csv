@@ -13,3 +13,9 @@ lane_cts_hb_hold,uncommitted,clock tree,229.2,0.0,8.5,,,5754.9
 lane_global_route,uncommitted,global route,113.8,0.0,0.2,0,,5821.5
 lane_route_two_passes,uncommitted,final (detailed route stopped after 2 passes),90.0,0.0,1.0,0,2202,5821.5
 lane_signoff_two_passes,uncommitted,sign-off (FAIL: routing lvs slack clocks electrical ir record),90.0,0.0,-2.7,0,2202,5821.5
+lane_cts_bank_buffers,2144313,clock tree,166.4,0.0,8.8,,,5715.9
+lane_route_per_layer,2144313,final (clean route in 5 passes),226.8,0.0,-8.6,0,0,5788.2
+lane_signoff_clean_route,2144313,sign-off (FAIL: hold slew port_buffers ir record),226.8,0.0,-8.6,0,0,5788.2
+lane_global_route_bank_straps,3db42d2,global route (9 edges over; allow_congestion),127.3,0.0,8.3,9,,5903.0
+lane_final_bank_straps,3db42d2,final (clean route in 7 passes; ECO found no hold miss),138.0,0.0,1.5,0,0,5903.0
+lane_signoff_bank_straps,3db42d2,sign-off (FAIL: slew 26 pins; rest passes),138.0,0.0,1.5,0,0,5903.0

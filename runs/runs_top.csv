@@ -5,3 +5,5 @@ top_check bad input,uncommitted,pdn,,,,,,
 top_place latch at segment end,uncommitted,place,-136.0,-671.3,-239.7,0.0998,,4008
 top_place latch at lane pin,uncommitted,place,-38.3,-313.7,-239.7,0.0998,,4064
 top_cts interim lane view,uncommitted,cts (repair stopped),-4592.7,,,,,
+top_cts lane views of 2144313,3db42d2,cts,24.7,0.0,8.7,,,
+top_global_route lane views of 2144313,3db42d2,global route (repair stopped),-39.6,-5037.6,-130.7,0,,

@@ -9,40 +9,51 @@ ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C). Each lane partition (`oleron_la
 slice of the register file in eight two-port `fakeregfile_64x64` macros and is hardened once
 and placed eight times under the top (`oleron_vpu`), 64 macros in all.
 
-![Placed lane](runs/lane_place.png)
+![Routed lane](runs/lane_route.png)
 
-The placed lane (120 x 78 um): the eight register-file macros stand in facing pairs along
-the south edge, and the M5 and M6 straps cross the whole lane.
+The routed lane (120.042 x 82.350 um, M5 blue, M6 red): the eight register-file macros
+stand in facing pairs along the south edge, under denser M5 straps than the logic above.
 
 ## Targets and results
 
 Figures come from the run named in the last column, at the commit given there. The design
-is **not signed off**. Both levels are placed. The lane has a clock tree, a global route
-without overflow and a first GDS, but its detailed route stopped after 2 of 64 passes, and
-its first whole sign-off run failed on the items in signoff/pending. The top's clock tree,
-route and GDS are open.
+is **not signed off**. The RTL is frozen, with both outlines (Oleron-VPU specification,
+RTL freeze and outlines). The lane is routed clean to GDS and passes every check of its
+whole sign-off run but one: 26 pins over the slew limit on the bank write-data selects.
+The top has its clock tree on the routed lane's views, but its global route stage did not
+finish, so its detailed route, GDS, whole sign-off run and flat timing are still open.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| lane setup at SS, extracted, both modes | 1.25 ns | WNS +90.0 ps (signoff, unfinished route) | met on an unclean route | runs/lane_signoff.rst, 1f125f7 |
-| lane hold at FF | no negative slack | -2.7 ps on one port path | open | runs/lane_signoff.rst, 1f125f7 |
-| top placed timing at SS | 1.25 ns | WNS -38.3 ps (interim lane view) | open | runs/top_place.rst, 30d7db6 |
+| lane setup at SS, extracted, both modes | 1.25 ns | WNS +138.0 ps | met | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane hold at FF, TT and SS | no negative slack | +1.5 ps at FF | met | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane slew, capacitance, fanout | Liberty's limits | 26 pins over 320 ps at SS (worst 640 ps) | open | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane clock-pin slew at TT | 60 ps | 24.7 ps | met | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane port registers from the mean arrival | 62.5 ps | 32.5 ps | met | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, 0 DRC (21,358 stock), LVS clean | met | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane static IR drop | 0.5% per rail | 0.34% (2.35 mV), 52.9 mW | met | runs/lane_signoff.rst (second run), 3db42d2 |
+| lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, 3db42d2 |
+| top clock tree, placement parasitics | no negative slack | setup +24.7 ps, hold +8.7 ps (1,310 hold buffers) | interim | runs/top_cts.rst, 3db42d2 |
+| top routing, GDS, sign-off, flat timing | as the lane's | global route stage unfinished | open | runs/top_cts.rst, 3db42d2 |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
-| cells per lane | planned 28,000 | 19,015 synthesized at LSB_DEPTH 24 | planned size corrected | runs/lane_cells.rst |
+| cells per lane | planned 28,000 | 19,244 synthesized, 24,681 placed | planned size corrected | runs/lane_signoff.rst (second run) |
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
-| testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 4a041a0 |
-| mutants | 26 of 30 and 14 of 20 | top 30 and 18, lane 29 and 16 | met, survivors listed | runs/function_mutants.rst, 1f125f7 |
-| top setup and hold, extracted | no negative slack | not run | open | |
-| SLVT share | at most 32% of cells | not measured at sign-off | open | |
-| static IR drop | lane 0.5%, top 2.0% per rail | lane VDD 0.86%, VSS 0.81%; top not run | open | runs/lane_signoff.rst, 1f125f7 |
-| DRC, LVS, routing | no error beyond a stock block's | lane: 2,202 router markers, 109 LVS shorts, DRC not run | open | runs/lane_route.rst, 1f125f7 |
+| SLVT share | at most 32% of cells | lane 7.1% (final); whole design 7.8% (placed) | met on the lane | runs/lane_signoff.rst (second run) |
+| testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
+| mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | runs/function_mutants.rst, 1810926 |
+| top static IR drop | 2.0% per rail | not run | open | |
 
-Open items of the lane's whole sign-off run stand in signoff/pending with their figures.
-The top has had no whole run yet, so it has no rows there. Coverage and gate-level
-simulation have not been run at either level.
+Open items stand in signoff/pending with their figures, for the lane's whole run and for
+the top, whose checks need a routed database. Known weaknesses found along the way: the
+chain `vadd v2 = v4 + v9; vfmadd v21 = v2 * v10 + v10` sustains 94.1% on the RTL (it is
+not the specified workload, which gives 98.0%); in shift mode the register-file macros
+see random read and write enables, so the macro model's same-word check fires during
+scan shift and the scan simulation runs with assertions off; and the lane's hold margin
+(+1.5 ps) is under the 4 to 6 ps that flat timing is known to take away.
 
 ## Using the repository
 
@@ -50,11 +61,15 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It builds the platform copy, runs `signoff` on both levels (lock, design, bench, mutants),
+It builds the platform copy, runs `signoff` on both levels (lock, design, bench, coverage,
+mutants),
 takes the lane's flow through placement, checks the floorplan and scan targets, runs
 `signoff --early` on the placed lane and on the top's netlist, and runs the latency, rate
-and unit scripts. Other targets: `make setup`, `make lane-place`, `make top-place`,
-`make check-floorplan`; flow/README.rst lists the stages.
+and unit scripts. Other targets: `make lane-gds lane-views` (the lane to GDS and timing views),
+`make top-gds`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels),
+`make flat-timing`, `make scan-lane scan-top`, `make figures`, and `make signoff`, which
+rebuilds every level to GDS and runs `signoff` and the project's own checks; it takes
+hours and runs outside CI. flow/README.rst lists the stages.
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD
