@@ -119,3 +119,10 @@ The project's own checks on the final lane netlist and database:
 database and then stopped at its routing-layer item (``invalid command name
 odb::getWireShapes``), which it reads only on a placed database, so that item was not
 checked on the routed lane.
+
+With the stale rows taken out of ``signoff/pending``, a third whole run on the same
+database recorded the lane's figures in ``runs/signoff.csv``:
+
+  signoff run signoff/oleron_lane.toml -j 8 --record --out build/signoff-lane3
+  SIGNOFF OPEN oleron_lane (not signed off): 26 passed; open: electrical
+
