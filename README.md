@@ -18,8 +18,9 @@ stand in facing pairs along the south edge, under denser M5 straps than the logi
 
 Figures come from the run named in the last column, at the commit given there. The design
 is **not signed off**. The RTL is frozen, with both outlines (Oleron-VPU specification,
-RTL freeze and outlines). The lane is routed clean to GDS and passes every check of its
-whole sign-off run but one: 26 pins over the slew limit on the bank write-data selects.
+RTL freeze and outlines). The lane is routed clean to GDS, and its whole sign-off run gives
+SIGNOFF OPEN: 26 checks pass and the one miss, 26 pins over the slew limit on the bank
+write-data selects, stands in signoff/pending (figures recorded in runs/signoff.csv).
 The top has its clock tree on the routed lane's views, but its global route stage did not
 finish, so its detailed route, GDS, whole sign-off run and flat timing are still open.
 
