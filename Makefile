@@ -69,7 +69,7 @@ $(LANE_DIR)/%: export CLOCK_PERIOD_PS := $(LANE_CLOCK_PERIOD_PS)
 $(LANE_DIR)/%: export TOP_PARAMS := $(LANE_TOP_PARAMS)
 $(LANE_DIR)/%: export MAX_ROUTING_LAYER := $(LANE_MAX_ROUTING_LAYER)
 export LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
-  LANE_MACRO_HALO LANE_M5_PITCH LANE_BANK_M5_PITCH LANE_ROUTE_HOLD_MARGIN LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
+  LANE_MACRO_HALO LANE_M5_PITCH LANE_BANK_M5_PITCH LANE_ROUTE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
   LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_LAYER_ADJUSTMENT LANE_ROUTE_ITERATIONS LANE_FILL_CELLS
 
 lane: lane-place
@@ -143,7 +143,7 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/global_route.odb $(LANE_DIR)/route.sha
 
 # hold and slew repair on the routed lane, with its own incremental route
 $(LANE_DIR)/eco.sha: FORCE
-	$(call stamp,$(LANE_DIR)/route.sha flow/lane/extract.tcl flow/lane/eco.tcl)
+	$(call stamp,$(LANE_DIR)/route.sha flow/lane/extract.tcl flow/lane/eco.tcl,$(LANE_ECO_HOLD_MARGIN))
 
 $(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(LANE_DIR)/eco.sha
 	$(OPENROAD) flow/lane/extract.tcl 2>&1 | tee $(LANE_DIR)/extract.log

@@ -48,6 +48,10 @@ LANE_HOLD_MARGIN = 10
 # margin, because extraction read up to 8 ps worse than the routed estimate
 LANE_ROUTE_HOLD_MARGIN = 15
 
+# ECO on the extracted route: hold in the lane is 4 to 6 ps worse in flat
+# timing of the top than alone, so the lane keeps that margin
+LANE_ECO_HOLD_MARGIN = 8
+
 # routing
 # M2 and M3 carry the pin access, so they get the larger share of the
 # reserve (one adjustment of 0.25 left 11,277 markers after the first pass)

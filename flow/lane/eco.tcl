@@ -30,7 +30,7 @@ foreach net [$block getNets] {
 # within 1 um of that cell taken up, so slew is left to global route.
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -max_buffer_percent 10
 
 set locked {}
 set changed {}

@@ -43,6 +43,18 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file [stage_path congestion_slew.rpt] \
   -allow_congestion
 
+# Hold buffers, placed after that repair, load nets again: one write-data
+# select (a BUFx2 across the bank row, 55 fF) read 640 ps at the slow corner
+# in sign-off, and this estimate gave it 636. Slew is repaired last, on the
+# routes that the hold buffers leave.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [stage_path congestion_last.rpt] \
+  -allow_congestion
+
 global_connect
 check_supplies {VDD VSS}
 save_stage global_route
