@@ -126,3 +126,46 @@ database recorded the lane's figures in ``runs/signoff.csv``:
   signoff run signoff/oleron_lane.toml -j 8 --record --out build/signoff-lane3
   SIGNOFF OPEN oleron_lane (not signed off): 26 passed; open: electrical
 
+
+Third pass: slew repaired last, hold by threshold-voltage swaps
+---------------------------------------------------------------
+
+The lane flow changed in two places (commit 7d5afdf and the commit that records this
+run):
+
+- Global route ends with one more ``repair_design`` after the last hold repair. The
+  write-data select that read 640 ps in sign-off was loaded by hold buffers placed after
+  the last slew repair; the routed estimate gave it 636 ps, so the estimate was right and
+  the order was wrong. The last repair fixed 8 nets with 15 buffers.
+- The ECO on the extracted route repairs hold first by threshold-voltage swaps (SL to L to
+  R, same footprint and pins), so nothing is routed again. The extracted route read hold
+  -0.1 ps (at ``u_bank7.u_macro/waddr_in[2]``) against +8.3 ps on the routed estimate; 9
+  swaps took every endpoint to at least 8 ps, the margin that flat timing at the top is
+  known to take away. An incremental route of seven hold buffers had stopped on pins that
+  the ECO had not touched (``DRT-1231`` on ``u_load.g_half[0].stored[4]/SE``, then on
+  ``u_fma_results.g_half[5].stored[19]/SE``), in every attempt. A first version of the
+  swap walked the path from the wrong end and swapped clock-tree buffers (hold -0.07 ps at
+  SS in a sign-off run on that database); the swap now takes only the data part of each
+  path, from the endpoint back to the startpoint, and no clock buffer changes flavour.
+
+The route itself did not change (global route, 44-minute detailed route, 0 markers).
+
+  signoff run signoff/oleron_lane.toml -j 5 --record --out build/signoff-lane6
+  SIGNOFF PASS oleron_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+====================  =====================  ===============
+figure                third pass             limit
+====================  =====================  ===============
+setup, SS             +142.8 ps              0
+hold (worst corner)   +7.6 ps                0
+slew, cap, fanout     no pin over            Liberty's
+clock-pin slew, TT    26.7 ps                60 ps
+port skew             33.6 ps                62.5 ps
+clock latency, skew   276 ps, 67.9 ps
+DRC                   0 (21,189 stock)       stock only
+IR drop               0.34% VDD, 0.29% VSS   0.5%
+power                 52.9 mW
+====================  =====================  ===============
+
+The final lane's scan chains shift through (``make scan-lane``: 2,101 and 2,102 flops,
+pass) and its SLVT share is 7.1% (``make figures-lane``: 1,758 of 24,696 cells).

@@ -12,6 +12,89 @@ foreach corner {slow fast} {
 }
 report_stage_timing eco_before
 
+# Hold first by threshold-voltage swaps on the failing paths: a cell of the
+# same size in a slower flavour (SL to L to R) has the same pins and
+# footprint, so the routed wires stand and nothing is routed again. Each pass
+# slows the cell nearest the endpoint on every path under the margin that
+# still has a faster flavour, as long as setup keeps its margin. An
+# incremental route of seven hold buffers stopped on pins without access
+# points that the ECO had not touched (DRT-1231), in every attempt.
+proc slower_flavour {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+proc hold_by_vt_swap {margin_ps setup_margin_ps} {
+  set swaps 0
+  for {set pass 1} {$pass <= 30} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # Instances first: a swap rebuilds the timing graph under the path objects.
+    set paths {}
+    # Only the data part of a path, which OpenSTA lists from the endpoint
+    # back to the startpoint (a register's output or an input port); the
+    # clock tree behind the startpoint is left alone.
+    foreach end $ends {
+      set start [get_full_name [get_property $end startpoint]]
+      set names {}
+      set found 0
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend names [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+        if {[get_full_name $pin] eq $start} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        error "eco: startpoint $start not found on its path"
+      }
+      lappend paths $names
+    }
+    set swapped {}
+    foreach names $paths {
+      foreach inst $names {
+        set master [[$inst getMaster] getName]
+        set slower [slower_flavour $master]
+        if {$slower eq "" || [dict exists $swapped [$inst getName]]} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          continue
+        }
+        dict set swapped [$inst getName] $slower
+        break
+      }
+    }
+    if {[dict size $swapped] == 0} {
+      break
+    }
+    incr swaps [dict size $swapped]
+  }
+  set left [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin_ps]]
+  puts [format "eco: %d threshold-voltage swaps for hold, %d endpoints still under %.1f ps" \
+    $swaps $left $margin_ps]
+  if {$left > 0} {
+    report_checks -path_delay min -slack_max $margin_ps -group_path_count 20 -endpoint_path_count 1 \
+      -format end
+  }
+}
+hold_by_vt_swap $::env(LANE_ECO_HOLD_MARGIN) $::env(LANE_SETUP_MARGIN)
+report_stage_timing eco_vt_swap
+
 # Cells already in place stay there, so that only new and resized cells
 # move, and only nets whose pins changed are routed again.
 set block [ord::get_db_block]
@@ -30,7 +113,9 @@ foreach net [$block getNets] {
 # within 1 um of that cell taken up, so slew is left to global route.
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -max_buffer_percent 10
+# Buffers only for what the swaps left below zero: an incremental route
+# after them stopped on pins without access points (DRT-1231).
+repair_timing -hold -hold_margin 0 -max_buffer_percent 10
 
 set locked {}
 set changed {}
