@@ -42,10 +42,17 @@ TOP_MAX_ROUTING_LAYER = M7
 # clock tree and repair, in ps
 TOP_SETUP_MARGIN = 20
 TOP_HOLD_MARGIN = 10
+# the top's registers clocked this long after the lane clock pins, on the
+# mean at the fast corner (inside the 110 to 190 ps that the lane views allow)
+TOP_LANE_CLOCK_LEAD = 150
 
 # routing
-TOP_LAYER_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+# The top uses 15% of its routing resources, so it reserves less than the
+# lane (whose adjustments cost the top overflow iterations around the lanes)
+TOP_LAYER_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_ITERATIONS = 64
+# repair on the routed estimate at global route (1), or none (0)
+TOP_ROUTE_REPAIR ?= 1
 
 # fill and GDS, with the lanes' own GDS
 TOP_FILL_CELLS = $(LANE_FILL_CELLS)

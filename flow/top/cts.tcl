@@ -6,15 +6,21 @@ finish_setup
 read_checked_sdc $::env(FLOW_SDC)
 
 # The tree starts behind the clock mux (u_clock_mux), so clk and scan_clk
-# share one tree down to the lanes' clock pins and the top's flops. The lanes'
-# views give their own insertion delay, which the tree builder balances
-# against the register tree.
+# share one tree down to the lanes' clock pins and the top's flops. The tree
+# builder makes the register tree; the lane clock pins get a branch of their
+# own (lane_clock.tcl), whose latency is reported beside the registers'.
 set clock_buffer [regsub {^BUFx2} $::env(BUFFER_CELL) BUFx12]
 estimate_parasitics -placement
 repair_clock_inverters
+# The lane clock pins get a branch of their own after the tree (lane_clock.tcl).
+source flow/top/lane_clock.tcl
+lassign [lane_clock_detach] lane_clock_driver lane_clock_pins
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -repair_clock_nets
+lane_clock_build $lane_clock_driver $lane_clock_pins $clock_buffer
 set_propagated_clock [all_clocks]
+lane_clock_lead [$lane_clock_driver getNet] $::env(TOP_LANE_CLOCK_LEAD)
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast

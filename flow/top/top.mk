@@ -14,11 +14,11 @@ $(TOP_DIR)/%: export VERILOG_FILES := $(TOP_VERILOG_FILES)
 $(TOP_DIR)/%: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
 $(TOP_DIR)/%: export TOP_PARAMS :=
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
-export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_ROUTE_REPAIR TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
-  top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top
+  top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
@@ -71,14 +71,14 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(TOP_DIR)/place.sha
 # The tree balances against the lanes' insertion delay, so it follows the
 # content of their timing views.
 $(TOP_DIR)/cts.sha: FORCE
-	$(call stamp,$(TOP_DIR)/place.sha $(TOP_LANE_LIB) $(TOP_LANE_FAST_LIB) flow/top/cts.tcl,\
-	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP_DIR)/place.sha $(TOP_LANE_LIB) $(TOP_LANE_FAST_LIB) flow/top/cts.tcl \
+	  flow/top/lane_clock.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_LANE_CLOCK_LEAD))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_DIR)/cts.sha
 	$(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 
 $(TOP_DIR)/global_route.sha: FORCE
-	$(call stamp,$(TOP_DIR)/cts.sha flow/top/global_route.tcl,$(TOP_LAYER_ADJUSTMENT))
+	$(call stamp,$(TOP_DIR)/cts.sha flow/top/global_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_ROUTE_REPAIR))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.sha
 	$(OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
@@ -129,6 +129,11 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/common/image.py
 	  IMAGE_LEFS="$(TECH_LEF) $(SC_LEFS) $(TOP_LANE_LEF)" klayout -zz -r flow/common/image.py
 
 # floorplan and scan targets on the placed top
+# any Tcl script in the top's stage settings (make top-tcl SCRIPT=file)
+top-tcl: $(TOP_DIR)/.tcl
+$(TOP_DIR)/.tcl: FORCE
+	$(OPENROAD) $(SCRIPT)
+
 check-top-floorplan: $(TOP_DIR)/place.odb
 	CHECK_ODB=$(TOP_DIR)/place.odb $(OPENROAD) tests/floorplan/top_check.tcl
 
