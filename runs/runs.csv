@@ -20,5 +20,5 @@ lane_global_route_bank_straps,3db42d2,global route (9 edges over; allow_congesti
 lane_final_bank_straps,3db42d2,final (clean route in 7 passes; ECO found no hold miss),138.0,0.0,1.5,0,0,5903.0
 lane_signoff_bank_straps,3db42d2,sign-off (FAIL: slew 26 pins; rest passes),138.0,0.0,1.5,0,0,5903.0
 lane_global_route_slew_last,7d5afdf,global route (last slew repair after the hold buffers),127.3,0.0,8.3,9,,5904.7
-lane_final_vt_swap_eco,uncommitted,final (ECO: 9 Vt swaps for hold; nothing routed again),142.8,0.0,8.2,0,0,5904.7
-lane_signoff_vt_swap_eco,uncommitted,sign-off (SIGNOFF PASS),142.8,0.0,7.6,0,0,5904.7
+lane_final_vt_swap_eco,d399d31,final (ECO: 9 Vt swaps for hold; nothing routed again),142.8,0.0,8.2,0,0,5904.7
+lane_signoff_vt_swap_eco,d399d31,sign-off (SIGNOFF PASS),142.8,0.0,7.6,0,0,5904.7

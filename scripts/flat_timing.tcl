@@ -15,8 +15,8 @@ foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF} {
 # libraries of the corner, the register file's typical view at each
 set corner_libs [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]
 set macro_libs [dict get {slow MACRO_LIBS fast FAST_MACRO_LIBS typical MACRO_LIBS} $corner]
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-suppress_message STA 1111
+# Plain sta has no suppress_message, so the platform's list of Liberty
+# warnings to silence is not read; the warnings stay in the log.
 foreach lib [concat $::env($corner_libs) $::env($macro_libs)] {
   read_liberty $lib
 }
@@ -38,7 +38,8 @@ set_propagated_clock [all_clocks]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Unannotated nets\s*:?\s*(\d+)} $annotation -> unannotated]} {
+if {![regexp {Unannotated nets\s*:?\s*(\d+)} $annotation -> unannotated]
+    && ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   puts $annotation
   error "parasitic annotation report not understood"
 }

@@ -17,32 +17,35 @@ stand in facing pairs along the south edge, under denser M5 straps than the logi
 ## Targets and results
 
 Figures come from the run named in the last column, at the commit given there. The design
-is **not signed off**. The RTL is frozen, with both outlines (Oleron-VPU specification,
-RTL freeze and outlines). The lane is routed clean to GDS, and its whole sign-off run gives
-SIGNOFF OPEN: 26 checks pass and the one miss, 26 pins over the slew limit on the bank
-write-data selects, stands in signoff/pending (figures recorded in runs/signoff.csv).
-The top has its clock tree on the routed lane's views, but its global route stage did not
-finish, so its detailed route, GDS, whole sign-off run and flat timing are still open.
+is **not signed off**: the lane is, the top is not yet. The RTL is frozen, with both
+outlines (Oleron-VPU specification, RTL freeze and outlines). The lane's whole sign-off
+run gives **SIGNOFF PASS** (27 checks; figures recorded in runs/signoff.csv). The top's
+clock tree now feeds the lanes through a branch of its own, and its global route ends
+with setup -4.7 ps, hold -9.4 ps and 2 pins over the slew limit on the routed estimate;
+its detailed route, GDS, whole sign-off run and flat timing are recorded in
+runs/top_route.rst where they finished, and every open item stands in signoff/pending.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| lane setup at SS, extracted, both modes | 1.25 ns | WNS +138.0 ps | met | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane hold at FF, TT and SS | no negative slack | +1.5 ps at FF | met | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane slew, capacitance, fanout | Liberty's limits | 26 pins over 320 ps at SS (worst 640 ps) | open | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane clock-pin slew at TT | 60 ps | 24.7 ps | met | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane port registers from the mean arrival | 62.5 ps | 32.5 ps | met | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, 0 DRC (21,358 stock), LVS clean | met | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane static IR drop | 0.5% per rail | 0.34% (2.35 mV), 52.9 mW | met | runs/lane_signoff.rst (second run), 3db42d2 |
-| lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, 3db42d2 |
-| top clock tree, placement parasitics | no negative slack | setup +24.7 ps, hold +8.7 ps (1,310 hold buffers) | interim | runs/top_cts.rst, 3db42d2 |
-| top routing, GDS, sign-off, flat timing | as the lane's | global route stage unfinished | open | runs/top_cts.rst, 3db42d2 |
+| lane verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane setup at SS, extracted, both modes | 1.25 ns | WNS +142.8 ps | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane hold at FF, TT and SS | no negative slack | +7.6 ps (8 ps kept for flat timing) | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane slew, capacitance, fanout | Liberty's limits | no pin over | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane clock-pin slew at TT | 60 ps | 26.7 ps | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane port registers from the mean arrival | 62.5 ps | 33.6 ps | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, 0 DRC (21,189 stock), LVS clean | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane static IR drop | 0.5% per rail | 0.34% VDD, 0.29% VSS, 52.9 mW | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, d399d31 |
+| top clock tree, placement parasitics | no negative slack | setup +22.2 ps, hold +7.2 ps (1,194 hold buffers); lanes' pins led by 159.5 ps at FF | interim | runs/top_cts.rst, 217a5ad |
+| top global route, routed estimate | no negative slack, no slew miss | setup -4.7 ps, hold -9.4 ps, 2 slew pins | open | runs/top_cts.rst, 217a5ad |
+| top routing, GDS, sign-off, flat timing | as the lane's | see runs/top_route.rst | open | runs/top_route.rst |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
-| cells per lane | planned 28,000 | 19,244 synthesized, 24,681 placed | planned size corrected | runs/lane_signoff.rst (second run) |
+| cells per lane | planned 28,000 | 19,244 synthesized, 24,696 in the final lane | planned size corrected | runs/lane_signoff.rst (third pass), d399d31 |
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
-| SLVT share | at most 32% of cells | lane 7.1% (final); whole design 7.8% (placed) | met on the lane | runs/lane_signoff.rst (second run) |
+| SLVT share | at most 32% of cells | lane 7.1% (final, 1,758 of 24,696); whole design 7.8% (placed) | met on the lane | runs/lane_signoff.rst (third pass), d399d31 |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
 | mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | runs/function_mutants.rst, 1810926 |
@@ -53,8 +56,11 @@ the top, whose checks need a routed database. Known weaknesses found along the w
 chain `vadd v2 = v4 + v9; vfmadd v21 = v2 * v10 + v10` sustains 94.1% on the RTL (it is
 not the specified workload, which gives 98.0%); in shift mode the register-file macros
 see random read and write enables, so the macro model's same-word check fires during
-scan shift and the scan simulation runs with assertions off; and the lane's hold margin
-(+1.5 ps) is under the 4 to 6 ps that flat timing is known to take away.
+scan shift and the scan simulation runs with assertions off; the top was implemented
+against the lane views of the lane route before its last slew and hold repairs (the LEF
+is identical; the Liberty differs by those repairs) and is signed off against the final
+lane views; and repair on the top's routed estimate is slow (about 25 minutes for 536
+misses), because every repeater reroutes its nets through the global router.
 
 ## Using the repository
 
