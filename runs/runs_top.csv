@@ -7,3 +7,7 @@ top_place latch at lane pin,uncommitted,place,-38.3,-313.7,-239.7,0.0998,,4064
 top_cts interim lane view,uncommitted,cts (repair stopped),-4592.7,,,,,
 top_cts lane views of 2144313,3db42d2,cts,24.7,0.0,8.7,,,
 top_global_route lane views of 2144313,3db42d2,global route (repair stopped),-39.6,-5037.6,-130.7,0,,
+top_cts lane branch lead 150,217a5ad,cts,22.2,0.0,7.2,,,
+top_global_route resistance aware,217a5ad,global route (repair on the routed estimate),-4.7,-17.9,-9.4,0,,
+top_final,56388d3,final (extracted; 1 router marker),-57.6,-4012.8,-85.1,,1,
+top_signoff,56388d3,sign-off (SIGNOFF FAIL: 17 checks pass),-57.6,,-85.0,,1,

@@ -22,8 +22,8 @@ outlines (Oleron-VPU specification, RTL freeze and outlines). The lane's whole s
 run gives **SIGNOFF PASS** (27 checks; figures recorded in runs/signoff.csv). The top's
 clock tree now feeds the lanes through a branch of its own, and its global route ends
 with setup -4.7 ps, hold -9.4 ps and 2 pins over the slew limit on the routed estimate;
-its detailed route, GDS, whole sign-off run and flat timing are recorded in
-runs/top_route.rst where they finished, and every open item stands in signoff/pending.
+it is routed to GDS, and its first whole sign-off run gives SIGNOFF FAIL with 17 checks
+passing; every open item stands in signoff/pending with its figure (runs/top_route.rst).
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
@@ -38,7 +38,12 @@ runs/top_route.rst where they finished, and every open item stands in signoff/pe
 | lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, d399d31 |
 | top clock tree, placement parasitics | no negative slack | setup +22.2 ps, hold +7.2 ps (1,194 hold buffers); lanes' pins led by 159.5 ps at FF | interim | runs/top_cts.rst, 217a5ad |
 | top global route, routed estimate | no negative slack, no slew miss | setup -4.7 ps, hold -9.4 ps, 2 slew pins | open | runs/top_cts.rst, 217a5ad |
-| top routing, GDS, sign-off, flat timing | as the lane's | see runs/top_route.rst | open | runs/top_route.rst |
+| top routing and GDS | no marker beyond a stock block's | routed to GDS, 1 M2 spacing marker; DRC deck and LVS pass | open | runs/top_route.rst, 56388d3 |
+| top verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | open | runs/top_route.rst, 56388d3 |
+| top setup and hold, extracted | no negative slack | setup -57.6 ps (SS), hold -85.0 ps (FF) | open | runs/top_route.rst, 56388d3 |
+| top slew and capacitance | Liberty's limits | 241 slew pins (worst 551 ps), 4 to 5 capacitance | open | runs/top_route.rst, 56388d3 |
+| top port registers from the mean arrival | 62.5 ps | 97.8 ps at SS | open | runs/top_route.rst, 56388d3 |
+| flat timing, every mode and corner | no negative slack, every net annotated | fails: 3,524 drivers unannotated | open | runs/top_route.rst, 56388d3 |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
@@ -49,7 +54,7 @@ runs/top_route.rst where they finished, and every open item stands in signoff/pe
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
 | mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | runs/function_mutants.rst, 1810926 |
-| top static IR drop | 2.0% per rail | not run | open | |
+| top static IR drop | 2.0% per rail | 2.78% VDD, 3.75% VSS | open | runs/top_route.rst, 56388d3 |
 
 Open items stand in signoff/pending with their figures, for the lane's whole run and for
 the top, whose checks need a routed database. Known weaknesses found along the way: the
