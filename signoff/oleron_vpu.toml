@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+[[inserted]]
+hold = { "u_lane*/scan_in" = 0 }
+stage = "layout"
+reason = "the scan stitch puts a lockup latch in front of each lane's scan_in, and the lane reads scan_in only while scan_en is high"
+
 [[macro]]
 name = "oleron_lane"
 lef = "$lane_views/oleron_lane.lef"
@@ -61,6 +66,18 @@ reason = "scan_mode holds the synchronizer's output inactive in shift"
 what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch joins each top chain segment to its lane's chain, for hold across the lane boundary"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "disp_data[99]", "disp_data[100]", "disp_data[101]", "disp_data[102]", "disp_data[103]",
+  "disp_data[104]", "disp_data[105]", "disp_data[106]", "disp_data[107]", "disp_data[108]",
+  "disp_data[109]", "disp_data[110]", "disp_data[111]", "disp_data[112]", "disp_data[113]",
+  "disp_data[114]", "disp_data[115]", "disp_data[116]", "disp_data[117]", "disp_data[118]",
+  "disp_data[119]", "disp_data[120]", "disp_data[121]", "disp_data[122]", "disp_data[123]",
+  "disp_data[124]", "disp_data[125]", "disp_data[126]", "disp_data[127]"
+]
+reason = "dispatch word bits 127 to 99 are ignored by the interface specification (Dispatch word)"
 
 [[rebuilt]]
 committed = "signoff/oleron_vpu.power.toml"

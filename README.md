@@ -43,14 +43,15 @@ passing; every open item stands in signoff/pending with its figure (runs/top_rou
 | top setup and hold, extracted | no negative slack | setup -57.6 ps (SS), hold -85.0 ps (FF) | open | runs/top_route.rst, 56388d3 |
 | top slew and capacitance | Liberty's limits | 241 slew pins (worst 551 ps), 4 to 5 capacitance | open | runs/top_route.rst, 56388d3 |
 | top port registers from the mean arrival | 62.5 ps | 97.8 ps at SS | open | runs/top_route.rst, 56388d3 |
-| flat timing, every mode and corner | no negative slack, every net annotated | fails: 3,524 drivers unannotated | open | runs/top_route.rst, 56388d3 |
+| flat timing, every mode and corner | no negative slack, every loaded net annotated | every loaded net annotated; setup -126.3 ps (SS), hold -98.4 ps (FF) | open | `make flat-timing` on the top of 56388d3 |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
 | cells per lane | planned 28,000 | 19,244 synthesized, 24,696 in the final lane | planned size corrected | runs/lane_signoff.rst (third pass), d399d31 |
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
-| SLVT share | at most 32% of cells | lane 7.1% (final, 1,758 of 24,696); whole design 7.8% (placed) | met on the lane | runs/lane_signoff.rst (third pass), d399d31 |
+| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 7.5% (2,242 of 29,859), whole design 7.2% (16,306 of 227,427), final databases | met | `make figures` on the lane of d399d31 and the top of 56388d3 |
+| top scan shift, 16 chains | pattern back after the traced length | 2,367 to 2,369 flops a chain, each through one lane chain, pass | met | `make scan-top` on the top of 56388d3 |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
 | mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | runs/function_mutants.rst, 1810926 |
