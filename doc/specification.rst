@@ -294,6 +294,15 @@ the row channel. Its 422 pins need 23% of the 1,828 M7 tracks across a lane. The
 clock trunk runs north from the south edge up the centre channel to the row channel and
 the strip. The pin order is given in the integration notes.
 
+Every lane has its clock pin on its north edge. The lane clock pins get a branch of
+their own, apart from the tree of the top's registers: from the clock mux in the strip,
+an H in the strip feeds the north row, and a trunk down the centre channel feeds an H
+in the row channel for the south row. The north H has as many buffers in series as the
+trunk, so both rows see the same number of stages, and no branch wire crosses a lane or
+runs more than 40 µm without a buffer. Delay buffers in front of the register tree then
+clock the top's registers 150 ps after the lane clock pins on the mean at FF, inside
+the window that the lane views allow for paths without logic.
+
 RTL freeze and outlines
 -----------------------
 
@@ -323,7 +332,10 @@ pins. Note that M2 and M6 are both horizontal, so the M5 straps must cover the l
 area as well as the macro band. The top has M7 straps that land on the lanes' M6 pins,
 an M8 and M9 mesh, and its own rails and straps in the strip and channels. The grid is
 fed from the package bumps, modelled as VDD and VSS points on the M9 straps under 16 µm
-pads, on a 50 µm pitch for each rail.
+pads, on a 50 µm pitch for each rail. VDD bumps stand at (12.5 + 50i, 12.5 + 50j) µm and
+VSS bumps at (37.5 + 50i, 37.5 + 50j) µm, which gives 55 VDD and 50 VSS bumps on the
+524 x 250 µm die. Four 2 µm M9 straps of its net run under each pad on a 4 µm pitch, and
+the pad feeds each of them at four points, 16 points a bump.
 
 The static drop limit of 2.5% per rail (15.8 mV at 0.63 V) is split between the
 levels, because their drops add. The lane gets 0.5% (3.2 mV) and the top 2.0%

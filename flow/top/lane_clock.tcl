@@ -1,19 +1,17 @@
 # oleron_vpu: the lanes' clock branch, built apart from the tree builder's
 #
 # The tree builder put the eight lane clock pins in clusters of four lanes
-# (240 um across) and, with fewer sinks than its leaf limit, hung each pin at
-# the end of about 267 um of wire: 288 ps of slew at the pin on the placement
-# estimate, and 649 ps with 216 ps of wire delay on the routed estimate, so
-# that hold at the lanes' inputs fell from +8.7 to -130.7 ps between the two.
-# Its clusters ignore -macro_clustering_size 1 at eight sinks. The lane clock
-# pins therefore leave its net before it runs, and afterwards get this branch:
-# an H over the lane columns in the channel between the two lane rows, one
-# buffer for each column there, and a leaf buffer beside each lane clock pin.
-# No wire runs more than lane_clock_reach um without a buffer, except where
-# no buffer can stand: the wire from the channel up to a north-row lane's pin
-# crosses that lane (89 um, on M7).
+# (240 um across) and hung each pin at the end of about 267 um of wire, so
+# the lane clock pins leave its net before it runs and get this branch
+# afterwards. The clock mux stands in the strip, and every lane clock pin is
+# on its lane's north edge. So the north row's pins take an H in the strip,
+# and the south row's an H in the row channel, fed by a trunk down the middle
+# column channel. No wire crosses a lane, since an 89 um wire over a lane
+# (no buffer can stand there) read 72 ps at FF extracted against 24 ps for a
+# pin beside the channel, and no wire runs more than lane_clock_reach um
+# without a buffer.
 
-set ::lane_clock_reach 70.0
+set ::lane_clock_reach 40.0
 
 proc lane_clock_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -113,67 +111,109 @@ proc lane_clock_build {driver pins master} {
   set root_x [lane_clock_um [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]]
   set root_y [lane_clock_um [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
 
-  # pin positions, lane rows and columns
-  set columns {}
-  set south_top 1e9
-  set north_bottom -1e9
+  # lane rows, columns and the channels between them
   set row_bottoms {}
   foreach iterm $pins {
-    set box [[$iterm getInst] getBBox]
-    lappend row_bottoms [$box yMin]
+    lappend row_bottoms [[[$iterm getInst] getBBox] yMin]
   }
   set row_bottoms [lsort -integer -unique $row_bottoms]
   if {[llength $row_bottoms] != 2} {
     error "lane clock: lanes stand in [llength $row_bottoms] rows, expected 2"
   }
+  set south_top 1e9
+  set north_bottom -1e9
+  set north_top -1e9
+  set rows {south {} north {}}
+  set lane_edges {}
   foreach iterm $pins {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
+    set box [[$iterm getInst] getBBox]
     set pin_box [$iterm getBBox]
     set x [lane_clock_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set y [lane_clock_um [$pin_box yMax]]
     if {[$box yMin] == [lindex $row_bottoms 0]} {
+      set row south
       set south_top [expr {min($south_top, [lane_clock_um [$box yMax]])}]
     } else {
+      set row north
       set north_bottom [expr {max($north_bottom, [lane_clock_um [$box yMin]])}]
+      set north_top [expr {max($north_top, [lane_clock_um [$box yMax]])}]
     }
-    dict lappend columns [format %.3f $x] [list $iterm $y]
+    dict lappend rows $row [list $iterm $x $y]
+    lappend lane_edges [list [lane_clock_um [$box xMin]] [lane_clock_um [$box xMax]]]
   }
   set channel_y [expr {($south_top + $north_bottom) / 2.0}]
-  set xs [lsort -real [dict keys $columns]]
+  set strip_y [expr {$north_top + 5.0}]
+
+  # the middle column channel carries the trunk from the strip down to the row channel
+  set lane_edges [lsort -real -index 0 -unique $lane_edges]
+  if {[llength $lane_edges] != 4} {
+    error "lane clock: lanes in [llength $lane_edges] columns, expected 4"
+  }
+  set trunk_x [expr {([lindex $lane_edges 1 1] + [lindex $lane_edges 2 0]) / 2.0}]
+  set xs {}
+  foreach entry [dict get $rows south] {
+    lappend xs [lindex $entry 1]
+  }
+  set xs [lsort -real -unique $xs]
   if {[llength $xs] != 4} {
     error "lane clock: lane clock pins in [llength $xs] columns, expected 4"
   }
   set left_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
   set right_x [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}]
-  set centre_x [expr {($left_x + $right_x) / 2.0}]
-  puts [format "lane clock: channel at y %.2f um, columns at x %s um, root at (%.2f, %.2f)" \
-    $channel_y [join $xs {, }] $root_x $root_y]
+  puts [format "lane clock: row channel at y %.2f um, strip H at y %.2f um, trunk at x %.2f um, columns at x %s um, root at (%.2f, %.2f)" \
+    $channel_y $strip_y $trunk_x [join $xs {, }] $root_x $root_y]
 
-  # a root buffer beside the clock mux, then the centre of the H, the two
-  # halves and the columns
+  # a root buffer beside the clock mux, then the top of the trunk in the strip
   set net [lane_clock_buffer lane_clk_root $root $root_x $root_y]
-  set net [lane_clock_wire lane_clk_root $net $root_x $root_y $centre_x $channel_y]
-  set centre [lane_clock_buffer lane_clk_centre $net $centre_x $channel_y]
-  foreach half {0 1} half_x [list $left_x $right_x] {
-    set net [lane_clock_wire lane_clk_half$half $centre $centre_x $channel_y $half_x $channel_y]
-    set half_net [lane_clock_buffer lane_clk_half$half $net $half_x $channel_y]
-    foreach x [lrange $xs [expr {2 * $half}] [expr {2 * $half + 1}]] {
-      set column [lsearch -exact $xs $x]
-      set net [lane_clock_wire lane_clk_column$column $half_net $half_x $channel_y $x $channel_y]
-      set column_net [lane_clock_buffer lane_clk_column$column $net $x $channel_y]
-      # a leaf buffer one micron above each lane clock pin
-      foreach entry [dict get $columns [format %.3f $x]] {
-        lassign $entry iterm pin_y
-        set lane [[$iterm getInst] getName]
-        set leaf_y [expr {$pin_y + 1.0}]
-        set net [lane_clock_wire lane_clk_leaf_$lane $column_net $x $channel_y $x $leaf_y]
-        set leaf [lane_clock_buffer lane_clk_leaf_$lane $net $x $leaf_y]
-        $iterm connect $leaf
+  set net [lane_clock_wire lane_clk_root $net $root_x $root_y $trunk_x $strip_y]
+  set top [lane_clock_buffer lane_clk_top $net $trunk_x $strip_y]
+
+  # The south row's H hangs from the trunk in the middle column channel. The
+  # north row's H in the strip gets as many buffers in series as the trunk
+  # has, so that both rows see the same number of stages.
+  set before [llength $::lane_clock_buffers]
+  set net [lane_clock_wire lane_clk_trunk $top $trunk_x $strip_y $trunk_x $channel_y]
+  set south [lane_clock_buffer lane_clk_south $net $trunk_x $channel_y]
+  set stages [expr {[llength $::lane_clock_buffers] - $before}]
+  set north $top
+  for {set k 0} {$k < $stages} {incr k} {
+    set north [lane_clock_buffer lane_clk_north$k $north $trunk_x [expr {$strip_y + 0.27 * ($k + 1)}]]
+  }
+
+  # The trunk is off the middle of the pins, so the shorter half gets
+  # buffers in series up to the longer half's count.
+  set half_pieces {}
+  foreach half_x [list $left_x $right_x] {
+    lappend half_pieces [expr {int(ceil(abs($half_x - $trunk_x) / $::lane_clock_reach))}]
+  }
+  set most_pieces [tcl::mathfunc::max {*}$half_pieces]
+
+  foreach row {south north} centre [list $south $north] row_y [list $channel_y $strip_y] {
+    foreach half {0 1} half_x [list $left_x $right_x] {
+      set net $centre
+      for {set k [lindex $half_pieces $half]} {$k < $most_pieces} {incr k} {
+        set net [lane_clock_buffer lane_clk_${row}_half${half}_pad$k $net $trunk_x [expr {$row_y - 0.27 * ($k + 1)}]]
+      }
+      set net [lane_clock_wire lane_clk_${row}_half$half $net $trunk_x $row_y $half_x $row_y]
+      set half_net [lane_clock_buffer lane_clk_${row}_half$half $net $half_x $row_y]
+      foreach x [lrange $xs [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        set column [lsearch -exact $xs $x]
+        set net [lane_clock_wire lane_clk_${row}_column$column $half_net $half_x $row_y $x $row_y]
+        set column_net [lane_clock_buffer lane_clk_${row}_column$column $net $x $row_y]
+        # a leaf buffer one micron above the lane clock pin of this column
+        foreach entry [dict get $rows $row] {
+          lassign $entry iterm pin_x pin_y
+          if {abs($pin_x - $x) > 0.01} continue
+          set lane [[$iterm getInst] getName]
+          set leaf_y [expr {$pin_y + 1.0}]
+          set net [lane_clock_wire lane_clk_leaf_$lane $column_net $x $row_y $x $leaf_y]
+          set leaf [lane_clock_buffer lane_clk_leaf_$lane $net $x $leaf_y]
+          $iterm connect $leaf
+        }
       }
     }
   }
-  puts "lane clock: [llength $::lane_clock_buffers] buffers from [$root getName] to the lane clock pins"
+  puts "lane clock: [llength $::lane_clock_buffers] buffers from [$root getName] to the lane clock pins, $stages on the trunk"
   return $::lane_clock_buffers
 }
 

@@ -25,9 +25,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 
-# Bumps: VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, each
-# rail on a 50 um pitch, with every 16 um pad inside the die. Each bump feeds
-# the grid at four points on the two M9 straps of its net under its pad.
+# Bumps: VDD at (12.5 + 50i, 12.5 + 50j) um and VSS at (37.5 + 50i, 37.5 + 50j)
+# um, each rail on a 50 um pitch, with every 16 um pad inside the die. This
+# offset gives both rails five rows (at 25 and 50 um VSS got four, and 3.75%
+# of drop against VDD's 2.78%). Four M9 straps of a net run under each pad,
+# and the pad feeds each of them at four points along it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -36,17 +38,17 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set pad $::env(TOP_BUMP_PAD)
-set strap_width 1.6
-set strap_offset 6.25
+set strap_width 2.0
+set strap_offsets {-6.0 -2.0 2.0 6.0}
 set points {}
 set table [open [stage_path bumps.tsv] w]
 puts $table "net\tbump\tbump_x\tbump_y\tlayer\tx\ty"
-foreach {net start} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
+foreach {net start} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
   set count 0
   for {set bump_y $start} {$bump_y + $pad / 2 <= $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
     for {set bump_x $start} {$bump_x + $pad / 2 <= $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-      foreach dx [list -$strap_offset $strap_offset] {
-        foreach dy {-4 4} {
+      foreach dx $strap_offsets {
+        foreach dy $strap_offsets {
           set x [expr {$bump_x + $dx}]
           set y [expr {$bump_y + $dy}]
           lappend points [list $net M9 $x $y]
@@ -60,14 +62,13 @@ foreach {net start} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
 }
 close $table
 
-# M9 straps run in pairs under the bump columns of their net, 6.25 um either
-# side of each bump, so that every pad covers two straps of its own net.
-foreach {net column} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
-  foreach dx [list -$strap_offset $strap_offset] {
-    set offset [expr {fmod($column + $dx - $strap_width / 2 - $core_x + 10 * $bump_pitch, $bump_pitch)}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
-      -offset $offset
-  }
+# M9 straps run in fours under the bump columns of their net, 2 um wide (the
+# deck's widest) on a 4 um pitch, so that every pad covers four straps of its
+# own net. The offset places the first strap's centre.
+foreach {net column} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
+  set offset [expr {fmod($column + [lindex $strap_offsets 0] - $core_x + 10 * $bump_pitch, $bump_pitch)}]
+  add_pdn_stripe -grid core -layer M9 -nets [list $net $net $net $net] -width $strap_width \
+    -spacing [expr {4.0 - $strap_width}] -pitch $bump_pitch -offset $offset
 }
 
 # vias; the cut pitches keep V6 and V8 to the deck's spacing

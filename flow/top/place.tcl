@@ -9,6 +9,32 @@ read_checked_sdc $::env(FLOW_SDC)
 global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
+# The reset synchronizer goes into the strip above the middle column channel,
+# among the port registers. Left beside rst_n at the south edge, it hung on a
+# clock leaf of its own, 98 ps after the port registers' mean arrival at SS.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set north_top 0
+set lane_edges {}
+foreach macro [block_macros] {
+  set box [$macro getBBox]
+  set north_top [expr {max($north_top, [$box yMax])}]
+  lappend lane_edges [list [$box xMin] [$box xMax]]
+}
+set lane_edges [lsort -integer -index 0 -unique $lane_edges]
+set middle_x [expr {([lindex $lane_edges 1 1] + [lindex $lane_edges 2 0]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match "u_reset_sync.*" [$inst getName]]} {
+    $inst setLocation $middle_x [expr {$north_top + round(3.0 * $dbu) + $moved * round(0.27 * $dbu)}]
+    incr moved
+  }
+}
+if {$moved == 0} {
+  error "no reset synchronizer register to place"
+}
+puts "place: $moved reset synchronizer registers moved into the strip"
+
 # Chains are stitched by location once the flops have one.
 source flow/top/scan_stitch.tcl
 global_connect
