@@ -11,3 +11,4 @@ top_cts lane branch lead 150,217a5ad,cts,22.2,0.0,7.2,,,
 top_global_route resistance aware,217a5ad,global route (repair on the routed estimate),-4.7,-17.9,-9.4,0,,
 top_final,56388d3,final (extracted; 1 router marker),-57.6,-4012.8,-85.1,,1,
 top_signoff,56388d3,sign-off (SIGNOFF FAIL: 17 checks pass),-57.6,,-85.0,,1,
+top2_cts second build,4e4fc0f,cts (before repair; placement estimate),-95.7,-21295.2,-117.3,,,

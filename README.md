@@ -24,6 +24,11 @@ clock tree now feeds the lanes through a branch of its own, and its global route
 with setup -4.7 ps, hold -9.4 ps and 2 pins over the slew limit on the routed estimate;
 it is routed to GDS, and its first whole sign-off run gives SIGNOFF FAIL with 17 checks
 passing; every open item stands in signoff/pending with its figure (runs/top_route.rst).
+The top's scripts at the head of main differ from that build: the lane clock branch no
+longer crosses a lane, the reset synchronizer is placed in the strip, and the bump feed
+has four M9 straps under every pad (runs/top_second_pass.rst). A second top build from
+these scripts had reached its clock tree when the figures below were last updated, so the
+routed top figures still come from 56388d3's scripts.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
@@ -38,6 +43,7 @@ passing; every open item stands in signoff/pending with its figure (runs/top_rou
 | lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, d399d31 |
 | top clock tree, placement parasitics | no negative slack | setup +22.2 ps, hold +7.2 ps (1,194 hold buffers); lanes' pins led by 159.5 ps at FF | interim | runs/top_cts.rst, 217a5ad |
 | top global route, routed estimate | no negative slack, no slew miss | setup -4.7 ps, hold -9.4 ps, 2 slew pins | open | runs/top_cts.rst, 217a5ad |
+| top clock tree, second build | lane clock pins led by 150 ps at FF, no wire over a lane | lead 150.3 ps at FF on the placement estimate (17 delay buffers, 53 branch buffers); before repair setup -95.7 ps, hold -117.3 ps | interim | runs/top_second_pass.rst, 4e4fc0f |
 | top routing and GDS | no marker beyond a stock block's | routed to GDS, 1 M2 spacing marker; DRC deck and LVS pass | open | runs/top_route.rst, 56388d3 |
 | top verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | open | runs/top_route.rst, 56388d3 |
 | top setup and hold, extracted | no negative slack | setup -57.6 ps (SS), hold -85.0 ps (FF) | open | runs/top_route.rst, 56388d3 |
@@ -65,8 +71,11 @@ see random read and write enables, so the macro model's same-word check fires du
 scan shift and the scan simulation runs with assertions off; the top was implemented
 against the lane views of the lane route before its last slew and hold repairs (the LEF
 is identical; the Liberty differs by those repairs) and is signed off against the final
-lane views; and repair on the top's routed estimate is slow (about 25 minutes for 536
-misses), because every repeater reroutes its nets through the global router.
+lane views; repair on the top's routed estimate is slow (about 25 minutes for 536
+misses), because every repeater reroutes its nets through the global router; synthesis
+merges the eight per-lane reset flops (`lane_reset_q`) into one, so one register drives
+every lane's reset; and the `rtl` check of the top cannot pair the sequencer's and
+arbiter's register arrays, because synthesis widens and renames them.
 
 ## Using the repository
 
