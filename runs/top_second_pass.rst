@@ -82,7 +82,8 @@ The worst setup endpoint before repair is ``u_lane4/rst_n``, which is the price 
 synchronizer's move: one register drives the resets of every lane, because synthesis
 merged the eight per-lane reset flops that the RTL keeps apart (``lane_reset_q``).
 
-Not done: the second build had not finished its tree stage's repair when this record was
-written, so it has no routed figure, no drop and no sign-off run. The drop figures above
+Not done: the tree stage's setup repair sat in its first iteration (1,109 endpoints, worst
+``u_lane4/rst_n``) for more than 60 minutes, against a few minutes in the first build, and
+had not finished when this record was written, so it has no routed figure, no drop and no sign-off run. The drop figures above
 are from the first build. The merged reset flops need a keep attribute in the RTL and a
 new synthesis.
