@@ -82,8 +82,12 @@ The worst setup endpoint before repair is ``u_lane4/rst_n``, which is the price 
 synchronizer's move: one register drives the resets of every lane, because synthesis
 merged the eight per-lane reset flops that the RTL keeps apart (``lane_reset_q``).
 
-Not done: the tree stage's setup repair sat in its first iteration (1,109 endpoints, worst
-``u_lane4/rst_n``) for more than 60 minutes, against a few minutes in the first build, and
-had not finished when this record was written, so it has no routed figure, no drop and no sign-off run. The drop figures above
+The tree stage's setup repair took about 60 minutes (1,200 iterations on 1,109 endpoints,
+worst ``u_lane4/rst_n`` throughout, against a few minutes in the first build) and ended at
+setup +20.2 ps on the placement estimate (186 cells resized, 50 buffers). Hold repair then
+started from -117.3 ps at 832 endpoints.
+
+Not done: the second build was in its tree stage's hold repair when this record was
+written, so it has no routed figure, no drop and no sign-off run. The drop figures above
 are from the first build. The merged reset flops need a keep attribute in the RTL and a
 new synthesis.

@@ -43,7 +43,7 @@ routed top figures still come from 56388d3's scripts.
 | lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, d399d31 |
 | top clock tree, placement parasitics | no negative slack | setup +22.2 ps, hold +7.2 ps (1,194 hold buffers); lanes' pins led by 159.5 ps at FF | interim | runs/top_cts.rst, 217a5ad |
 | top global route, routed estimate | no negative slack, no slew miss | setup -4.7 ps, hold -9.4 ps, 2 slew pins | open | runs/top_cts.rst, 217a5ad |
-| top clock tree, second build | lane clock pins led by 150 ps at FF, no wire over a lane | lead 150.3 ps at FF on the placement estimate (17 delay buffers, 53 branch buffers); before repair setup -95.7 ps, hold -117.3 ps | interim | runs/top_second_pass.rst, 4e4fc0f |
+| top clock tree, second build | lane clock pins led by 150 ps at FF, no wire over a lane | lead 150.3 ps at FF on the placement estimate (17 delay buffers, 53 branch buffers); before repair setup -95.7 ps, hold -117.3 ps; setup +20.2 ps after repair | interim | runs/top_second_pass.rst, 4e4fc0f |
 | top routing and GDS | no marker beyond a stock block's | routed to GDS, 1 M2 spacing marker; DRC deck and LVS pass | open | runs/top_route.rst, 56388d3 |
 | top verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | open | runs/top_route.rst, 56388d3 |
 | top setup and hold, extracted | no negative slack | setup -57.6 ps (SS), hold -85.0 ps (FF) | open | runs/top_route.rst, 56388d3 |
