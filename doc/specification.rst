@@ -206,6 +206,13 @@ releases on the second edge, and it drives a registered reset to the top's units
 to each lane. Every other flop has a synchronous reset, because ASAP7's scan flops have
 no asynchronous one. In shift mode the synchronizer output is held inactive.
 
+Each lane and the units get a reset flop of their own, placed near what it drives.
+The synchronizer output is also ANDed in behind each flop, so that a lane enters
+reset from the fall of ``rst_n``. The path from the synchronizer's second stage
+through that AND is false. The stage falls only by its asynchronous clear, and in
+the cycle after it rises the lane's flop still holds 0, so the release reaches the
+lane one cycle later through the flop. The top smoke test checks this at every release.
+
 A flop behind a stopped clock gate would never see its synchronous reset. Each gate's
 wrapper therefore enables the gate while its local reset is asserted, and the first
 gated edge in reset comes one latch cycle after the reset reaches the gate.

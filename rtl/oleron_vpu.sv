@@ -51,10 +51,13 @@ module oleron_vpu
     .reset_n   (reset_n_sync)
   );
 
-  // One reset flop per lane so that each can be placed at its lane.
-  always_ff @(posedge core_clk) begin
-    unit_reset_q <= reset_n_sync;
-    lane_reset_q <= {8{reset_n_sync}};
+  // One reset flop per lane so that each can be placed at its lane. Synthesis
+  // merged the nine equal flops into one, which then drove every lane, so each
+  // process is kept.
+  (* keep *) always_ff @(posedge core_clk) unit_reset_q <= reset_n_sync;
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge core_clk) lane_reset_q[i] <= reset_n_sync;
   end
 
   // The synchronizer output is ANDed in so that the units and lanes are in reset

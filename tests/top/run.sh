@@ -16,6 +16,14 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 "$build/top_smoke" | tee "$build/run.log"
 grep -q "^PASS top smoke" "$build/run.log"
 
+# the reset path check fails once the lane reset flops are forced high
+"$build/top_smoke" +break_reset_path > "$build/run_broken.log"
+if grep -q "^PASS" "$build/run_broken.log" || ! grep -q "^FAIL top smoke: lane rst_n" "$build/run_broken.log"; then
+  echo "FAIL: the reset path check did not fail with the lane reset flops forced high"
+  exit 1
+fi
+echo "reset path check fails as it should with the lane reset flops forced high"
+
 # four-state check of the control outputs after reset
 iverilog -g2012 -gsupported-assertions -o "$build/xcheck.vvp" -I"$root/rtl" $sources \
   "$root/tests/top/icg_model.sv" "$root/tests/top/top_xcheck_tb.sv" > "$build/xcheck_build.log" 2>&1 \

@@ -293,6 +293,30 @@ module top_smoke_tb;
     end
   endtask
 
+  // The flow and sign-off constraints declare false the path from the reset
+  // synchronizer's second stage through each lane's rst_n. It is false because
+  // in every cycle in which the synchronized reset has just risen, each lane's
+  // rst_n is still low (the lane's reset flop holds the 0 of the cycle before).
+  // +break_reset_path forces the lane reset flops high, and the check must fail.
+  logic reset_n_sync_before = 1'b0;
+  int   reset_rises = 0;
+  initial begin
+    if ($test$plusargs("break_reset_path")) begin
+      force u_dut.lane_reset_q = 8'hff;
+    end
+  end
+  always @(posedge u_dut.core_clk) begin
+    reset_n_sync_before <= u_dut.reset_n_sync;
+    if (u_dut.reset_n_sync && !reset_n_sync_before) begin
+      reset_rises++;
+      if (u_dut.lane_rst_n !== 8'd0 || u_dut.unit_rst_n !== 1'b0) begin
+        $display("FAIL top smoke: lane rst_n %b, unit rst_n %b in the cycle in which the synchronized reset rose",
+                 u_dut.lane_rst_n, u_dut.unit_rst_n);
+        $finish;
+      end
+    end
+  end
+
   initial begin
     int element;
     int workload_tag;
@@ -387,8 +411,12 @@ module top_smoke_tb;
     report_rate(workload_tag + 40, 28, 2);
     report_rate(workload_tag + 40, 28, 3);
 
+    if (reset_rises == 0) begin
+      $display("ERROR: the synchronized reset never rose, so the reset path check saw nothing");
+      errors++;
+    end
     if (errors == 0) begin
-      $display("PASS top smoke, %0d completions", completion_count);
+      $display("PASS top smoke, %0d completions, %0d reset releases checked", completion_count, reset_rises);
     end else begin
       $display("FAIL top smoke, %0d errors", errors);
     end
