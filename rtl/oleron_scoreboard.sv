@@ -66,7 +66,9 @@ module oleron_scoreboard
   // slots
   logic       slot_valid [2];
   logic [4:0] slot_src [2][ROLES];
-  logic       slot_use [2][ROLES];
+  // Every arithmetic instruction reads vs1, so role 0 has no stored use bit.
+  logic       slot_use [2][1:ROLES-1];
+  logic [2:0] slot_role_use [2];
   logic [4:0] slot_groups [2];
   logic [4:0] slot_read [2][ROLES];
   logic       slot_prod_valid [2][ROLES];
@@ -118,9 +120,10 @@ module oleron_scoreboard
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       arith_reads_done[slot] = slot_valid[slot];
+      slot_role_use[slot] = {slot_use[slot][2], slot_use[slot][1], 1'b1};
       for (int role = 0; role < ROLES; role++) begin
         slot_read_next[slot][role] = slot_read[slot][role] + {4'd0, read_grant[3*slot+role]};
-        if (slot_use[slot][role] && slot_read_next[slot][role] != slot_groups[slot]) begin
+        if (slot_role_use[slot][role] && slot_read_next[slot][role] != slot_groups[slot]) begin
           arith_reads_done[slot] = 1'b0;
         end
       end
@@ -137,7 +140,7 @@ module oleron_scoreboard
     for (int slot = 0; slot < 2; slot++) begin
       for (int role = 0; role < ROLES; role++) begin
         war_arith_new[3*slot+role] = slot_valid[slot] && !arith_reads_done[slot]
-                                     && slot_use[slot][role] && slot_src[slot][role] == enter_vd;
+                                     && slot_role_use[slot][role] && slot_src[slot][role] == enter_vd;
       end
     end
     war_store_new = store_valid && !store_reads_done && store_src == enter_vd;
@@ -248,7 +251,9 @@ module oleron_scoreboard
         slot_groups[slot] <= enter_groups;
         for (int role = 0; role < ROLES; role++) begin
           slot_src[slot][role] <= enter_src[5*role +: 5];
-          slot_use[slot][role] <= enter_use[role];
+          if (role > 0) begin
+            slot_use[slot][role] <= enter_use[role];
+          end
           slot_prod[slot][role] <= src_writer[role][2:0];
           slot_prod_groups[slot][role] <= entry_groups[src_writer[role][2:0]];
           slot_read[slot][role] <= 5'd0;

@@ -154,7 +154,8 @@ module oleron_sequencer
   logic [4:0]  entry_vd [TABLE_DEPTH];
   logic [4:0]  entry_groups [TABLE_DEPTH];
   logic [4:0]  entry_last_cnt [TABLE_DEPTH];
-  logic [2:0]  entry_use [TABLE_DEPTH];
+  // Every arithmetic instruction reads vs1, so role 0 has no stored use bit.
+  logic [2:1]  entry_use [TABLE_DEPTH];
   logic [1:0]  entry_bsel [TABLE_DEPTH];
   logic [1:0]  entry_csel [TABLE_DEPTH];
   logic [1:0]  entry_neg [TABLE_DEPTH];
@@ -231,7 +232,8 @@ module oleron_sequencer
   logic [2:0]  arith_entry [2];
   logic        arith_pipe [2];
   logic [4:0]  arith_src [2][ROLES];
-  logic [2:0]  arith_use [2];
+  logic [2:1]  arith_use [2];
+  logic [2:0]  arith_role_use [2];
   logic [4:0]  arith_groups [2];
 
   logic        load_valid;
@@ -358,12 +360,13 @@ module oleron_sequencer
     for (int slot = 0; slot < 2; slot++) begin
       logic pipe;
       pipe = arith_pipe[slot];
+      arith_role_use[slot] = {arith_use[slot], 1'b1};
       slot_is_front[slot] = front_valid[pipe] && front_entry[pipe] == arith_entry[slot];
       slot_is_second[slot] = second_valid[pipe] && second_entry[pipe] == arith_entry[slot];
       slot_older[slot] = rank_of(arith_entry[slot]) < rank_of(arith_entry[1-slot]);
       for (int role = 0; role < ROLES; role++) begin
         role_count[slot][role] = sb_read_count[5*(3*slot+role) +: 5];
-        role_pending[slot][role] = arith_valid[slot] && arith_use[slot][role]
+        role_pending[slot][role] = arith_valid[slot] && arith_role_use[slot][role]
                                    && role_count[slot][role] != arith_groups[slot];
       end
     end
@@ -378,7 +381,7 @@ module oleron_sequencer
 
       // hold back the highest role still lacking group 0 until the instruction is front
       for (int role = 0; role < ROLES; role++) begin
-        lacking[role] = arith_use[slot][role] && role_count[slot][role] == 5'd0;
+        lacking[role] = arith_role_use[slot][role] && role_count[slot][role] == 5'd0;
       end
       held = 3'b000;
       if (lacking[2]) begin
@@ -506,11 +509,13 @@ module oleron_sequencer
   // launch
 
   logic [2:0] front_have [PIPES];
+  logic [2:0] front_use [PIPES];
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       logic [2:0] use_mask;
-      use_mask = entry_use[front_entry[pipe]];
+      front_use[pipe] = {entry_use[front_entry[pipe]], 1'b1};
+      use_mask = front_use[pipe];
       front_have[pipe] = 3'b111;
       for (int slot = 0; slot < 2; slot++) begin
         if (arith_valid[slot] && int'(arith_pipe[slot]) == pipe && slot_is_front[slot]) begin
@@ -640,9 +645,9 @@ module oleron_sequencer
       logic used;
       logic [1:0] fill;
       if (channel < 3) begin
-        used = entry_use[front_entry[0]][channel];
+        used = front_use[0][channel];
       end else begin
-        used = entry_use[front_entry[1]][channel - 3];
+        used = front_use[1][channel - 3];
       end
       if (!rst_n) begin
         channel_fill[channel] <= 2'd0;
@@ -1050,7 +1055,7 @@ module oleron_sequencer
     if (enter && (head_kind == KIND_FMA || head_kind == KIND_INT)) begin
       arith_entry[free_slot] <= table_tail;
       arith_pipe[free_slot] <= head_kind == KIND_INT;
-      arith_use[free_slot] <= head_use;
+      arith_use[free_slot] <= head_use[2:1];
       arith_groups[free_slot] <= head_groups;
       for (int role = 0; role < ROLES; role++) begin
         arith_src[free_slot][role] <= head_src[5*role +: 5];
@@ -1145,7 +1150,7 @@ module oleron_sequencer
       entry_vd[table_tail] <= head_vd;
       entry_groups[table_tail] <= head_groups;
       entry_last_cnt[table_tail] <= head_last_cnt;
-      entry_use[table_tail] <= head_use;
+      entry_use[table_tail] <= head_use[2:1];
       entry_bsel[table_tail] <= head_bsel;
       entry_csel[table_tail] <= head_csel;
       entry_neg[table_tail] <= head_neg;

@@ -78,3 +78,30 @@ short FMA chain. Each case was seen to fail on its mutant. With them the top's s
 draw went from 26 to 29 of 30 mutants. The lane's function check takes about 2 minutes
 and the top's about 11 at ``-j 3``, most of it in the tool's equivalence attempts before
 it simulates each mutant.
+
+Draw after the reset and use-bit changes
+----------------------------------------
+
+The top's RTL changed in two places after the freeze, each for a sign-off report: the
+nine reset flops are kept apart (synthesis had merged them), and role 0's use bit is no
+longer stored (it is always set, so synthesis made it a constant and the ``rtl`` check
+found no partner for it). The default draw changed with the RTL. Function check of the
+top at that RTL (``--only lock,design,bench,coverage,mutants``):
+
+========================  ======================
+item                      result
+========================  ======================
+bench                     14 of 14 runs pass
+coverage                  lines 100%, branches 99.8%
+mutants, all              29 of 30 (96.7%)
+mutants, control          18 of 20 (90%)
+========================  ======================
+
+The new survivor is top 14, ``unit_reset_q`` stuck at 1. The units then leave reset one
+cycle before the lanes. At the ports this is legal: ``disp_ready`` may rise at any time
+within ``RESET_CYCLES`` of the release, and no command reaches a lane earlier than
+three edges after the units' release, when every lane is already out of reset. The
+top's smoke test (``tests/top``) kills it: its reset path check fails with
+``+break_unit_reset``, which forces the flop high, and the test runs that case on every
+landing. The bench itself has no check for it, so it stays listed. Top 93 and 112 are
+as above.

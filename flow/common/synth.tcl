@@ -32,6 +32,17 @@ read_slang {*}$slang_args {*}$::env(VERILOG_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Only the top sets KEEP_REGISTERS, so the lane netlist is unchanged. Arrays
+# are mapped one word to a row before synth can widen them, and the flops are
+# kept so that opt_merge cannot fold duplicates. Every flop then keeps the
+# name of its RTL register for the comparison against the RTL.
+if {[info exists ::env(KEEP_REGISTERS)]} {
+  yosys proc
+  memory_collect
+  memory_map
+  setattr -set keep 1 {t:$dff}
+}
+
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -noabc -extra-map $kogge_stone
 chformal -remove

@@ -54,6 +54,10 @@ TOP_ROUTE_ITERATIONS = 64
 # repair on the routed estimate at global route (1), or none (0)
 TOP_ROUTE_REPAIR ?= 1
 
+# ECO on the routed top with extracted parasitics, in % and ps
+TOP_ECO_SLEW_MARGIN = 10
+TOP_ECO_HOLD_MARGIN = 5
+
 # fill and GDS, with the lanes' own GDS
 TOP_FILL_CELLS = $(LANE_FILL_CELLS)
 TOP_LANE_GDS ?= $(FLOW_BUILD)/lane/final.gds

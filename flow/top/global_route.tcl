@@ -26,6 +26,13 @@ proc report_slew_count {stage} {
 foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Extraction of the routed top gave 1.42 to 1.50 times the estimated wire
+# capacitance on the lane command nets that cross the lanes on M6 and M7, and
+# 211 of their repeaters broke the slew limit at sign-off. The estimate for
+# those layers is raised by half to match.
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.64219E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.20545E-01
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 pin_access

@@ -13,12 +13,13 @@ $(TOP_DIR)/%: export FLOW_SDC := $(TOP_FLOW_SDC)
 $(TOP_DIR)/%: export VERILOG_FILES := $(TOP_VERILOG_FILES)
 $(TOP_DIR)/%: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
 $(TOP_DIR)/%: export TOP_PARAMS :=
+$(TOP_DIR)/%: export KEEP_REGISTERS := 1
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
-export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_ROUTE_REPAIR TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_ROUTE_REPAIR TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
-  top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
+  top-eco top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
@@ -28,6 +29,7 @@ top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -89,10 +91,19 @@ $(TOP_DIR)/route.sha: FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.sha
 	$(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
 
-$(TOP_DIR)/final.sha: FORCE
-	$(call stamp,$(TOP_DIR)/route.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+# slew, hold and setup repair on the routed top, with the lane's extraction script
+$(TOP_DIR)/eco.sha: FORCE
+	$(call stamp,$(TOP_DIR)/route.sha flow/lane/extract.tcl flow/common/eco.tcl flow/top/eco.tcl,\
+	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/final.sha
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/eco.sha
+	$(OPENROAD) flow/lane/extract.tcl 2>&1 | tee $(TOP_DIR)/extract.log
+	$(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco.log
+
+$(TOP_DIR)/final.sha: FORCE
+	$(call stamp,$(TOP_DIR)/eco.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/final.sha
 	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS with the lanes' own GDS merged in

@@ -16,13 +16,15 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 "$build/top_smoke" | tee "$build/run.log"
 grep -q "^PASS top smoke" "$build/run.log"
 
-# the reset path check fails once the lane reset flops are forced high
-"$build/top_smoke" +break_reset_path > "$build/run_broken.log"
-if grep -q "^PASS" "$build/run_broken.log" || ! grep -q "^FAIL top smoke: lane rst_n" "$build/run_broken.log"; then
-  echo "FAIL: the reset path check did not fail with the lane reset flops forced high"
-  exit 1
-fi
-echo "reset path check fails as it should with the lane reset flops forced high"
+# the reset path check fails once a reset flop is forced high
+for broken in reset_path unit_reset; do
+  "$build/top_smoke" +break_$broken > "$build/run_$broken.log"
+  if grep -q "^PASS" "$build/run_$broken.log" || ! grep -q "^FAIL top smoke: lane rst_n" "$build/run_$broken.log"; then
+    echo "FAIL: the reset path check did not fail with +break_$broken"
+    exit 1
+  fi
+  echo "reset path check fails as it should with +break_$broken"
+done
 
 # four-state check of the control outputs after reset
 iverilog -g2012 -gsupported-assertions -o "$build/xcheck.vvp" -I"$root/rtl" $sources \

@@ -297,12 +297,16 @@ module top_smoke_tb;
   // synchronizer's second stage through each lane's rst_n. It is false because
   // in every cycle in which the synchronized reset has just risen, each lane's
   // rst_n is still low (the lane's reset flop holds the 0 of the cycle before).
-  // +break_reset_path forces the lane reset flops high, and the check must fail.
+  // +break_reset_path forces the lane reset flops high and +break_unit_reset the
+  // units' one, and the check must fail on each.
   logic reset_n_sync_before = 1'b0;
   int   reset_rises = 0;
   initial begin
     if ($test$plusargs("break_reset_path")) begin
       force u_dut.lane_reset_q = 8'hff;
+    end
+    if ($test$plusargs("break_unit_reset")) begin
+      force u_dut.unit_reset_q = 1'b1;
     end
   end
   always @(posedge u_dut.core_clk) begin
