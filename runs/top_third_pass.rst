@@ -1,0 +1,101 @@
+Top third pass: reset flops, register names, slew estimate and an ECO stage
+==========================================================================
+
+The third top build (``build/flowtop/top4``, 8 threads, against the final lane views)
+carries four changes, each read from a report of the earlier builds. This record gives
+the cause and fix of each, the trial of the new ECO stage on the first routed top, and
+the third build's figures.
+
+Reset flops
+-----------
+
+The second build's tree stage spent 60 minutes of setup repair on ``u_lane4/rst_n``,
+because one flop drove the resets of all eight lanes. The synthesis log showed why::
+
+  Removed top 7 bits (of 8) from FF cell oleron_vpu.$driver$lane_reset_q ($dff).
+
+The nine reset flops take the same input, so Yosys merged them. Each is now its own
+process with a keep attribute (``g_lane_reset``), and the third build's synthesis has all
+nine (``lane_reset_q[0..7]``, ``unit_reset_q``).
+
+The synchronizer output is also ANDed in behind each flop, so the path from
+``u_reset_sync.stage2`` to every lane's ``rst_n`` remained, and it was the worst path of
+the flat timing run (-126.3 ps to a lane 7 clock-gate enable). That path is false. The
+stage falls only by its asynchronous clear, and in the cycle after it rises each lane's
+flop still holds 0, so the release reaches the lane a cycle later through the flop. Both
+the flow and the functional SDC declare it (``-from u_reset_sync.stage2*`` ``-through
+u_lane*/rst_n``), and the top smoke test checks at every release that each lane's and the
+units' reset is still low. The check was seen to fail with either kind of reset flop
+forced high (``+break_reset_path``, ``+break_unit_reset``), and both cases run on every
+landing.
+
+Register names for the rtl check
+--------------------------------
+
+The ``rtl`` check of the first top paired 476 RTL and 180 netlist registers with nothing.
+Yosys widened the sequencer's and scoreboard's register arrays (``opt_mem_widen``) and
+renamed their words, and ``opt_merge`` folded registers that hold the same value in two
+units (``u_sequencer.entry_vd`` and ``u_scoreboard.entry_vd``). The top's synthesis now
+maps every array one word to a row right after elaboration and keeps every flop
+(``KEEP_REGISTERS``, set only for the top, so the lane's netlist is unchanged byte for
+byte). On floorplan databases the check's counts fell as follows:
+
+==========================  ========  ==================  ==============
+item                        before    arrays mapped       and flops kept
+==========================  ========  ==================  ==============
+registers failing           2,036     1,712               512
+RTL registers, no partner   470       300                 54
+netlist registers, no       290       138                 42
+partner
+macro inputs failing        168       88                  0
+==========================  ========  ==================  ==============
+
+The 54 left were the use bit of role 0 in ``entry_use``, ``arith_use`` and
+``slot_use``, which every arithmetic instruction sets. Synthesis made them constants,
+while the check starts the RTL's copy from any value. The bit is no longer stored, and
+role 0 reads as used. Keeping the flops costs 148 flops and 59 um2 (0.12% of the chip's
+cell area).
+
+Slew at sign-off
+----------------
+
+The first top's sign-off found 241 pins over the 320 ps slew limit at SS, 211 of them on
+repeaters from placement that drive lane command pins across the lanes on M6 and M7. The
+flow's global route had left 2. Loaded in OpenROAD, the extracted wire capacitance of
+these nets was 1.42 to 1.50 times the global-route estimate:
+
+=============  ==================  =========
+net            global route (fF)   SPEF (fF)
+=============  ==================  =========
+``net8997``    81.2                121.5
+``net8902``    89.7                134.3
+``net8916``    90.0                133.3
+``net8726``    86.0                122.3
+``net9318``    43.8                65.6
+=============  ==================  =========
+
+Global route now estimates M6 and M7 at 1.5 times the platform's capacitance. The third
+build's global route then read 635 pins over the limit before its repair, against 463
+at the first build.
+
+ECO stage
+---------
+
+The top had no stage after detailed routing. ``flow/top/eco.tcl`` now reads the routed
+database with its extracted parasitics, repairs slew (10% margin), setup (worst path) and
+hold (5 ps margin), legalizes only new and resized cells and routes again only the nets
+that changed. On a copy of the first routed top it gave:
+
+===========================  ===============  ==============  ==============
+stage                        setup at SS      hold at FF      slew pins, SS
+===========================  ===============  ==============  ==============
+before (extracted)           -57.6 ps         -85.0 ps        241
+after, first trial           +9.8 ps          -49.0 ps        31
+===========================  ===============  ==============  ==============
+
+The hold left is at ``u_lane1``'s command inputs, whose clock lead was the first build's
+20 ps. The slew left came from the ECO's own reroute: without resistance-aware layer
+assignment, the incremental global route put command nets of 109 um on M2 and M3
+(``cmd_bank_waddr[13]`` reached 1,007 ps). Both incremental calls now assign layers by
+resistance, as the main global route does. The trial's detailed route took 48 minutes on
+4 threads and ended with no violation.
