@@ -51,8 +51,11 @@ TOP_LANE_CLOCK_LEAD = 150
 # lane (whose adjustments cost the top overflow iterations around the lanes)
 TOP_LAYER_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_ITERATIONS = 64
-# repair on the routed estimate at global route (1), or none (0)
-TOP_ROUTE_REPAIR ?= 1
+# Repair on the routed estimate at global route (1), or none (0). Every repeater
+# reroutes its nets through the global router, so on the third build the slew
+# repair took 35 minutes and the setup repair had not finished after another 35.
+# The ECO stage repairs on the extracted parasitics instead, in minutes.
+TOP_ROUTE_REPAIR ?= 0
 
 # ECO on the routed top with extracted parasitics, in % and ps
 TOP_ECO_SLEW_MARGIN = 10

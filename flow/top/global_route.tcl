@@ -45,7 +45,7 @@ report_slew_count global_route_before_repair
 # that repair_design places reroutes its nets through the global router, so
 # the top reaches this stage with the tree stage's margin and the repair has
 # only what the routes add.
-# TOP_ROUTE_REPAIR = 0 leaves the routed estimate's misses to sign-off.
+# TOP_ROUTE_REPAIR = 0 leaves the routed estimate's misses to the ECO stage.
 if {$::env(TOP_ROUTE_REPAIR)} {
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp

@@ -25,10 +25,12 @@ with setup -4.7 ps, hold -9.4 ps and 2 pins over the slew limit on the routed es
 it is routed to GDS, and its first whole sign-off run gives SIGNOFF FAIL with 17 checks
 passing; every open item stands in signoff/pending with its figure (runs/top_route.rst).
 The top's scripts at the head of main differ from that build: the lane clock branch no
-longer crosses a lane, the reset synchronizer is placed in the strip, and the bump feed
-has four M9 straps under every pad (runs/top_second_pass.rst). A second top build from
-these scripts had reached its clock tree when the figures below were last updated, so the
-routed top figures still come from 56388d3's scripts.
+longer crosses a lane, the reset synchronizer is placed in the strip, the bump feed has
+four M9 straps under every pad (runs/top_second_pass.rst), the nine reset flops are kept
+apart, the top's synthesis keeps its register names for the `rtl` check, global route
+estimates M6 and M7 at the extracted capacitance, and an ECO stage repairs the routed top
+on its extracted parasitics (runs/top_third_pass.rst). The routed top figures below still
+come from 56388d3's scripts unless a row names a later build.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
@@ -72,10 +74,10 @@ scan shift and the scan simulation runs with assertions off; the top was impleme
 against the lane views of the lane route before its last slew and hold repairs (the LEF
 is identical; the Liberty differs by those repairs) and is signed off against the final
 lane views; repair on the top's routed estimate is slow (about 25 minutes for 536
-misses), because every repeater reroutes its nets through the global router; synthesis
-merges the eight per-lane reset flops (`lane_reset_q`) into one, so one register drives
-every lane's reset; and the `rtl` check of the top cannot pair the sequencer's and
-arbiter's register arrays, because synthesis widens and renames them.
+misses; 35 minutes for 635 slew misses in the third build), because every repeater
+reroutes its nets through the global router; and the lane's ECO script keeps its own copy
+of the ECO procedures that the top's ECO takes from `flow/common/eco.tcl`, because any
+edit to it would rebuild the signed-off lane.
 
 ## Using the repository
 
