@@ -12,3 +12,9 @@ top_global_route resistance aware,217a5ad,global route (repair on the routed est
 top_final,56388d3,final (extracted; 1 router marker),-57.6,-4012.8,-85.1,,1,
 top_signoff,56388d3,sign-off (SIGNOFF FAIL: 17 checks pass),-57.6,,-85.0,,1,
 top2_cts second build,4e4fc0f,cts (before repair; placement estimate),-95.7,-21295.2,-117.3,,,
+top4_cts third build,d41e7f5,cts (placement estimate),22.1,0.0,3.8,,,
+top4_global_route third build no repair,6603590,global route (routed estimate; M6 and M7 at 1.5x capacitance),-72.3,-30627.5,-30.2,0,,
+top4_eco_before third build,6603590,detailed route (extracted; before the ECO),-16.1,-220.3,-19.8,,0,
+top4_eco_repaired third build,6603590,eco repairs (extracted; before its reroute),12.3,0.0,5.7,,,
+eco_trial1 first routed top,d41e7f5,eco then final (extracted),9.8,0.0,-49.0,,,
+eco_trial2 first routed top resistance aware,b4025d3,eco then final (extracted),1.0,0.0,-44.3,,,

@@ -89,13 +89,56 @@ that changed. On a copy of the first routed top it gave:
 ===========================  ===============  ==============  ==============
 stage                        setup at SS      hold at FF      slew pins, SS
 ===========================  ===============  ==============  ==============
-before (extracted)           -57.6 ps         -85.0 ps        241
-after, first trial           +9.8 ps          -49.0 ps        31
+before (extracted)           -57.6 ps         -85.0 ps        241 (worst 551 ps)
+after, first trial           +9.8 ps          -49.0 ps        31 (worst 1,007 ps)
+after, resistance-aware      +1.0 ps          -44.3 ps        44 (worst 436 ps)
 ===========================  ===============  ==============  ==============
 
 The hold left is at ``u_lane1``'s command inputs, whose clock lead was the first build's
 20 ps. The slew left came from the ECO's own reroute: without resistance-aware layer
 assignment, the incremental global route put command nets of 109 um on M2 and M3
 (``cmd_bank_waddr[13]`` reached 1,007 ps). Both incremental calls now assign layers by
-resistance, as the main global route does. The trial's detailed route took 48 minutes on
-4 threads and ended with no violation.
+resistance, as the main global route does. A second trial with that change brought the
+worst slew down to 436 ps, but left 44 pins over the limit (the first trial's 31 were
+fewer but far worse). Each trial changed 810 cells and routed 1,570 nets again; the
+detailed route took 48 and 70 minutes on 4 threads (the second beside other runs) and
+ended with no violation. One ECO round does not clear slew, so a second round on the
+ECO's own extraction is the next step.
+
+Repair at global route
+----------------------
+
+On the third build the repair on the routed estimate took 35 minutes for its slew
+misses, and its setup repair had made no reported progress after another 35 (1,277
+endpoints, worst -72.2 ps), because each repeater is routed again through the global
+router. The build was stopped there and run again from global route without that repair
+(``TOP_ROUTE_REPAIR`` = 0, now the default), leaving slew, setup and hold to the ECO
+stage.
+
+Third build
+-----------
+
+================================================  ==========  =========  ==============
+stage                                             setup, SS   hold, FF   slew pins, SS
+================================================  ==========  =========  ==============
+tree, placement estimate, before repair           -92.5 ps    -140.0 ps
+tree, after repair (1,399 hold buffers)           +22.1 ps    +3.8 ps
+global route, routed estimate, no repair          -72.3 ps    -30.2 ps   635
+detailed route, extracted, before the ECO         -16.1 ps    -19.8 ps   618 (10% margin)
+ECO repairs, before their reroute                 +12.3 ps    +5.7 ps    0 (estimated)
+================================================  ==========  =========  ==============
+
+The lane clock branch gave a lead of 161.6 ps at FF over the lane clock pins (target
+150), and no branch wire crosses a lane. Detailed route ended with no violation. Extracted
+before the ECO, the setup and hold misses were a quarter of the first build's (-57.6 and
+-85.0 ps), so the clock branch and the reset flops did what they were meant to. The
+global-route estimate is now pessimistic for setup (-72.3 ps against -16.1 extracted),
+since the raised M6 and M7 capacitance applies to every net on them and not only to those
+over the lanes.
+
+The ECO resized 421 cells and added 118 buffers for 618 slew misses, swapped 66 cells'
+Vt for 45 setup endpoints and added 37 hold buffers, and routed 1,248 nets again. Its
+detailed route stopped once on a pin without an access point (DRT-1231, at
+``ld_data_q[195]``), and the stage took up the wires of 50 nets around it and routed
+again. That second route had not ended when this record was written, so the third build
+has no routed ECO database, no final database, no drop figure and no sign-off run yet.

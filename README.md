@@ -46,6 +46,9 @@ come from 56388d3's scripts unless a row names a later build.
 | top clock tree, placement parasitics | no negative slack | setup +22.2 ps, hold +7.2 ps (1,194 hold buffers); lanes' pins led by 159.5 ps at FF | interim | runs/top_cts.rst, 217a5ad |
 | top global route, routed estimate | no negative slack, no slew miss | setup -4.7 ps, hold -9.4 ps, 2 slew pins | open | runs/top_cts.rst, 217a5ad |
 | top clock tree, second build | lane clock pins led by 150 ps at FF, no wire over a lane | lead 150.3 ps at FF on the placement estimate (17 delay buffers, 53 branch buffers); before repair setup -95.7 ps, hold -117.3 ps; setup +20.2 ps after repair | interim | runs/top_second_pass.rst, 4e4fc0f |
+| top clock tree, third build | lane clock pins led by 150 ps at FF, no negative slack | lead 161.6 ps at FF; setup +22.1 ps, hold +3.8 ps on the placement estimate (1,399 hold buffers) | interim | runs/top_third_pass.rst, d41e7f5 |
+| top detailed route, third build, extracted before the ECO | no negative slack | setup -16.1 ps (SS), hold -19.8 ps (FF); 0 router violations | interim | runs/top_third_pass.rst, 6603590 |
+| top ECO, third build | no negative slack, no slew miss | setup +12.3 ps, hold +5.7 ps before its reroute (618 slew misses repaired: 421 cells resized, 118 buffers, 37 hold buffers) | interim | runs/top_third_pass.rst, 6603590 |
 | top routing and GDS | no marker beyond a stock block's | routed to GDS, 1 M2 spacing marker; DRC deck and LVS pass | open | runs/top_route.rst, 56388d3 |
 | top verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | open | runs/top_route.rst, 56388d3 |
 | top setup and hold, extracted | no negative slack | setup -57.6 ps (SS), hold -85.0 ps (FF) | open | runs/top_route.rst, 56388d3 |
