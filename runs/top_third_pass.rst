@@ -140,5 +140,29 @@ The ECO resized 421 cells and added 118 buffers for 618 slew misses, swapped 66 
 Vt for 45 setup endpoints and added 37 hold buffers, and routed 1,248 nets again. Its
 detailed route stopped once on a pin without an access point (DRT-1231, at
 ``ld_data_q[195]``), and the stage took up the wires of 50 nets around it and routed
-again. That second route had not ended when this record was written, so the third build
-has no routed ECO database, no final database, no drop figure and no sign-off run yet.
+again. That second route ran all 64 iterations (2 h 21 min) and ended with 262
+violations, which it had reached by about the twentieth iteration and did not lower after.
+They lie in the channels and along the lanes' edges (``eco_drc.rpt``): 159 cut spacing on
+V3 to V6, most of them pairs of V6 cuts every 4 um where two nets (``cmd_int_scalar[17]``
+and a repeater's net) run side by side up the channel between lanes 1 and 2; 39 shorts,
+20 of them on M6 against the east edges of lanes 1 and 2 and their supply pins; 37 metal
+spacing and 29 end-of-line markers. The resistance-aware layer assignment put the
+rerouted command nets on M6 and M7, and in the channels those meet the lanes' edges and
+the wires that the route stage had already laid.
+
+Extracted, the first round's database reads setup +14.2 ps and hold -13.7 ps (17
+endpoints, TNS -62.6 ps, worst ``fma_flags_q[0]`` at its scan input), with 165 pins over
+the slew limit (worst 657 ps at ``_37622_/A2``) and none over capacitance. One round on
+extracted parasitics therefore leaves slew misses on the nets that it rerouted, as the
+trial on the first top had shown (44 pins).
+
+Second ECO round
+----------------
+
+A second round (``flow/top/eco2.tcl``, stage ``eco2``) extracts the first round's
+database and repairs again where anything fails. On the third build it found 288 slew
+misses with the 10% margin, resized 76 cells, added 32 buffers and 12 hold buffers, and
+read setup +14.2 ps and hold +5.2 ps before its reroute; legalization moved one new cell
+34.4 um. Since the first round's incremental route had stalled, the second round takes up
+the wires of every signal net (31,094) and routes the whole top again on its guides, as
+the route stage had done without a violation.

@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-run
+# The top's build folder; make passes TOP_DIR on to the flow's targets too.
+top_dir=${TOP_DIR:-build/flowtop/top}
 mkdir -p $out
 passed=0
 failed=0
@@ -28,7 +30,8 @@ step() {
 signoff_level() {
   local config=$1
   local log=$2
-  signoff run "$config" -j "${SIGNOFF_THREADS:-8}" > "$log.full" 2>&1
+  shift 2
+  signoff run "$config" -j "${SIGNOFF_THREADS:-8}" --record "$@" > "$log.full" 2>&1
   tail -n 40 "$log.full"
   grep -q "^SIGNOFF PASS" "$log.full"
 }
@@ -39,7 +42,7 @@ step top-build make top-gds top-views
 
 # sign-off of each level, the lane first
 step lane-signoff signoff_level signoff/oleron_lane.toml $out/lane-signoff
-step top-signoff signoff_level signoff/oleron_vpu.toml $out/top-signoff
+step top-signoff signoff_level signoff/oleron_vpu.toml $out/top-signoff -D top_dir=$top_dir
 
 # the project's own checks
 step flat-timing make flat-timing

@@ -19,7 +19,7 @@ export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_ROUTE_REPAIR TOP
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
-  top-eco top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
+  top-eco top-eco2 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
@@ -30,6 +30,7 @@ top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-eco2: $(TOP_DIR)/eco2.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -100,10 +101,18 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/eco.sha
 	$(OPENROAD) flow/lane/extract.tcl 2>&1 | tee $(TOP_DIR)/extract.log
 	$(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco.log
 
-$(TOP_DIR)/final.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+# the second ECO round, on the extraction of the first round's result
+$(TOP_DIR)/eco2.sha: FORCE
+	$(call stamp,$(TOP_DIR)/eco.sha flow/top/extract_eco.tcl flow/top/eco2.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/final.sha
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.sha
+	$(OPENROAD) flow/top/extract_eco.tcl 2>&1 | tee $(TOP_DIR)/extract_eco.log
+	$(OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
+
+$(TOP_DIR)/final.sha: FORCE
+	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/final.sha
 	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS with the lanes' own GDS merged in
