@@ -18,3 +18,8 @@ top4_eco_before third build,6603590,detailed route (extracted; before the ECO),-
 top4_eco_repaired third build,6603590,eco repairs (extracted; before its reroute),12.3,0.0,5.7,,,
 eco_trial1 first routed top,d41e7f5,eco then final (extracted),9.8,0.0,-49.0,,,
 eco_trial2 first routed top resistance aware,b4025d3,eco then final (extracted),1.0,0.0,-44.3,,,
+top4_eco1 third build first round,19268bc,eco round 1 then extraction (incremental route: 262 violations),14.2,0.0,-13.7,,262,
+top4_eco2_repaired third build,19268bc,eco round 2 repairs (extracted; before its reroute),14.2,0.0,5.2,,,
+top4_final third build,19268bc,final (extracted; whole top routed again in round 2),15.6,0.0,5.4,,1,
+top4_signoff third build,19268bc,sign-off (slack met in both modes at SS TT FF),15.6,,5.4,,1,
+top4_flat third build,19268bc,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-33.8,-394.7,0.7,,,

@@ -166,3 +166,72 @@ read setup +14.2 ps and hold +5.2 ps before its reroute; legalization moved one 
 34.4 um. Since the first round's incremental route had stalled, the second round takes up
 the wires of every signal net (31,094) and routes the whole top again on its guides, as
 the route stage had done without a violation.
+
+The second round's route ran 64 iterations in 38.7 minutes: 10,098 violations after the
+first, 15 after the fourth, and 1 at the end, a short on M6 between ``net13281`` and the
+edge of ``u_lane2`` (387.83 um). Its final report, with both corners loaded and the
+extracted parasitics, reads setup +15.6 ps and hold +5.4 ps, and 89 pins over the slew
+limit.
+
+The slew misses that are left have one cause. Their drivers are buffers that the ECO
+rounds added themselves (``wire13344``, ``wire13296`` and ``wire13270`` are not in the
+routed database before the ECO): ``repair_design`` gave each new net only a wire-load
+estimate (EST-0027), so it put a ``BUFx3`` in the row channel at y = 96 um to drive a
+load 86 um north in the strip, across lane 2 where no buffer can stand, and the routed
+wire carries 70 fF. The ECO needs an estimate of the new nets' wires before it sizes
+their drivers; the next top build gets that fix.
+
+Final figures of the third build
+--------------------------------
+
+Build: ``build/flowtop/top4``, scripts of 19268bc (the stages up to the first ECO round
+ran with those of 6603590, which 19268bc does not change), 8 threads throughout.
+
+  signoff run signoff/oleron_vpu.toml -D top_dir=build/flowtop/top4 -j 8 --record --out DIR
+
+  SIGNOFF FAIL oleron_vpu (not signed off): 24 passed; failed: rtl, slack; open: routing, ir, clocks, electrical
+
+``rtl`` and ``slack`` failed only because their pending rows had nothing left under
+them; those rows are removed. Every comparison of the ``rtl`` check passes on the routed
+netlist, so the top's synthesis change (arrays mapped word by word, every flop kept, role
+0's use bit no longer stored) did what it was meant to. LVS traces no short, and the DRC
+deck passes (265 of 1,325 windows, stock rules aside).
+
+=====================  ===========================================  ============  ===========
+check                  third build                                  first build   limit
+=====================  ===========================================  ============  ===========
+setup, SS              +15.6 ps, both modes                         -57.6 ps      0
+hold, FF               +5.4 ps, both modes                          -85.0 ps      0
+slew, SS               89 pins, worst 607 ps (27 at FF)             241 pins      320 ps
+capacitance            none over                                    4 to 5 pins   92.2 fF
+IR drop                2.25% VDD, 2.74% VSS (0.437 W)               2.78%, 3.75%  2.0%
+port skew, SS          71.2 ps, 1 of 899 (``fma_flags_q[0]``)       97.8 ps (33)  62.5 ps
+routing                1 M6 short at lane 2's east edge             1 M2 marker   0
+rtl                    pass                                         3004 regs     pass
+=====================  ===========================================  ============  ===========
+
+The drop is worst where sign-off draws each lane's current (52.9 mW a lane): VDD at
+``u_lane5``, VSS at ``u_lane7``, and the four inner lanes of each row read more than the
+outer ones. The top draws 0.437 W on 0.131 mm2, 3.3 W/mm2, from bumps at a 50 um pitch
+a rail; the grid above the lanes (M7 to M9) needs more metal or straps aligned to where
+the lanes draw, which a later build's grid stage must take. Port skew is down to one
+register whose clock comes 71 ps after the mean.
+
+Flat timing (``make flat-timing``, the lanes' own netlists and SPEF, every loaded net
+annotated) meets hold at every corner (+0.7 ps at FF, against -98.4 ps on the first
+build) and setup in shift mode, and misses setup at SS in func by 33.8 ps: the command
+paths from the arbiter to lane 7's inputs (``u_arbiter.cmd_rd_st_word[2]`` to
+``u_lane7/store_capture_e1[11]``) run through a 108 fF repeater net from the strip to
+lane 7 whose wire takes 639 ps, which the lane's timing view does not show the top.
+
+``make scan-top``: 16 chains of 2,376 to 2,378 flops, each through one lane chain, pass.
+``make figures``: SLVT 5.2% of the top's own cells (1,588 of 30,721) and 6.9% of the whole
+design (15,652 of 228,289). Picture: ``runs/top_third_route.png`` (the routed third build
+from its DEF; lanes grey, M5 blue, M6 red).
+
+Not done: ``make signoff`` has not been run whole on one checkout; the lane was rebuilt
+through its own targets at this commit's scripts: its synthesized and final netlists,
+DEF, LEF and three Liberty views are byte for byte those of the signed-off lane, its SPEF
+differs only in its date line, and its GDS and database differ in bytes (the GDS header
+carries a date; neither was compared further). Its whole run with ``signoff`` 1.6d gives
+SIGNOFF PASS with 28 checks.

@@ -19,22 +19,18 @@ stand in facing pairs along the south edge, under denser M5 straps than the logi
 Figures come from the run named in the last column, at the commit given there. The design
 is **not signed off**: the lane is, the top is not yet. The RTL is frozen, with both
 outlines (Oleron-VPU specification, RTL freeze and outlines). The lane's whole sign-off
-run gives **SIGNOFF PASS** (27 checks; figures recorded in runs/signoff.csv). The top's
-clock tree now feeds the lanes through a branch of its own, and its global route ends
-with setup -4.7 ps, hold -9.4 ps and 2 pins over the slew limit on the routed estimate;
-it is routed to GDS, and its first whole sign-off run gives SIGNOFF FAIL with 17 checks
-passing; every open item stands in signoff/pending with its figure (runs/top_route.rst).
-The top's scripts at the head of main differ from that build: the lane clock branch no
-longer crosses a lane, the reset synchronizer is placed in the strip, the bump feed has
-four M9 straps under every pad (runs/top_second_pass.rst), the nine reset flops are kept
-apart, the top's synthesis keeps its register names for the `rtl` check, global route
-estimates M6 and M7 at the extracted capacitance, and an ECO stage repairs the routed top
-on its extracted parasitics (runs/top_third_pass.rst). The routed top figures below still
-come from 56388d3's scripts unless a row names a later build.
+run gives **SIGNOFF PASS** (28 checks with the present `signoff`; figures recorded in
+runs/signoff.csv). The top's third build (runs/top_third_pass.rst) is routed to GDS
+through two ECO rounds on extracted parasitics; its whole sign-off run meets setup
+(+15.6 ps) and hold (+5.4 ps) in both modes at every corner, passes the `rtl` check and
+LVS, and leaves slew (89 pins), static IR drop, port skew at one register and one M6
+short open; every open item stands in signoff/pending with its figure.
+Rows that name the first routed top (56388d3) are kept where the third build has no
+figure of its own.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| lane verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | runs/lane_signoff.rst (third pass), d399d31 |
+| lane verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with `signoff` 1.6d on the lane rebuilt at 19268bc | met | runs/lane_signoff.rst (third pass), d399d31; runs/top_third_pass.rst |
 | lane setup at SS, extracted, both modes | 1.25 ns | WNS +142.8 ps | met | runs/lane_signoff.rst (third pass), d399d31 |
 | lane hold at FF, TT and SS | no negative slack | +7.6 ps (8 ps kept for flat timing) | met | runs/lane_signoff.rst (third pass), d399d31 |
 | lane slew, capacitance, fanout | Liberty's limits | no pin over | met | runs/lane_signoff.rst (third pass), d399d31 |
@@ -48,25 +44,27 @@ come from 56388d3's scripts unless a row names a later build.
 | top clock tree, second build | lane clock pins led by 150 ps at FF, no wire over a lane | lead 150.3 ps at FF on the placement estimate (17 delay buffers, 53 branch buffers); before repair setup -95.7 ps, hold -117.3 ps; setup +20.2 ps after repair | interim | runs/top_second_pass.rst, 4e4fc0f |
 | top clock tree, third build | lane clock pins led by 150 ps at FF, no negative slack | lead 161.6 ps at FF; setup +22.1 ps, hold +3.8 ps on the placement estimate (1,399 hold buffers) | interim | runs/top_third_pass.rst, d41e7f5 |
 | top detailed route, third build, extracted before the ECO | no negative slack | setup -16.1 ps (SS), hold -19.8 ps (FF); 0 router violations | interim | runs/top_third_pass.rst, 6603590 |
-| top ECO, third build | no negative slack, no slew miss | setup +12.3 ps, hold +5.7 ps before its reroute (618 slew misses repaired: 421 cells resized, 118 buffers, 37 hold buffers) | interim | runs/top_third_pass.rst, 6603590 |
-| top routing and GDS | no marker beyond a stock block's | routed to GDS, 1 M2 spacing marker; DRC deck and LVS pass | open | runs/top_route.rst, 56388d3 |
-| top verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | open | runs/top_route.rst, 56388d3 |
-| top setup and hold, extracted | no negative slack | setup -57.6 ps (SS), hold -85.0 ps (FF) | open | runs/top_route.rst, 56388d3 |
-| top slew and capacitance | Liberty's limits | 241 slew pins (worst 551 ps), 4 to 5 capacitance | open | runs/top_route.rst, 56388d3 |
-| top port registers from the mean arrival | 62.5 ps | 97.8 ps at SS | open | runs/top_route.rst, 56388d3 |
-| flat timing, every mode and corner | no negative slack, every loaded net annotated | every loaded net annotated; setup -126.3 ps (SS), hold -98.4 ps (FF) | open | `make flat-timing` on the top of 56388d3 |
+| top ECO, third build, first round | no negative slack, no slew miss, no router violation | setup +12.3 ps, hold +5.7 ps before its reroute (618 slew misses repaired: 421 cells resized, 118 buffers, 37 hold buffers); its incremental route stalled at 262 violations; extracted setup +14.2 ps, hold -13.7 ps, 165 slew pins | interim | runs/top_third_pass.rst, 19268bc |
+| top ECO, third build, second round | no negative slack, no slew miss, no router violation | 76 cells resized, 32 buffers, 12 hold buffers; whole top routed again: 1 violation (M6 short at lane 2's east edge) | open | runs/top_third_pass.rst, 19268bc |
+| top routing and GDS | no marker beyond a stock block's | third build routed to GDS; 1 M6 short at lane 2's east edge; DRC deck and LVS pass | open | runs/top_third_pass.rst, 19268bc |
+| top verdict, whole `signoff run` | SIGNOFF PASS | third build: SIGNOFF FAIL, 24 checks pass; rtl and slack failed only on pending rows with nothing left under them (removed); open: routing, ir, clocks, electrical | open | runs/top_third_pass.rst, 19268bc |
+| top setup and hold, extracted, both modes | no negative slack | setup +15.6 ps (SS), hold +5.4 ps (FF) | met | runs/top_third_pass.rst, 19268bc |
+| top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass; the check failed only on its pending row, which had nothing left under it and is removed | met | runs/top_third_pass.rst, 19268bc |
+| top slew and capacitance | Liberty's limits | 89 slew pins at SS (worst 607 ps), 27 at FF; no capacitance miss | open | runs/top_third_pass.rst, 19268bc |
+| top port registers from the mean arrival | 62.5 ps | 71.2 ps at SS, 1 of 899 port registers (fma_flags_q[0]) | open | runs/top_third_pass.rst, 19268bc |
+| flat timing, every mode and corner | no negative slack, every loaded net annotated | every loaded net annotated; hold met (+0.7 ps at FF); setup -33.8 ps at SS in func (lane 7 command inputs), met in shift | open | `make flat-timing` on the third build, 19268bc |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
 | cells per lane | planned 28,000 | 19,244 synthesized, 24,696 in the final lane | planned size corrected | runs/lane_signoff.rst (third pass), d399d31 |
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
-| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 7.5% (2,242 of 29,859), whole design 7.2% (16,306 of 227,427), final databases | met | `make figures` on the lane of d399d31 and the top of 56388d3 |
-| top scan shift, 16 chains | pattern back after the traced length | 2,367 to 2,369 flops a chain, each through one lane chain, pass | met | `make scan-top` on the top of 56388d3 |
+| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 5.2% (1,588 of 30,721), whole design 6.9% (15,652 of 228,289), final databases | met | `make figures` on the lane of d399d31 and the third build, 19268bc |
+| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` on the third build, 19268bc |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
-| mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | runs/function_mutants.rst, 1810926 |
-| top static IR drop | 2.0% per rail | 2.78% VDD, 3.75% VSS | open | runs/top_route.rst, 56388d3 |
+| mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80% (1810926); top 96.7% and 90% (29 of 30, 18 of 20; survivors 14, 93 and 112) | met, survivors listed | runs/function_mutants.rst; the top's whole run, runs/top_third_pass.rst, 19268bc |
+| top static IR drop | 2.0% per rail | 2.25% VDD, 2.74% VSS (0.437 W) | open | runs/top_third_pass.rst, 19268bc |
 
 Open items stand in signoff/pending with their figures, for the lane's whole run and for
 the top, whose checks need a routed database. Known weaknesses found along the way: the
@@ -80,7 +78,13 @@ lane views; repair on the top's routed estimate is slow (about 25 minutes for 53
 misses; 35 minutes for 635 slew misses in the third build), because every repeater
 reroutes its nets through the global router; and the lane's ECO script keeps its own copy
 of the ECO procedures that the top's ECO takes from `flow/common/eco.tcl`, because any
-edit to it would rebuild the signed-off lane.
+edit to it would rebuild the signed-off lane; the top's second ECO round
+(`flow/top/eco2.tcl`) repeats the first round's setup and repair commands, because an edit
+to `flow/top/eco.tcl` would have rerun the third build's first round; and the ECO rounds'
+`repair_design` sizes the drivers of the nets that it creates on wire-load estimates
+(EST-0027), which left 89 slew pins on the third build. `make signoff` has not yet been
+run whole on one checkout: the third build's stages ran one by one, with the scripts
+named in its record.
 
 ## Using the repository
 
