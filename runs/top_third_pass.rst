@@ -179,7 +179,13 @@ routed database before the ECO): ``repair_design`` gave each new net only a wire
 estimate (EST-0027), so it put a ``BUFx3`` in the row channel at y = 96 um to drive a
 load 86 um north in the strip, across lane 2 where no buffer can stand, and the routed
 wire carries 70 fF. The ECO needs an estimate of the new nets' wires before it sizes
-their drivers; the next top build gets that fix.
+their drivers. ``estimate_parasitics`` is no such estimate here: a probe on the final
+database (extracted SPEF read, then ``estimate_parasitics -placement``) replaced the
+extracted values of every net, took ``net13343`` from 70.2 fF of wire to 16.5 fF and the
+slew misses from 89 to 0. The routed wire is about four times the placement estimate,
+because the net reaches the strip through the channel around the lane. What is left for
+the next build is to size these drivers for their routed wire, on the extracted
+database, as a scripted ECO.
 
 Final figures of the third build
 --------------------------------
