@@ -182,8 +182,10 @@ wire carries 70 fF. The ECO needs an estimate of the new nets' wires before it s
 their drivers. ``estimate_parasitics`` is no such estimate here: a probe on the final
 database (extracted SPEF read, then ``estimate_parasitics -placement``) replaced the
 extracted values of every net, took ``net13343`` from 70.2 fF of wire to 16.5 fF and the
-slew misses from 89 to 0. The routed wire is about four times the placement estimate,
-because the net reaches the strip through the channel around the lane. What is left for
+slew misses from 89 to 0. In the final DEF that net's wire is 286 um long (164 um on
+M6 and 121 um on M7) for a span of 95 um, and its two neighbours ``net13295`` and
+``net13269`` 275 and 274 um: the router took each far to the side before it climbed to
+the strip. What is left for
 the next build is to size these drivers for their routed wire, on the extracted
 database, as a scripted ECO.
 
