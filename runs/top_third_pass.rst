@@ -237,9 +237,35 @@ lane 7 whose wire takes 639 ps, which the lane's timing view does not show the t
 design (15,652 of 228,289). Picture: ``runs/top_third_route.png`` (the routed third build
 from its DEF; lanes grey, M5 blue, M6 red).
 
-Not done: ``make signoff`` has not been run whole on one checkout; the lane was rebuilt
-through its own targets at this commit's scripts: its synthesized and final netlists,
-DEF, LEF and three Liberty views are byte for byte those of the signed-off lane, its SPEF
-differs only in its date line, and its GDS and database differ in bytes (the GDS header
-carries a date; neither was compared further). Its whole run with ``signoff`` 1.6d gives
-SIGNOFF PASS with 28 checks.
+The lane was rebuilt through its own targets at 19268bc's scripts: its synthesized and
+final netlists, DEF, LEF and three Liberty views are byte for byte those of the
+signed-off lane, its SPEF differs only in its date line, and its GDS and database differ
+in bytes (the GDS header carries a date; neither was compared further). Its whole run
+with ``signoff`` 1.6d gives SIGNOFF PASS with 28 checks.
+
+``make signoff``
+----------------
+
+Run once at 1e12ff6 in the main checkout, with ``TOP_DIR=build/flowtop/top4`` and 8
+threads::
+
+  pass  lane-build (0 s)
+  pass  top-build (1 s)
+  pass  lane-signoff (427 s)
+  FAIL  top-signoff (3097 s)
+  FAIL  flat-timing (194 s)
+  pass  scan-lane (31 s)
+  pass  scan-top (191 s)
+  pass  figures (11 s)
+  pass  latency (34 s)
+  pass  rate (55 s)
+  pass  four-state (7 s)
+  signoff run: 9 passed, 2 failed
+
+The build folders were those of this record, so the two build steps redid no stage: every
+stage's stamp matched the content of its inputs. This run therefore shows the script
+end to end on these builds, not a rebuild from empty folders. The lane gives SIGNOFF PASS (27 checks, and ``record`` not
+applicable since the run writes its figures); the top gives SIGNOFF OPEN with 26 checks
+passing and routing, ir, clocks and electrical open, as in the table above, now that the
+pending rows of ``rtl`` and ``slack`` are gone. Flat timing fails on the func setup miss
+at SS (-33.8 ps) described above.

@@ -48,6 +48,7 @@ figure of its own.
 | top ECO, third build, second round | no negative slack, no slew miss, no router violation | 76 cells resized, 32 buffers, 12 hold buffers; whole top routed again: 1 violation (M6 short at lane 2's east edge) | open | runs/top_third_pass.rst, 19268bc |
 | top routing and GDS | no marker beyond a stock block's | third build routed to GDS; 1 M6 short at lane 2's east edge; DRC deck and LVS pass | open | runs/top_third_pass.rst, 19268bc |
 | top verdict, whole `signoff run` | SIGNOFF PASS | third build: SIGNOFF FAIL, 24 checks pass; rtl and slack failed only on pending rows with nothing left under them (removed); open: routing, ir, clocks, electrical | open | runs/top_third_pass.rst, 19268bc |
+| `make signoff`, every level and the project's checks | every step passes | 9 of 11 steps pass; top-signoff (SIGNOFF OPEN, 26 checks pass) and flat-timing fail; run on the third build's folders without redoing a stage | open | runs/top_third_pass.rst, 1e12ff6 |
 | top setup and hold, extracted, both modes | no negative slack | setup +15.6 ps (SS), hold +5.4 ps (FF) | met | runs/top_third_pass.rst, 19268bc |
 | top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass; the check failed only on its pending row, which had nothing left under it and is removed | met | runs/top_third_pass.rst, 19268bc |
 | top slew and capacitance | Liberty's limits | 89 slew pins at SS (worst 607 ps), 27 at FF; no capacitance miss | open | runs/top_third_pass.rst, 19268bc |
@@ -82,9 +83,10 @@ edit to it would rebuild the signed-off lane; the top's second ECO round
 (`flow/top/eco2.tcl`) repeats the first round's setup and repair commands, because an edit
 to `flow/top/eco.tcl` would have rerun the third build's first round; and the ECO rounds'
 `repair_design` sizes the drivers of the nets that it creates on wire-load estimates
-(EST-0027), which left 89 slew pins on the third build. `make signoff` has not yet been
-run whole on one checkout: the third build's stages ran one by one, with the scripts
-named in its record.
+(EST-0027), which left 89 slew pins on the third build. `make signoff` has run once
+(9 steps pass; the top's sign-off is OPEN and flat timing misses setup), but on the
+build folders of the third build, whose stages it did not redo; it has not yet run from
+empty folders.
 
 ## Using the repository
 
