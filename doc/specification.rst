@@ -344,6 +344,14 @@ VSS bumps at (37.5 + 50i, 37.5 + 50j) µm, which gives 55 VDD and 50 VSS bumps o
 524 x 250 µm die. Four 2 µm M9 straps of its net run under each pad on a 4 µm pitch, and
 the pad feeds each of them at four points, 16 points a bump.
 
+The grid stage lays the top's M7 straps on a 10.8 µm pitch for each net and its M8
+straps on a 12.5 µm pitch. A later ECO round on the routed top adds an M7 strap beside
+each one over the lanes, of the other net, so that each net has a strap about every
+5.4 µm there, one M8 strap in each gap of the mesh, and two M9 straps between the bump
+columns' groups. Signals never use M8 and M9 and rarely M7 over the lanes, so the added
+metal moves few routes. Most of the top's drop arises in the lanes' M6 pins on their
+way to the nearest M7 strap, which is why the M7 pitch over the lanes matters most.
+
 The static drop limit of 2.5% per rail (15.8 mV at 0.63 V) is split between the
 levels, because their drops add. The lane gets 0.5% (3.2 mV) and the top 2.0%
 (12.6 mV), with every macro at 1.2 mW. The macro bands carry most of the current. Eight

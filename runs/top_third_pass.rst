@@ -269,3 +269,5 @@ applicable since the run writes its figures); the top gives SIGNOFF OPEN with 26
 passing and routing, ir, clocks and electrical open, as in the table above, now that the
 pending rows of ``rtl`` and ``slack`` are gone. Flat timing fails on the func setup miss
 at SS (-33.8 ps) described above.
+
+A third ECO round followed on this build; runs/top_third_eco3.rst records it.

@@ -60,6 +60,10 @@ TOP_ROUTE_REPAIR ?= 0
 # ECO on the routed top with extracted parasitics, in % and ps
 TOP_ECO_SLEW_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 5
+# The third round gives a buffer over the slew limit on the extraction this
+# size when its drive is below it, before repair_design
+TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
+TOP_ECO_SLEW_DRIVE = 12
 
 # fill and GDS, with the lanes' own GDS
 TOP_FILL_CELLS = $(LANE_FILL_CELLS)
