@@ -23,7 +23,7 @@ top4_eco2_repaired third build,19268bc,eco round 2 repairs (extracted; before it
 top4_final third build,19268bc,final (extracted; whole top routed again in round 2),15.6,0.0,5.4,,1,
 top4_signoff third build,19268bc,sign-off (slack met in both modes at SS TT FF),15.6,,5.4,,1,
 top4_flat third build,19268bc,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-33.8,-394.7,0.7,,,
-top4_eco3_repaired third build,205c2f6,eco round 3 repairs (extracted; before its reroute),15.6,0.0,5.4,,,
-top4_final3 third build,205c2f6,final (extracted; straps added and whole top routed again in round 3),7.8,0.0,1.3,,1,
-top4_signoff3 third build,205c2f6,sign-off (slack met in both modes at SS TT FF; IR 1.16% and 1.38%),7.8,,1.3,,1,
-top4_flat3 third build,205c2f6,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-29.8,-409.1,-3.9,,,
+top4_eco3_repaired third build,f5658aa,eco round 3 repairs (extracted; before its reroute),15.6,0.0,5.4,,,
+top4_final3 third build,f5658aa,final (extracted; straps added and whole top routed again in round 3),7.8,0.0,1.3,,1,
+top4_signoff3 third build,f5658aa,sign-off (slack met in both modes at SS TT FF; IR 1.16% and 1.38%),7.8,,1.3,,1,
+top4_flat3 third build,f5658aa,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-29.8,-409.1,-3.9,,,

@@ -104,7 +104,8 @@ next build; this round keeps the third build's guides.
 Sign-off
 --------
 
-Whole run on the third build after this round, at 205c2f6::
+Whole run on the third build after this round, with the scripts of f5658aa (the run came
+before their commit, on the same content)::
 
   signoff run signoff/oleron_vpu.toml -D top_dir=build/flowtop/top4 -j 8 --record --out DIR
   SIGNOFF FAIL oleron_vpu (not signed off): 26 passed; failed: ir; open: routing, clocks, electrical

@@ -47,27 +47,27 @@ figure of its own.
 | top detailed route, third build, extracted before the ECO | no negative slack | setup -16.1 ps (SS), hold -19.8 ps (FF); 0 router violations | interim | runs/top_third_pass.rst, 6603590 |
 | top ECO, third build, first round | no negative slack, no slew miss, no router violation | setup +12.3 ps, hold +5.7 ps before its reroute (618 slew misses repaired: 421 cells resized, 118 buffers, 37 hold buffers); its incremental route stalled at 262 violations; extracted setup +14.2 ps, hold -13.7 ps, 165 slew pins | interim | runs/top_third_pass.rst, 19268bc |
 | top ECO, third build, second round | no negative slack, no slew miss, no router violation | 76 cells resized, 32 buffers, 12 hold buffers; whole top routed again: 1 violation (M6 short at lane 2's east edge) | open | runs/top_third_pass.rst, 19268bc |
-| top ECO, third build, third round | no negative slack, no slew miss, no router violation | M7, M8 and M9 straps added after routing; 73 slew drivers sized to BUFx12f, then 7 cells resized and 13 buffers; whole top routed again: 1 violation (the same M6 short); extracted setup +7.8 ps, hold +1.3 ps | open | runs/top_third_eco3.rst, 205c2f6 |
-| top routing and GDS | no marker beyond a stock block's | third build routed to GDS through three ECO rounds; 1 M6 short at lane 2's east edge (`net13281`); DRC deck and LVS pass | open | runs/top_third_eco3.rst, 205c2f6 |
-| top verdict, whole `signoff run` | SIGNOFF PASS | third build after its third ECO round: SIGNOFF FAIL, 26 checks pass; ir failed only on its pending row, which had nothing left under it (removed); open: routing, clocks, electrical | open | runs/top_third_eco3.rst, 205c2f6 |
+| top ECO, third build, third round | no negative slack, no slew miss, no router violation | M7, M8 and M9 straps added after routing; 73 slew drivers sized to BUFx12f, then 7 cells resized and 13 buffers; whole top routed again: 1 violation (the same M6 short); extracted setup +7.8 ps, hold +1.3 ps | open | runs/top_third_eco3.rst, f5658aa |
+| top routing and GDS | no marker beyond a stock block's | third build routed to GDS through three ECO rounds; 1 M6 short at lane 2's east edge (`net13281`); DRC deck and LVS pass | open | runs/top_third_eco3.rst, f5658aa |
+| top verdict, whole `signoff run` | SIGNOFF PASS | third build after its third ECO round: SIGNOFF FAIL, 26 checks pass; ir failed only on its pending row, which had nothing left under it (removed); open: routing, clocks, electrical | open | runs/top_third_eco3.rst, f5658aa |
 | `make signoff`, every level and the project's checks | every step passes | 9 of 11 steps pass; top-signoff (SIGNOFF OPEN, 26 checks pass) and flat-timing fail; run on the third build's folders without redoing a stage | open | runs/top_third_pass.rst, 1e12ff6 |
-| top setup and hold, extracted, both modes | no negative slack | setup +7.8 ps (SS), hold +1.3 ps (FF) | met | runs/top_third_eco3.rst, 205c2f6 |
-| top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | runs/top_third_eco3.rst, 205c2f6 |
-| top slew and capacitance | Liberty's limits | 46 slew pins at SS (worst 495 ps), 12 at FF; no capacitance miss (89 pins before the third round) | open | runs/top_third_eco3.rst, 205c2f6 |
-| top port registers from the mean arrival | 62.5 ps | 75.4 ps at SS, 65.3 ps at FF, 1 of 899 port registers (`fma_flags_q[0]`, behind a tree net that runs around lane 2) | open | runs/top_third_eco3.rst, 205c2f6 |
-| flat timing, every mode and corner | no negative slack, every loaded net annotated | every loaded net annotated; setup -29.8 ps at SS in func (lane 7 command inputs), hold -3.9 ps at FF in both modes (lane 6 flags into `fma_flags_q[1..3]`) | open | `make flat-timing` on the third build, 205c2f6 |
+| top setup and hold, extracted, both modes | no negative slack | setup +7.8 ps (SS), hold +1.3 ps (FF) | met | runs/top_third_eco3.rst, f5658aa |
+| top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | runs/top_third_eco3.rst, f5658aa |
+| top slew and capacitance | Liberty's limits | 46 slew pins at SS (worst 495 ps), 12 at FF; no capacitance miss (89 pins before the third round) | open | runs/top_third_eco3.rst, f5658aa |
+| top port registers from the mean arrival | 62.5 ps | 75.4 ps at SS, 65.3 ps at FF, 1 of 899 port registers (`fma_flags_q[0]`, behind a tree net that runs around lane 2) | open | runs/top_third_eco3.rst, f5658aa |
+| flat timing, every mode and corner | no negative slack, every loaded net annotated | every loaded net annotated; setup -29.8 ps at SS in func (lane 7 command inputs), hold -3.9 ps at FF in both modes (lane 6 flags into `fma_flags_q[1..3]`) | open | `make flat-timing` on the third build, f5658aa |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
 | cells per lane | planned 28,000 | 19,244 synthesized, 24,696 in the final lane | planned size corrected | runs/lane_signoff.rst (third pass), d399d31 |
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
-| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 5.1% (1,580 of 30,734), whole design 6.9% (15,644 of 228,302), final databases | met | `make figures` on the lane of d399d31 and the third build, 205c2f6 |
-| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` on the third build, 205c2f6 |
+| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 5.1% (1,580 of 30,734), whole design 6.9% (15,644 of 228,302), final databases | met | `make figures` on the lane of d399d31 and the third build, f5658aa |
+| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` on the third build, f5658aa |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
 | mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80% (1810926); top 96.7% and 90% (29 of 30, 18 of 20; survivors 14, 93 and 112) | met, survivors listed | runs/function_mutants.rst; the top's whole run, runs/top_third_pass.rst, 19268bc |
-| top static IR drop | 2.0% per rail | 1.16% VDD, 1.38% VSS (0.437 W), with the third round's straps; 2.25% and 2.74% before them | met | runs/top_third_eco3.rst, 205c2f6 |
+| top static IR drop | 2.0% per rail | 1.16% VDD, 1.38% VSS (0.437 W), with the third round's straps; 2.25% and 2.74% before them | met | runs/top_third_eco3.rst, f5658aa |
 
 Open items stand in signoff/pending with their figures, for the lane's whole run and for
 the top, whose checks need a routed database. Known weaknesses found along the way: the
