@@ -345,11 +345,12 @@ VSS bumps at (37.5 + 50i, 37.5 + 50j) µm, which gives 55 VDD and 50 VSS bumps o
 the pad feeds each of them at four points, 16 points a bump.
 
 The grid stage lays the top's M7 straps on a 10.8 µm pitch for each net and its M8
-straps on a 12.5 µm pitch. A later ECO round on the routed top adds an M7 strap beside
-each one over the lanes, of the other net, so that each net has a strap about every
-5.4 µm there, one M8 strap in each gap of the mesh, and two M9 straps between the bump
-columns' groups. Signals never use M8 and M9 and rarely M7 over the lanes, so the added
-metal moves few routes. Most of the top's drop arises in the lanes' M6 pins on their
+straps on a 12.5 µm pitch, then adds an M7 strap beside each one over the lanes, of the
+other net, so that each net has a strap about every 5.4 µm there, one M8 strap in each
+gap of the mesh, and two M9 straps between the bump columns' groups. Signals never use
+M8 and M9, and over the lanes the added M7 straps cover another tenth of M7's width (the
+grid's own cover a tenth).
+Most of the top's drop arises in the lanes' M6 pins on their
 way to the nearest M7 strap, which is why the M7 pitch over the lanes matters most.
 
 The static drop limit of 2.5% per rail (15.8 mV at 0.63 V) is split between the

@@ -1,4 +1,4 @@
-# ECO steps on a routed database: legalize what changed, route it again
+# ECO steps on a routed database: size slew drivers, legalize what changed, route it again
 
 # masters and pin counts before the edits
 proc eco_snapshot {} {
@@ -39,32 +39,49 @@ proc eco_legalize {snapshot} {
   return $changed
 }
 
-# Wires of every net whose pins changed, or that touches a changed cell,
-# are taken up. Returns those nets by name.
-proc eco_take_up_wires {snapshot changed} {
-  set pins [lindex $snapshot 1]
-  set reroute {}
+# Every signal net loses its wires, so that the whole top is routed again on
+# new guides. Returns the count.
+proc eco_take_up_all_wires {} {
+  set count 0
   foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
-      dict set reroute $name $net
-    }
-  }
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
-  puts "eco: [llength $changed] new or resized cells, [dict size $reroute] nets routed again"
-  return [dict keys $reroute]
+  puts "eco: wires of $count nets taken up"
+  return $count
+}
+
+# Drivers of the nets with a pin over the slew or capacitance limit at the
+# slow corner
+proc eco_slew_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -corner slow -format end
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Buffers that drive a slew or capacitance miss on the extraction and whose
+# drive is below the given one take the given master. Returns the count.
+proc eco_size_slew_drivers {master drive} {
+  set sized 0
+  foreach name [eco_slew_drivers] {
+    set cell [get_cells $name]
+    if {[regexp {^BUFx(\d+)} [get_property $cell ref_name] -> size] && $size < $drive} {
+      replace_cell $cell $master
+      incr sized
+    }
+  }
+  puts "eco: $sized slew drivers sized to $master"
+  return $sized
 }
 
 proc eco_destroy_wires_near {block inst} {

@@ -32,6 +32,11 @@ TOP_LANE_HALO = 0.54
 TOP_PINS = flow/top/pins.tsv
 TOP_BUMP_PITCH = 50.0
 TOP_BUMP_PAD = 16.0
+# Signals keep off M7 this far, in um, on either side of each lane's east and
+# west edges: on the third build the router ran a net's M7 on a track 26 nm
+# inside lane 2's outline, and its jog down to M6 there shorted to the lane's
+# M6 blockage through three ECO rounds.
+TOP_LANE_EDGE_KEEPOUT = 0.2
 
 # placement
 TOP_PLACE_DENSITY = 0.50
@@ -51,17 +56,14 @@ TOP_LANE_CLOCK_LEAD = 150
 # lane (whose adjustments cost the top overflow iterations around the lanes)
 TOP_LAYER_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_ITERATIONS = 64
-# Repair on the routed estimate at global route (1), or none (0). Every repeater
-# reroutes its nets through the global router, so on the third build the slew
-# repair took 35 minutes and the setup repair had not finished after another 35.
-# The ECO stage repairs on the extracted parasitics instead, in minutes.
-TOP_ROUTE_REPAIR ?= 0
 
 # ECO on the routed top with extracted parasitics, in % and ps
 TOP_ECO_SLEW_MARGIN = 10
-TOP_ECO_HOLD_MARGIN = 5
-# The third round gives a buffer over the slew limit on the extraction this
-# size when its drive is below it, before repair_design
+# Hold at the top's registers behind lane outputs read 3.9 ps worse in flat
+# timing than on the lane views after the third build's ECO at 5 ps.
+TOP_ECO_HOLD_MARGIN = 10
+# Each round gives a buffer over the slew limit on the extraction this size
+# when its drive is below it, before repair_design
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_ECO_SLEW_DRIVE = 12
 

@@ -1,4 +1,4 @@
-# oleron_vpu global route, with repair on its parasitics
+# oleron_vpu global route
 
 source flow/common/setup.tcl
 read_db [stage_path cts.odb]
@@ -19,13 +19,8 @@ proc report_slew_count {stage} {
   puts "$stage: $count pins over their slew or capacitance limit"
 }
 
-# global route, M2 to M7. Layer assignment by resistance keeps the
-# critical nets off M2 and M3: without it the router put the lane command
-# nets that cross a lane channel on M2 and M3 (setup -426 ps on the routed
-# estimate, +22 ps after the tree on the placement estimate).
-foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# global route, M2 to M7
+source flow/top/groute.tcl
 # Extraction of the routed top gave 1.42 to 1.50 times the estimated wire
 # capacitance on the lane command nets that cross the lanes on M6 and M7, and
 # 211 of their repeaters broke the slew limit at sign-off. The estimate for
@@ -35,28 +30,12 @@ set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.20545E-01
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-pin_access
-global_route -congestion_report_file [stage_path congestion.rpt] -verbose -resistance_aware
-estimate_parasitics -global_routing
-report_stage_timing global_route_before_repair
-report_slew_count global_route_before_repair
+top_global_route [stage_path congestion.rpt]
 
-# Repair on the routed estimate, then one incremental route. Every repeater
-# that repair_design places reroutes its nets through the global router, so
-# the top reaches this stage with the tree stage's margin and the repair has
-# only what the routes add.
-# TOP_ROUTE_REPAIR = 0 leaves the routed estimate's misses to the ECO stage.
-if {$::env(TOP_ROUTE_REPAIR)} {
-  repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file [stage_path congestion_repair.rpt]
-}
-
+# No repair on the routed estimate: every repeater that repair_design places
+# reroutes its nets through the global router, so on the third build the slew
+# repair took 35 minutes and the setup repair had not finished after another
+# 35. The ECO rounds repair on the extracted parasitics instead.
 global_connect
 check_supplies {VDD VSS}
 save_stage global_route

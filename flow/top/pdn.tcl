@@ -1,4 +1,5 @@
-# oleron_vpu power grid: rails in the strip and channels, M7 onto the lanes, M8 and M9 to the bumps
+# oleron_vpu power grid: rails in the strip and channels, M7 onto the lanes, M8 and M9 to the bumps,
+# with the straps of flow/top/straps.tcl
 
 source flow/common/setup.tcl
 read_db [stage_path floorplan.odb]
@@ -84,6 +85,7 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $::env(MACROS)
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+source flow/top/straps.tcl
 check_supplies {VDD VSS}
 
 # Every bump point must sit on an M9 strap of its own net.

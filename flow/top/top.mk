@@ -15,11 +15,11 @@ $(TOP_DIR)/%: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
 $(TOP_DIR)/%: export TOP_PARAMS :=
 $(TOP_DIR)/%: export KEEP_REGISTERS := 1
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
-export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_ROUTE_REPAIR TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
+export TOP_LANE_EDGE_KEEPOUT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
-  top-eco top-eco2 top-eco3 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
+  top-eco top-eco2 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
@@ -31,7 +31,6 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-eco2: $(TOP_DIR)/eco2.odb
-top-eco3: $(TOP_DIR)/eco3.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -55,7 +54,8 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.sha
 	$(OPENROAD) flow/top/floorplan.tcl 2>&1 | grep -v PPL-0070 | tee $(TOP_DIR)/floorplan.log
 
 $(TOP_DIR)/pdn.sha: FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.sha flow/top/pdn.tcl,$(TOP_BUMP_PITCH) $(TOP_BUMP_PAD))
+	$(call stamp,$(TOP_DIR)/floorplan.sha flow/top/pdn.tcl flow/top/straps.tcl,\
+	  $(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_LANE_EDGE_KEEPOUT))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/pdn.sha
 	$(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/pdn.log
@@ -82,7 +82,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_DIR)/cts.sha
 	$(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 
 $(TOP_DIR)/global_route.sha: FORCE
-	$(call stamp,$(TOP_DIR)/cts.sha flow/top/global_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_ROUTE_REPAIR))
+	$(call stamp,$(TOP_DIR)/cts.sha flow/top/global_route.tcl flow/top/groute.tcl,$(TOP_LAYER_ADJUSTMENT))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.sha
 	$(OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
@@ -95,8 +95,9 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.sha
 
 # slew, hold and setup repair on the routed top, with the lane's extraction script
 $(TOP_DIR)/eco.sha: FORCE
-	$(call stamp,$(TOP_DIR)/route.sha flow/lane/extract.tcl flow/common/eco.tcl flow/top/eco.tcl,\
-	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN))
+	$(call stamp,$(TOP_DIR)/route.sha flow/lane/extract.tcl flow/common/eco.tcl flow/top/eco_round.tcl \
+	  flow/top/groute.tcl flow/top/eco.tcl,\
+	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/eco.sha
 	$(OPENROAD) flow/lane/extract.tcl 2>&1 | tee $(TOP_DIR)/extract.log
@@ -104,33 +105,16 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/eco.sha
 
 # the second ECO round, on the extraction of the first round's result
 $(TOP_DIR)/eco2.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco.sha flow/top/extract_eco.tcl flow/top/eco2.tcl)
+	$(call stamp,$(TOP_DIR)/eco.sha flow/top/extract.tcl flow/top/eco2.tcl)
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.sha
-	$(OPENROAD) flow/top/extract_eco.tcl 2>&1 | tee $(TOP_DIR)/extract_eco.log
+	EXTRACT_STAGE=eco $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco.log
 	$(OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
 
-# The second round's route violations, kept before the third round's route
-# writes its own
-$(TOP_DIR)/eco2_drc.rpt: $(TOP_DIR)/eco2.odb
-	cp $(TOP_DIR)/eco_drc.rpt $@
-
-# the third ECO round: supply straps added after routing, slew repair on the
-# second round's extraction
-$(TOP_DIR)/eco3.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/extract.tcl flow/top/eco3.tcl,\
-	  $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE))
-
-$(TOP_DIR)/eco2.spef: $(TOP_DIR)/eco2.odb flow/top/extract.tcl
-	EXTRACT_STAGE=eco2 $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco2.log
-
-$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco2.spef $(TOP_DIR)/eco2_drc.rpt $(TOP_DIR)/eco3.sha
-	$(OPENROAD) flow/top/eco3.tcl 2>&1 | tee $(TOP_DIR)/eco3.log
-
 $(TOP_DIR)/final.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco3.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco3.odb $(TOP_DIR)/final.sha
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/final.sha
 	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS with the lanes' own GDS merged in
@@ -184,14 +168,17 @@ top-timing: $(TOP_DIR)/timing_func.txt $(TOP_DIR)/timing_shift.txt
 $(TOP_DIR)/timing_%.txt: $(TOP_DIR)/place.odb $(TOP_DIR)/place.sha flow/top/timing.tcl flow/top/oleron_vpu.%.sdc
 	TIMING_MODE=$* $(OPENROAD) flow/top/timing.tcl 2>&1 | tee $(TOP_DIR)/timing_$*.log
 
-# interim lane views from the placed lane, for top synthesis and early checks
+# interim lane views from the placed lane, for top synthesis and early checks;
+# the lane's macro views are named here, so that the rule holds however make
+# reaches it
 LANE_PLACED_VIEWS := $(FLOW_BUILD)/lane/placed
 top-lane-views: $(LANE_PLACED_VIEWS)/oleron_lane.slow.lib
+$(LANE_PLACED_VIEWS)/oleron_lane.lef $(LANE_PLACED_VIEWS)/oleron_lane.fast.lib: $(LANE_PLACED_VIEWS)/oleron_lane.slow.lib
 
 $(LANE_PLACED_VIEWS)/oleron_lane.slow.lib: $(FLOW_BUILD)/lane/place.odb flow/top/lane_views.tcl
 	mkdir -p $(LANE_PLACED_VIEWS)
 	for corner in fast typical slow; do \
-	  LANE_VIEW_ODB=$< LANE_VIEW_DIR=$(LANE_PLACED_VIEWS) LANE_VIEW_CORNER=$$corner \
+	  LANE_VIEW_ODB=$< LANE_VIEW_DIR=$(LANE_PLACED_VIEWS) LANE_VIEW_CORNER=$$corner $(call macro_env,$(LANE_MACROS)) \
 	    $(OPENROAD) flow/top/lane_views.tcl > $(LANE_PLACED_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 	ls $(LANE_PLACED_VIEWS)/oleron_lane.lef $(LANE_PLACED_VIEWS)/oleron_lane.fast.lib \

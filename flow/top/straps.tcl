@@ -1,17 +1,13 @@
-# oleron_vpu third ECO round: supply metal added where the drop arises, and
-# slew repair on the extraction of the second round
-
-source flow/common/setup.tcl
-source flow/common/eco.tcl
-read_db [stage_path eco2.odb]
-finish_setup
-set ::clock_tree_built 1
-read_checked_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner [stage_path eco2.spef]
-}
-report_stage_timing eco3_before
+# oleron_vpu supply straps beyond the regular grid, sourced by flow/top/pdn.tcl
+# after pdngen, and the lanes' edge keep-outs for M7 signals
+#
+# On the third build the drop at sign-off was 2.25% on VDD and 2.74% on VSS
+# against 2.0%. A probe of each layer at zero resistance put about 2.0 points
+# of VSS's drop in the lanes' M6 pins between the top's M7 straps, 1.1 in M7,
+# 0.9 in M8 and 0.7 in M9. Signals never use M8 and M9, and M7 over the lanes
+# carries few nets, so the grid gets more straps there: with these, added
+# after routing on that build, the drop was 1.16% and 1.38%. The new straps
+# have the widths of the grid's own, so that its vias fit them unchanged.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -41,13 +37,6 @@ proc grid_via {net bottom} {
   }
   error "grid: no via on $bottom for [$net getName]"
 }
-
-# The drop at sign-off was 2.25% on VDD and 2.74% on VSS against 2.0%. A
-# probe of each layer at zero resistance put about 2.0 points of VSS's drop
-# in the lanes' M6 pins between the top's M7 straps, 1.1 in M7, 0.9 in M8 and
-# 0.7 in M9. Signals never use M8 and M9, and M7 over the lanes carries only
-# a few nets, so the grid gets straps there after routing. The new straps
-# have the widths of the grid's own, so that its vias fit them unchanged.
 
 # M8: one strap in the middle of each gap, of the other net than the strap
 # below it, with vias to the M7 and M9 straps of its net
@@ -172,97 +161,18 @@ foreach name {VDD VSS} {
   }
   puts "grid: [llength [dict get $m7_new $name]] M7 straps and $vias vias added to $name"
 }
-check_supplies {VDD VSS}
 
-# Signal nets whose M7 guides meet a new strap lose their wires, and so do
-# the nets of the second round's last route violations.
-set clearance [expr {round(0.1 * $dbu)}]
-set reroute {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ne "M7"} continue
-    set box [$guide getBox]
-    foreach strap [concat [dict get $m7_new VDD] [dict get $m7_new VSS]] {
-      lassign $strap x_min x_max y_min y_max
-      if {[$box xMax] + $clearance > $x_min && [$box xMin] - $clearance < $x_max \
-            && [$box yMax] > $y_min && [$box yMin] < $y_max} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-}
-set violations [open [stage_path eco2_drc.rpt]]
-foreach name [regexp -all -inline {net:(\S+)} [read $violations]] {
-  if {[string match net:* $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco3: no net $name of the route's violations"
-  }
-  dict set reroute $name $net
-}
-close $violations
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco3: [dict size $reroute] nets taken up for the new straps and the last violations: [dict keys $reroute]"
-
-# Slew: a probe on the second round's extraction found 89 pins over the
-# limit, on nets that the router takes around a lane through the channels
-# (up to 286 um for a 95 um span). Their buffers take the 12-drive size, which
-# left 19 of them; repair_design then buffers the nets whose wire dominates.
-proc slew_drivers {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -violators -corner slow -format end
-  set report [utl::redirectStringEnd]
-  set drivers {}
-  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  return [dict keys $drivers]
-}
-
-set snapshot [eco_snapshot]
-global_route -start_incremental -resistance_aware
-set sized 0
-foreach name [slew_drivers] {
-  set cell [get_cells $name]
-  if {[regexp {^BUFx(\d+)} [get_property $cell ref_name] -> drive] && $drive < $::env(TOP_ECO_SLEW_DRIVE)} {
-    replace_cell $cell $::env(TOP_ECO_SLEW_BUFFER)
-    incr sized
-  }
-}
-puts "eco3: $sized slew drivers sized to $::env(TOP_ECO_SLEW_BUFFER)"
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 10
-report_stage_timing eco3_repaired
-
-set changed [eco_legalize $snapshot]
-eco_take_up_wires $snapshot $changed
-global_route -end_incremental -resistance_aware
-
-# The incremental route of this round's 273 nets had not ended 100 minutes
-# after its first pass (232 violations), so the whole top is routed again on
-# its guides, as in the second round.
+# Signals keep off M7 on either side of each lane's east and west edges: on
+# the third build a net's M7 ran on a track 26 nm inside lane 2's outline,
+# and its jog down to M6 there shorted to the lane's M6 blockage.
+set keepout [expr {round($::env(TOP_LANE_EDGE_KEEPOUT) * $dbu)}]
+set m7 [$tech findLayer M7]
 set count 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach lane [block_macros] {
+  set box [$lane getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    odb::dbObstruction_create $block $m7 [expr {$x - $keepout}] [$box yMin] [expr {$x + $keepout}] [$box yMax]
     incr count
   }
 }
-puts "eco3: wires of $count nets taken up"
-eco_detailed_route $::env(TOP_ROUTE_ITERATIONS)
-check_antennas -report_file [stage_path eco3_antenna.rpt]
-
-global_connect
-check_supplies {VDD VSS}
-check_macros
-save_stage eco3
+puts "grid: $count M7 keep-outs of $::env(TOP_LANE_EDGE_KEEPOUT) um at the lanes' east and west edges"
