@@ -3,9 +3,10 @@
 
 source flow/common/setup.tcl
 source flow/common/eco.tcl
-source flow/top/eco_round.tcl
 read_db [stage_path route.odb]
 finish_setup
+# after the database, since the global route settings need its layers
+source flow/top/eco_round.tcl
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
