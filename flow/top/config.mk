@@ -66,6 +66,8 @@ TOP_ECO_HOLD_MARGIN = 10
 # when its drive is below it, before repair_design
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_ECO_SLEW_DRIVE = 12
+# setup margin of the third round's threshold-voltage swaps, in ps
+TOP_ECO_VT_MARGIN = 5
 
 # fill and GDS, with the lanes' own GDS
 TOP_FILL_CELLS = $(LANE_FILL_CELLS)
