@@ -25,15 +25,15 @@ foreach inst [$block getInsts] {
 
 # A swap marks the cell's nets for the global router, which crashes in
 # swapMaster (GlobalRouter::addDirtyNet) unless its incremental mode is on.
-# The new guides that it gives the marked nets are not used: no net is routed.
 global_route -start_incremental -resistance_aware
 repair_timing -setup -setup_margin $::env(TOP_ECO_VT_MARGIN) -sequence vt_swap -skip_last_gasp
-global_route -end_incremental -resistance_aware
 report_stage_timing eco3_repaired
 
-# Every cell must stand where it stood, with the same outline; only its
-# master's threshold voltage may change.
-set swapped 0
+# The swaps are applied to a second copy of the second round's database,
+# read with no tool attached, so that no net loses its wires. In the session's
+# own database the global router takes up the wires of every net that a swap
+# touches, incremental mode or not (22 nets on the fourth build).
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -45,14 +45,42 @@ foreach inst [$block getInsts] {
     error "eco3: $name moved or changed its outline"
   }
   if {[[$inst getMaster] getName] ne $master} {
-    incr swapped
+    dict set swaps $name [[$inst getMaster] getName]
   }
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "eco3: cells were removed"
 }
-puts "eco3: $swapped cells swapped to another threshold voltage, none moved"
-check_placement -verbose
-check_supplies {VDD VSS}
-check_macros
-save_stage eco3
+
+set copy [odb::dbDatabase_create]
+odb::read_db $copy [stage_path eco2.odb]
+set copy_block [[$copy getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$copy_block findInst $name]
+  set found NULL
+  foreach lib [$copy getLibs] {
+    set found [$lib findMaster $master]
+    if {$found ne "NULL"} break
+  }
+  if {$found eq "NULL" || $inst eq "NULL"} {
+    error "eco3: no $master or $name in the copy"
+  }
+  if {![$inst swapMaster $found]} {
+    error "eco3: $name takes no $master"
+  }
+}
+puts "eco3: [dict size $swaps] cells swapped to another threshold voltage, none moved: $swaps"
+
+# every connected signal net keeps its wires
+set unrouted {}
+foreach net [$copy_block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco3: [llength $unrouted] nets lost their wires: $unrouted"
+}
+odb::write_db $copy [stage_path eco3.odb]
+puts "saved [stage_path eco3.odb]"
