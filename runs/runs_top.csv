@@ -27,3 +27,11 @@ top4_eco3_repaired third build,f5658aa,eco round 3 repairs (extracted; before it
 top4_final3 third build,f5658aa,final (extracted; straps added and whole top routed again in round 3),7.8,0.0,1.3,,1,
 top4_signoff3 third build,f5658aa,sign-off (slack met in both modes at SS TT FF; IR 1.16% and 1.38%),7.8,,1.3,,1,
 top4_flat3 third build,f5658aa,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-29.8,-409.1,-3.9,,,
+top_cts fourth build,27d2a0e,cts (placement estimate; 1408 hold buffers),23.0,0.0,7.0,,,
+top_gr fourth build,27d2a0e,global route (CUGR; routed estimate; no repair),-45.4,-13197.8,-42.3,766,,
+top_route fourth build,27d2a0e,detailed route (extracted; before the ECO),-0.9,-0.9,-90.1,,0,
+top_eco fourth build,d225c8a,eco round 1 (extracted after its whole route),-5.5,-27.5,3.9,,0,
+top_eco2 fourth build,d225c8a,eco round 2 (extracted after its whole route; before round 3),-10.4,-90.1,6.3,,0,
+top_final fourth build,cf5205b,final (extracted; after round 3's threshold-voltage swaps),5.6,0.0,6.3,,0,
+top_signoff fourth build,cf5205b,sign-off (slack met in both modes at SS TT FF; IR 1.38%),5.6,,6.3,,0,
+top_flat fourth build,cf5205b,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-130.3,-569.0,1.6,,,
