@@ -195,3 +195,15 @@ rtl, equiv      pass
 
 The run took 50 minutes. The third build's port skew register (``fma_flags_q[0]``,
 behind a tree net that FastRoute took around lane 2) no longer leads the list.
+
+The SDC then took a slew limit of 320 ps on every pin (``set_max_transition 320
+[current_design]``, commit ec8374c), so that the lane input pins are held to the kit's
+limit too. Sign-off's electrical check alone on the same build with it::
+
+  signoff run signoff/oleron_vpu.toml --only electrical,sdc -j 8 --out DIR
+
+counts 1,552 pins over the slew limit at SS, 1,408 at TT and 1,358 at FF in each mode,
+worst 1,887 ps at ``u_lane4/cmd_bank_raddr[46]``, all but 20 of them lane input pins,
+and the same capacitance pin. The build was placed and repaired before that limit, so
+the next build's placement repair is to buffer those nets for it; that is the first
+item for the next build, with the port skew at ``lane_reset_q[7]``.

@@ -25,11 +25,12 @@ top's fourth build (runs/top_fourth_pass.rst), from empty folders, has its suppl
 in the grid stage, routes by CUGR and reaches GDS through three ECO rounds on extracted
 parasitics; its whole sign-off run meets setup (+5.6 ps) and hold (+6.3 ps) in both
 modes at every corner, static IR drop (1.38%), routing with no violation, the `rtl`
-check, LVS and DRC, and leaves slew (19 pins, 1 capacitance pin) and port skew (81.4 ps
-at two registers) open. Flat timing misses setup by 130.3 ps, because the top's lane
-command nets reach the lane input pins with slews up to 1.9 ns, which neither the lane's
-view nor the top's SDC limited; the SDC now holds them to 320 ps, which the fourth build
-was not built against. Every open item stands in signoff/pending with its figure.
+check, LVS and DRC, and leaves slew and port skew (81.4 ps at two registers) open. The
+top's lane command nets reach the lane input pins with slews up to 1.9 ns, which neither
+the lane's view nor the top's SDC limited, so the run counted 19 slew pins; the SDC now
+holds every pin to 320 ps, and the electrical check then counts 1,552, which the fourth
+build was not placed and repaired against. Flat timing misses setup by 130.3 ps on
+those nets. Every open item stands in signoff/pending with its figure.
 Rows that name the first and third routed tops are kept where the fourth build has no
 figure of its own.
 
@@ -60,7 +61,7 @@ figure of its own.
 | `make signoff`, every level and the project's checks | every step passes | 9 of 11 steps pass; top-signoff (SIGNOFF OPEN, 26 checks pass) and flat-timing fail; run on the third build's folders without redoing a stage | open | runs/top_third_pass.rst, 1e12ff6 |
 | top setup and hold, extracted, both modes | no negative slack | setup +5.6 ps (SS), hold +6.3 ps (FF), with the lane views | met | runs/top_fourth_pass.rst, cf5205b |
 | top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | runs/top_fourth_pass.rst, cf5205b |
-| top slew and capacitance | Liberty's limits | 19 slew pins at SS (worst 450 ps), 1 at FF; 1 capacitance pin (92.5 fF against 92.16); lane input pins not counted, since nothing limited them: 1,532 of 2,768 over 320 ps at SS (worst 1,887 ps), read by a probe | open | runs/top_fourth_pass.rst, cf5205b |
+| top slew and capacitance | Liberty's limits, and 320 ps at every pin by the SDC | with the SDC's limit (ec8374c): 1,552 slew pins at SS, 1,358 at FF, worst 1,887 ps at `u_lane4/cmd_bank_raddr[46]`, nearly all lane input pins; without it (the whole run): 19 at SS, worst 450 ps; 1 capacitance pin (92.5 fF against 92.16) | open | runs/top_fourth_pass.rst, cf5205b and ec8374c |
 | top port registers from the mean arrival | 62.5 ps | 81.4 ps at SS, 70.1 ps at FF, 2 of 898 port registers (worst `lane_reset_q[7]`) | open | runs/top_fourth_pass.rst, cf5205b |
 | flat timing, every mode and corner | no negative slack, every loaded net annotated | every loaded net annotated; hold met (+1.6 ps at FF in func); setup -130.3 ps at SS in func (lane 4's `cmd_bank_raddr` inputs, 1,885 ps of slew at the pin) | open | `make flat-timing` on the fourth build, cf5205b |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
