@@ -204,6 +204,7 @@ limit too. Sign-off's electrical check alone on the same build with it::
 
 counts 1,552 pins over the slew limit at SS, 1,408 at TT and 1,358 at FF in each mode,
 worst 1,887 ps at ``u_lane4/cmd_bank_raddr[46]``, all but 20 of them lane input pins,
-and the same capacitance pin. The build was placed and repaired before that limit, so
+and the same capacitance pin; its ``sdc`` check passes with the new limit (21 of 21
+items). The build was placed and repaired before that limit, so
 the next build's placement repair is to buffer those nets for it; that is the first
 item for the next build, with the port skew at ``lane_reset_q[7]``.
