@@ -12,6 +12,9 @@ global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven -routability_
 # The reset synchronizer goes into the strip above the middle column channel,
 # among the port registers. Left beside rst_n at the south edge, it hung on a
 # clock leaf of its own, 98 ps after the port registers' mean arrival at SS.
+# The eight lane reset registers join it there: on the fourth build the placer
+# put lane_reset_q[6] and [7] in the channel between the lane rows, on a leaf
+# 81 ps after the mean at SS, over the port skew limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set north_top 0
@@ -25,15 +28,15 @@ set lane_edges [lsort -integer -index 0 -unique $lane_edges]
 set middle_x [expr {([lindex $lane_edges 1 1] + [lindex $lane_edges 2 0]) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {[string match "u_reset_sync.*" [$inst getName]]} {
+  if {[string match "u_reset_sync.*" [$inst getName]] || [string match "lane_reset_q*" [$inst getName]]} {
     $inst setLocation $middle_x [expr {$north_top + round(3.0 * $dbu) + $moved * round(0.27 * $dbu)}]
     incr moved
   }
 }
 if {$moved == 0} {
-  error "no reset synchronizer register to place"
+  error "no reset register to place"
 }
-puts "place: $moved reset synchronizer registers moved into the strip"
+puts "place: $moved reset registers moved into the strip"
 
 # Chains are stitched by location once the flops have one.
 source flow/top/scan_stitch.tcl
