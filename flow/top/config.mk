@@ -66,6 +66,11 @@ TOP_ECO_HOLD_MARGIN = 10
 # when its drive is below it, before repair_design
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_ECO_SLEW_DRIVE = 12
+# The second round also sizes the buffers that drive a pin over this slew,
+# in ps, before its route of the whole top: on the fourth build 62 lane
+# command repeaters under 320 ps on the first round's extraction went over it
+# once the round had routed the whole top again.
+TOP_ECO2_SIZING_SLEW = 240
 # setup margin of the third round's threshold-voltage swaps, in ps
 TOP_ECO_VT_MARGIN = 5
 
