@@ -35,3 +35,11 @@ top_eco2 fourth build,d225c8a,eco round 2 (extracted after its whole route; befo
 top_final fourth build,cf5205b,final (extracted; after round 3's threshold-voltage swaps),5.6,0.0,6.3,,0,
 top_signoff fourth build,cf5205b,sign-off (slack met in both modes at SS TT FF; IR 1.38%),5.6,,6.3,,0,
 top_flat fourth build,cf5205b,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),-130.3,-569.0,1.6,,,
+top_cts fifth build,3535532,cts (placement estimate; 629 hold buffers),22.8,0.0,7.2,,,
+top_gr fifth build,3535532,global route (CUGR; routed estimate; no repair),-46.5,-16081.7,-35.9,347,,
+top_route fifth build,3535532,detailed route (extracted; before the ECO),-12.3,-107.9,-52.8,,0,
+top_eco fifth build,3535532,eco round 1 (extracted after its whole route),9.0,0.0,1.1,,0,
+top_eco2 fifth build,dc61bcc,eco round 2 (extracted after its whole route; before round 3),-1.4,-1.4,7.6,,0,
+top_final fifth build,dc61bcc,final (extracted; after round 3's threshold-voltage swaps),5.7,0.0,7.6,,0,
+top_signoff fifth build,dc61bcc,sign-off in make signoff (slack met in both modes at SS TT FF; port skew 41.7 ps; IR 1.38%; 151 slew pins),5.7,,7.6,,0,
+top_flat fifth build,dc61bcc,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),5.7,0.0,4.1,,,
