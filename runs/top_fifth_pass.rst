@@ -175,15 +175,17 @@ setting                                             M3 nets  slew    of them    
 ==================================================  =======  ======  =========  ==========
 the build's (``global_route.odb``)                  299      501     305        -46.5 ps
 region adjustment 0.9 on M3 and M5, upper channels  299      501     305        -46.5 ps
+M3 layer adjustment 0.5 (was 0.25)                  191      577     341        -127.8 ps
 M3 layer adjustment 0.7 (was 0.25)                  72       661     349        -873.6 ps
 M7 layer adjustment 0 (was 0.1)                     281      500     303        -127.8 ps
 ==================================================  =======  ======  =========  ==========
 
 With the region adjustment every count and the slack came out equal to the last digit,
-so CUGR does not appear to read region adjustments. Taking M3 away everywhere moved the lane nets off it but made
-every other figure worse, and more M7 capacity alone changed little, so neither setting
-is the cure; the next build is to judge, at global route, repeaters for the lower row
-in the row channel and the M7 that the grid takes over the upper lanes.
+so CUGR does not appear to read region adjustments. Taking M3 away everywhere moved the
+lane nets off it in step with the adjustment, but made every other figure worse, and
+more M7 capacity alone changed little, so no such setting is the cure; the next build
+is to judge, at global route, repeaters for the lower row in the row channel and the M7
+that the grid takes over the upper lanes.
 
 What this leaves for the next build: the lane command nets to the lower lane row have
 to cross the upper row on M7, and the router takes a share of them down the column
