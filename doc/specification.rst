@@ -297,7 +297,11 @@ buffers and the top's straps (M4 alone has 250 tracks across 12 µm).
 
 A north-row lane reaches its pins through the strip. A south-row lane's signals run
 north on M7 over the lane above it (lanes route only up to M6) and drop to its pins in
-the row channel. Its 422 pins need 23% of the 1,828 M7 tracks across a lane. The
+the row channel. Its 422 pins need 23% of the 1,828 M7 tracks across a lane. Each of
+these signals has a repeater in the strip straight above its pin, at the upper lane's
+north edge, so that the way over the upper lane is the short one: without them the
+router took about a fifth of these nets down the column channels on M3 and back along
+the row channel, where the far pin misses the slew limit whatever drives it. The
 clock trunk runs north from the south edge up the centre channel to the row channel and
 the strip. The pin order is given in the integration notes.
 

@@ -40,6 +40,10 @@ TOP_LANE_EDGE_KEEPOUT = 0.2
 
 # placement
 TOP_PLACE_DENSITY = 0.50
+# repeaters for the lower lane row's pins, this far in um above the upper
+# lane row, in the strip
+TOP_LANE_REPEATER = BUFx12f_ASAP7_75t_L
+TOP_LANE_REPEATER_OFFSET = 1.0
 
 # routing: signals on M2 to M7, M8 and M9 for the grid alone
 TOP_MAX_ROUTING_LAYER = M7

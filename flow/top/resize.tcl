@@ -18,6 +18,78 @@ if {[string trim $unchecked] ne ""} {
 # Every port that switches gets its own buffer at the pin.
 buffer_ports
 
+# Repeaters for the lower lane row, in the strip straight above each of its
+# pins. A lower lane's pins face north onto the row channel, under a lane of
+# the upper row, and the router crosses the upper lane on M7 alone. On the
+# fifth build it took 299 of the 1,656 nets to the lower row down the column
+# channels on M3 instead, 100 um or more each way, where no driver brought
+# the far pin under the slew limit (128 lane pins over it at sign-off). With
+# the driver straight above the pin the straight way is the short one: in a
+# probe on the fifth build's clock tree database (BUFx6f repeaters, no repair
+# after them) 90 nets were left on M3, and 33 lower-row lane pins were over
+# the limit on the routed estimate, against 299 nets and 236 pins.
+# The net between a repeater and its lane pin is kept as it is, so that the
+# timing repair cannot take the repeater out; it may still size it. (Kept
+# repeaters instead stop repair_design, which cannot buffer in front of them.)
+proc lane_repeaters {master offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */$master] 0]
+  if {$cell eq ""} {
+    error "lane repeaters: no cell $master"
+  }
+  set count 0
+  foreach k {4 5 6 7} {
+    set lane [$block findInst u_lane$k]
+    set upper [$block findInst u_lane[expr {$k - 4}]]
+    if {$lane eq "NULL" || $upper eq "NULL"} {
+      error "lane repeaters: u_lane$k or the lane above it is missing"
+    }
+    set y [expr {double([[$upper getBBox] yMax]) / $dbu + $offset}]
+    foreach iterm [$lane getITerms] {
+      set net [$iterm getNet]
+      set mterm [$iterm getMTerm]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} continue
+      # constants and pins without a partner stay as they are
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[string match "TIE*" [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lassign [$iterm getAvgXY] found x_dbu
+      if {!$found} {
+        error "lane repeaters: u_lane$k/[$mterm getName] has no pin shape"
+      }
+      set x [expr {double($x_dbu) / $dbu}]
+      set name lane_repeater_${k}_$count
+      if {[$iterm isInputSignal]} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins u_lane$k/[$mterm getName]] \
+          -location [list $x $y] -buffer_name $name
+      } else {
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+          -location [list $x $y] -buffer_name $name
+      }
+      # the repeater is the lane pin's only partner on its new net
+      set partners {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm} { lappend partners [$other getInst] }
+      }
+      set inst [lindex $partners 0]
+      if {[llength $partners] != 1 || ![string match "$name*" [$inst getName]]} {
+        error "lane repeaters: no repeater $name alone at u_lane$k/[$mterm getName]"
+      }
+      [$iterm getNet] setDoNotTouch 1
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "lane repeaters: none inserted"
+  }
+  puts "place: $count lane repeaters of $master in the strip above the lower lane row"
+}
+lane_repeaters $::env(TOP_LANE_REPEATER) $::env(TOP_LANE_REPEATER_OFFSET)
+
 # buffering and legal placement
 estimate_parasitics -placement
 repair_design

@@ -16,7 +16,7 @@ $(TOP_DIR)/%: export TOP_PARAMS :=
 $(TOP_DIR)/%: export KEEP_REGISTERS := 1
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
 export TOP_LANE_EDGE_KEEPOUT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_ECO2_SIZING_SLEW TOP_ECO_VT_MARGIN TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
-  TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY
+  TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY TOP_LANE_REPEATER TOP_LANE_REPEATER_OFFSET
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
   top-eco top-eco2 top-eco3 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
@@ -68,7 +68,7 @@ $(TOP_DIR)/global_place.odb: $(TOP_DIR)/pdn.odb $(TOP_DIR)/global_place.sha
 	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/global_place.log
 
 $(TOP_DIR)/place.sha: FORCE
-	$(call stamp,$(TOP_DIR)/global_place.sha flow/top/resize.tcl)
+	$(call stamp,$(TOP_DIR)/global_place.sha flow/top/resize.tcl,$(TOP_LANE_REPEATER) $(TOP_LANE_REPEATER_OFFSET))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(TOP_DIR)/place.sha
 	$(OPENROAD) flow/top/resize.tcl 2>&1 | tee $(TOP_DIR)/place.log
