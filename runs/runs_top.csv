@@ -43,3 +43,11 @@ top_eco2 fifth build,dc61bcc,eco round 2 (extracted after its whole route; befor
 top_final fifth build,dc61bcc,final (extracted; after round 3's threshold-voltage swaps),5.7,0.0,7.6,,0,
 top_signoff fifth build,dc61bcc,sign-off in make signoff (slack met in both modes at SS TT FF; port skew 41.7 ps; IR 1.38%; 151 slew pins),5.7,,7.6,,0,
 top_flat fifth build,dc61bcc,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF),5.7,0.0,4.1,,,
+top_cts sixth build,9fcddef,cts (placement estimate; 649 hold buffers; 1640 lower-row lane repeaters),14.7,0.0,6.7,,,
+top_gr sixth build,9fcddef,global route (CUGR; routed estimate; no repair),-118.2,-16901.1,-48.0,198,,
+top_route sixth build,9fcddef,detailed route (extracted; before the ECO),-76.0,-212.2,-74.6,,0,
+top_eco sixth build,9fcddef,eco round 1 (extracted after its whole route),-39.7,-84.4,-40.8,,0,
+top_eco2 sixth build,0830a30,eco round 2 (extracted after its whole route; before round 3),3.9,0.0,8.2,,0,
+top_final sixth build,0830a30,final (extracted; after round 3's threshold-voltage swap),8.1,0.0,8.2,,0,
+top_signoff sixth build,0830a30,sign-off in make signoff (slack met in both modes at SS TT FF; port skew 51.7 ps; IR 1.38%; 28 slew pins),8.1,,8.2,,0,
+top_flat sixth build,0830a30,flat timing func (setup at SS and hold at SS; lanes' own netlists and SPEF; fails),-13.4,-13.4,-3.0,,,

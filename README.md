@@ -21,22 +21,24 @@ is **not signed off**: the lane is, the top is not yet. The RTL is frozen, with 
 outlines (Oleron-VPU specification, RTL freeze and outlines). The lane's whole sign-off
 run gives **SIGNOFF PASS** (28 checks with the present `signoff`; figures recorded in
 runs/signoff.csv), again on a rebuild from empty folders with every figure equal. The
-top's fifth build (runs/top_fifth_pass.rst) was placed and repaired against the SDC's
-320 ps slew limit on every pin, the lane input pins included, and reaches GDS through
-three ECO rounds on extracted parasitics. Its whole sign-off run, made by `make signoff`,
-meets setup (+5.7 ps) and hold (+7.6 ps) in both modes at every corner, port skew
-(41.7 ps against 62.5), static IR drop (1.38%), routing with no violation, the `rtl`
-check, LVS and DRC; the project's flat timing passes at every corner in both modes. One
-check is open: 151 pins over the slew limit at SS, most of them lane input pins of the
-lower lane row, whose command nets the router takes down the column channels on M3.
-The run's verdict was SIGNOFF FAIL only because the pending row for port skew had
-nothing left under it (removed since). Every open item stands in signoff/pending with
-its figure. Earlier builds' stage figures are in runs/ (top_third_pass.rst,
-top_fourth_pass.rst).
+top's sixth build (runs/top_sixth_pass.rst) gives every signal pin of the lower lane row
+a repeater in the strip straight above it, and reaches GDS through three ECO rounds on
+extracted parasitics. Its whole sign-off run, made by `make signoff`, gives **SIGNOFF
+OPEN**: 29 checks pass, among them setup (+8.1 ps) and hold (+8.2 ps) in both modes at
+every corner, port skew (51.7 ps against 62.5), static IR drop (1.38%), routing with no
+violation, the `rtl` check, LVS and DRC. One check is open, on its pending row: 28 pins
+over the slew limit at SS (the fifth build left 151), on nets that the router still takes
+down the column channels. The project's flat timing, which passed on the fifth build,
+fails on this one: setup -13.4 ps at SS in func on the reset path into a clock gate of
+lane 7 (+24.0 ps with the lane's timing view), and hold -3.0 ps at SS and -2.5 ps at FF
+on input ports, whose budgets the flat session counts from a mean arrival that takes in
+the lanes' registers. Every open item stands in signoff/pending with its figure. Earlier
+builds' stage figures are in runs/ (top_third_pass.rst, top_fourth_pass.rst,
+top_fifth_pass.rst).
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| lane verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with `signoff` 1.6d on the lane rebuilt at 19268bc, and again on the lane rebuilt from empty folders at 27d2a0e, every figure equal; SIGNOFF PASS again in `make signoff` at dc61bcc (27 pass, `rebuilt` not applicable there), figures equal | met | runs/lane_signoff.rst (third pass), d399d31; runs/top_fourth_pass.rst; runs/top_fifth_pass.rst |
+| lane verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with `signoff` 1.6d on the lane rebuilt at 19268bc, and again on the lane rebuilt from empty folders at 27d2a0e, every figure equal; SIGNOFF PASS again in `make signoff` at dc61bcc and at 0830a30 (27 pass, `rebuilt` not applicable there), figures equal | met | runs/lane_signoff.rst (third pass), d399d31; runs/top_fourth_pass.rst; runs/top_fifth_pass.rst; runs/top_sixth_pass.rst |
 | lane setup at SS, extracted, both modes | 1.25 ns | WNS +142.8 ps | met | runs/lane_signoff.rst (third pass), d399d31 |
 | lane hold at FF, TT and SS | no negative slack | +7.6 ps (8 ps kept for flat timing) | met | runs/lane_signoff.rst (third pass), d399d31 |
 | lane slew, capacitance, fanout | Liberty's limits | no pin over | met | runs/lane_signoff.rst (third pass), d399d31 |
@@ -45,29 +47,29 @@ top_fourth_pass.rst).
 | lane routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, 0 DRC (21,189 stock), LVS clean | met | runs/lane_signoff.rst (third pass), d399d31 |
 | lane static IR drop | 0.5% per rail | 0.34% VDD, 0.29% VSS, 52.9 mW | met | runs/lane_signoff.rst (third pass), d399d31 |
 | lane scan shift, both chains | pattern back after the traced length | 2,101 and 2,102 flops, pass | met | tests/scan on the final netlist, d399d31 |
-| top clock tree, fifth build | lane clock pins led by 150 ps at FF, no negative slack | lead 162.2 ps at FF; setup +22.8 ps, hold +7.2 ps on the placement estimate (629 hold buffers) | interim | runs/top_fifth_pass.rst, 3535532 |
-| top global and detailed route, fifth build | no overflow, no router violation | CUGR: 347 overflow by its own count, setup -46.5 ps, hold -35.9 ps, 501 slew pins on the routed estimate; detailed route 0 violations in 28 minutes; extracted setup -12.3 ps, hold -52.8 ps, 454 slew pins | interim | runs/top_fifth_pass.rst, 3535532 |
-| top ECO, fifth build, three rounds | no negative slack, no slew miss, no router violation | round 1: 208 slew drivers sized, 154 buffers, 170 hold buffers, whole top routed again (0 violations), extracted +9.0 ps, +1.1 ps, 267 slew pins; round 2: 208 buffers over 240 ps sized, 15 buffers, 13 hold buffers, whole top routed again (0 violations), extracted -1.4 ps, +7.6 ps, 153 slew pins; round 3: 2 threshold-voltage swaps; final +5.7 ps, +7.6 ps, 151 slew pins | interim | runs/top_fifth_pass.rst, dc61bcc |
-| top routing and GDS | no marker beyond a stock block's | fifth build routed to GDS with no router violation; DRC deck and LVS pass | met | runs/top_fifth_pass.rst, dc61bcc |
-| top verdict, whole `signoff run` | SIGNOFF PASS | fifth build: SIGNOFF FAIL, 28 checks pass; clocks failed only on its pending row, which had nothing left under it (removed); open: electrical | open | runs/top_fifth_pass.rst, dc61bcc |
-| `make signoff`, every level and the project's checks | every step passes | 10 of 11 steps pass; top-signoff fails (see the verdict); run on the fifth build's folders, whose stages were all current, so it redid none | open | runs/top_fifth_pass.rst, dc61bcc |
-| top setup and hold, extracted, both modes | no negative slack | setup +5.7 ps (SS), hold +7.6 ps (FF), with the lane views | met | runs/top_fifth_pass.rst, dc61bcc |
-| top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | runs/top_fifth_pass.rst, dc61bcc |
-| top slew and capacitance | Liberty's limits, and 320 ps at every pin by the SDC | 151 slew pins at SS (128 at TT, 126 at FF), worst 662 ps at `place12340/A`, 128 of them lane input pins (82 on lane 6, 33 on lane 5); no capacitance pin (fourth build: 1,552 slew pins, worst 1,887 ps) | open | runs/top_fifth_pass.rst, dc61bcc |
-| top port registers from the mean arrival | 62.5 ps | 41.7 ps at SS, 28.5 ps at FF, 0 of 899 port registers over (fourth build 81.4 ps at `lane_reset_q[7]`) | met | runs/top_fifth_pass.rst, dc61bcc |
-| flat timing, every mode and corner | no negative slack, every loaded net annotated | every mode and corner passes: setup +5.7 ps at SS in func, hold +4.1 ps at FF in func; every loaded net annotated (fourth build: setup -130.3 ps) | met | `make flat-timing` in `make signoff` on the fifth build, dc61bcc |
+| top clock tree, sixth build | lane clock pins led by 150 ps at FF, no negative slack | lead 162.0 ps at FF; setup +14.7 ps, hold +6.7 ps on the placement estimate (649 hold buffers), with 1,640 lower-row lane repeaters placed | interim | runs/top_sixth_pass.rst, 9fcddef |
+| top global and detailed route, sixth build | no overflow, no router violation | CUGR: 198 overflow by its own count (fifth build 347), setup -118.2 ps, hold -48.0 ps, 285 slew pins on the routed estimate (13 of them lower-row lane pins; fifth build 501 and 236); 80 of 1,640 repeater nets with over 50 um of M3 guides (fifth build 299 of 1,656 nets); detailed route 0 violations in 31 minutes; extracted setup -76.0 ps, hold -74.6 ps | interim | runs/top_sixth_pass.rst, 9fcddef |
+| top ECO, sixth build, three rounds | no negative slack, no slew miss, no router violation | round 1: 17 slew drivers sized, 97 buffers, 173 hold buffers, whole top routed again (0 violations), extracted -39.7 ps, -40.8 ps, 96 slew pins; round 2: 72 repeater drivers moved into the strip and 11 repeaters taken out (setup +1.0 ps), buffers driving 431 pins over 240 ps sized, 18 buffers, 43 hold buffers, whole top routed again (0 violations), extracted +3.9 ps, +8.2 ps; round 3: 1 threshold-voltage swap; final +8.1 ps, +8.2 ps, 28 slew pins | interim | runs/top_sixth_pass.rst, 0830a30 |
+| top routing and GDS | no marker beyond a stock block's | sixth build routed to GDS with no router violation; DRC deck and LVS pass | met | runs/top_sixth_pass.rst, 0830a30 |
+| top verdict, whole `signoff run` | SIGNOFF PASS | sixth build: SIGNOFF OPEN, 29 checks pass; open: electrical, on its pending row (fifth build: SIGNOFF FAIL, 28 pass) | open | runs/top_sixth_pass.rst, 0830a30 |
+| `make signoff`, every level and the project's checks | every step passes | 9 of 11 steps pass; top-signoff (SIGNOFF OPEN) and flat-timing fail; run on the sixth build's folders, whose stages were all current, so it redid none. From empty folders it has not yet run to its end: a copy at f1f9297 passed its lane-build step in 5,758 s with the lane's views byte for byte equal, and was stopped in the top's clock tree stage | open | runs/top_sixth_pass.rst, 0830a30 |
+| top setup and hold, extracted, both modes | no negative slack | setup +8.1 ps (SS), hold +8.2 ps (FF), with the lane views | met | runs/top_sixth_pass.rst, 0830a30 |
+| top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | runs/top_sixth_pass.rst, 0830a30 |
+| top slew and capacitance | Liberty's limits, and 320 ps at every pin by the SDC | 28 slew pins at SS (12 at TT, 12 at FF), worst 607.5 ps at `lane_repeater_7_159514658/A`, 10 of them lane pins; no capacitance pin (fifth build: 151 slew pins, worst 662 ps) | open | runs/top_sixth_pass.rst, 0830a30 |
+| top port registers from the mean arrival | 62.5 ps | 51.7 ps at SS, 39.0 ps at FF, 0 of 899 port registers over (fifth build 41.7 ps) | met | runs/top_sixth_pass.rst, 0830a30 |
+| flat timing, every mode and corner | no negative slack, every loaded net annotated | func fails: setup -13.4 ps at SS (`lane_reset_q[7]` to a clock gate's enable in lane 7), hold -3.0 ps at SS and -2.5 ps at FF (input ports to the top's registers); shift passes at every corner; every loaded net annotated (fifth build: every mode and corner passed) | open | `make flat-timing` in `make signoff` on the sixth build, 0830a30 |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
 | cells per lane | planned 28,000 | 19,244 synthesized, 24,696 in the final lane | planned size corrected | runs/lane_signoff.rst (third pass), d399d31 |
 | lane utilization | 54% at the floorplan | 53.9% | met | runs/lane_floorplan.rst |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | runs/top_floorplan.rst |
-| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 4.9% (1,566 of 32,171), whole design 6.8% (15,630 of 229,739), final databases | met | `make figures` in `make signoff` on the fifth build, dc61bcc |
-| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` in `make signoff` on the fifth build, dc61bcc |
+| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 4.7% (1,599 of 33,805), whole design 6.8% (15,663 of 231,373), final databases | met | `make figures` in `make signoff` on the sixth build, 0830a30 |
+| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` in `make signoff` on the sixth build, 0830a30 |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
 | mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80% (1810926); top 96.7% and 90% (29 of 30, 18 of 20; survivors 14, 93 and 112) | met, survivors listed | runs/function_mutants.rst; the top's whole run, runs/top_third_pass.rst, 19268bc |
-| top static IR drop | 2.0% per rail | 1.16% VDD, 1.38% VSS (0.436 W) | met | runs/top_fifth_pass.rst, dc61bcc |
+| top static IR drop | 2.0% per rail | 1.16% VDD, 1.38% VSS (0.437 W) | met | runs/top_sixth_pass.rst, 0830a30 |
 
 Open items stand in signoff/pending with their figures, for the lane's whole run and for
 the top, whose checks need a routed database. Known weaknesses found along the way: the
@@ -85,24 +87,38 @@ the drivers of the nets that it creates on wire-load estimates (EST-0027), which
 slew pins on the third build and 4 of the fourth build's second-round misses. The top's SDC set no slew limit before the fourth build's sign-off, and the lane's
 Liberty view gives its input pins none, so until then neither the flow's repair nor
 sign-off saw the slew at the lane input pins (1,532 of 2,768 over 320 ps on the fourth
-build, worst 1,887 ps). The SDC now holds every pin to 320 ps, and the fifth build,
-placed against it, leaves 151 pins over: the lane command nets to the lower lane row
-cross the upper row on M7 or run down the column channels on M3, and the router takes
-a share of them the second way, where the far pin stays over the limit however strong
-the driver (runs/top_fifth_pass.rst). In probe sessions at global route, CUGR gave the
-same result with region adjustments as without them, and taking M3 away everywhere
-made every other figure worse. Each ECO round routes the whole top again, which moves
-every wire, so each round's route leaves slew misses of its own (267 after the fifth
-build's first round, 149 after sizing every buffer that drove a pin over 240 ps), and
-the last round repairs setup by threshold-voltage swaps alone, which move no wire. In an
-OpenROAD session the global router takes up the wires of every net that a swap
-touches, so that round applies its swaps to a second copy of the database. The placed
-lane's abstract differs from the final one (its blockages start 1 um higher), so the
-top is not begun before the lane is routed. `make signoff` ran once on the fifth
-build's folders (10 of 11 steps pass; the top's sign-off fails, see the table), which
-were all current, so it redid no stage: the fifth top build was made from its
-floorplan by the same `make` targets, step by step, on the lane rebuilt from empty
-folders for the fourth, and `make signoff` has not yet run from empty folders.
+build, worst 1,887 ps). The SDC now holds every pin to 320 ps. On the fifth build, placed against it, the
+lane command nets to the lower lane row crossed the upper row on M7 or ran down the
+column channels on M3, and the router took a share of them the second way, where the
+far pin stays over the limit however strong the driver (151 pins over;
+runs/top_fifth_pass.rst). The sixth build gives each lower-row pin a repeater in the
+strip straight above it, which took three quarters of those nets off M3 and left 28
+pins over; the router still takes about 80 of the 1,640 repeater nets down the channels,
+most of them from a lane pin under or beside an M7 strap of the grid, and neither moving
+their repeaters off the strap columns nor cutting the straps out of the row channel
+changed that much in probes (runs/top_sixth_pass.rst). The net between a repeater and its
+lane pin is kept from the timing repair, so where it runs down a channel only the
+repeater's size can change, and a lane output there drives the detour itself. The
+repeaters are placed after timing-driven global placement, which had already put some of
+their drivers over the upper lanes, whence legalization took them into the row channel;
+the second ECO round moves those drivers back beside their repeaters. In probe sessions
+at global route, CUGR gave the same result with region adjustments as without them, and
+taking M3 away everywhere made every other figure worse. Each ECO round routes the whole
+top again, which moves every wire, so each round's route leaves slew misses of its own,
+and the last round repairs setup by threshold-voltage swaps alone, which move no wire. In
+an OpenROAD session the global router takes up the wires of every net that a swap
+touches, so that round applies its swaps to a second copy of the database. The lane's
+timing view is 37 ps kinder than its own netlist on the path from `rst_n` to a clock
+gate's enable in lane 7 (flat setup -13.4 ps against +24.0 ps with the view), and the
+flat session counts the SDC's port budgets from a mean clock arrival that takes in the
+lanes' registers (77.7 ps earlier at SS than the top's own), which costs the input ports
+that much hold margin there; both fail the flat check on the sixth build. The placed
+lane's abstract differs from the final one (its blockages start 1 um higher), so the top
+is not begun before the lane is routed. `make signoff` ran once on the sixth build's
+folders (9 of 11 steps pass), which were all current, so it redid no stage; from empty
+folders a copy of the repository at the fifth build's flow rebuilt the lane in its first
+step, with the lane's views byte for byte equal, and was stopped in the top's clock tree
+stage, so `make signoff` has not yet run from empty folders to its end.
 
 ## Using the repository
 
