@@ -75,7 +75,8 @@ tree, placement estimate, before repair           -88.5 ps    -128.3 ps
 tree, after repair (649 hold buffers)             +14.7 ps    +6.7 ps
 global route (CUGR), routed estimate, no repair   -118.2 ps   -48.0 ps   285 (66 lane,
                                                                          13 lower row)
-detailed route, extracted                         -76.0 ps    -74.6 ps
+detailed route, extracted                         -76.0 ps    -74.6 ps   200 (43 lane,
+                                                                         6 lower row)
 ================================================  ==========  =========  ==============
 
 The lane clock branch gives a lead of 162.0 ps at FF (target 150). CUGR counted a wire
@@ -105,7 +106,10 @@ on M3, 12 lower-row lane pins over the limit. The grid's M5 straps do not reach 
 lower lanes' pins: 13 of them cross the row channel, all near a lane's side edge. What
 sends the rest of these nets down the channels is not yet found. Detailed route ended with no violation after four passes (5,393, 475, 188
 and 0) in 31.3 minutes, with 643,180 um of wire, 182,511 um of it on M7 (fifth build
-604,972 and 100,446).
+604,972 and 100,446). The route's slew count comes from a probe session that read
+``route.odb`` with its extraction after the build: besides the lane pins, 22 repeater
+inputs were over the limit, and 79 repeater nets were routed with more than 50 um of
+M3.
 
 The worst setup path on the global route ran from ``u_arbiter.cmd_wr_fma_cnt[0]``
 through ``place11070``, a ``BUFx2`` in the row channel at (217.5, 95.6) um, up to the
@@ -121,7 +125,7 @@ ECO rounds
 ==========================================  ==========  =========  ========================
 point                                       setup, SS   hold, FF   slew pins, SS
 ==========================================  ==========  =========  ========================
-route, extracted, before the first round    -76.0 ps    -74.6 ps   not counted
+route, extracted, before the first round    -76.0 ps    -74.6 ps   200 (43 lane)
 first round, repaired (estimate)            -54.6 ps    +10.0 ps
 first round, routed again, extracted        -39.7 ps    -40.8 ps   96 (1 capacitance)
 second round, drivers moved                 +1.0 ps     -40.8 ps
@@ -267,9 +271,13 @@ What this leaves for the next build
 - The repeater nets that run down the channels start, most of them, at a lane pin
   under or beside an M7 strap of the grid, but neither moving their repeaters off the
   strap columns nor cutting the straps out of the row channel changed the count much
-  (80, 77 and 70 nets). A trial that rewrote their guides to a straight M7 column did
-  not finish its detailed route on this machine's memory; with less of the machine
-  taken by other runs, it is the next thing to judge.
+  (80, 77 and 70 nets). After the build, a trial on its global-route database rewrote
+  the guides of those 80 nets to a straight M7 column (2.85 um wide around the pin and
+  the repeater, with M5 and M6 at the pin's end and M1 to M6 at the repeater's) and ran
+  the detailed route (6 threads): its passes left 17,649, 653, 323, 129, 126 and 123
+  violations (the build's own route 5,393, 475, 188 and 0), and it was stopped there as
+  not converging. Guides that narrow are not the cure as they stand; the pin's end in
+  the row channel is where to look next.
 - The repeaters are inserted after timing-driven global placement, which had already
   placed buffers for the lower row over the upper lanes; inserting them before it would
   make the second round's moves unneeded.

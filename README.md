@@ -96,7 +96,8 @@ strip straight above it, which took three quarters of those nets off M3 and left
 pins over; the router still takes about 80 of the 1,640 repeater nets down the channels,
 most of them from a lane pin under or beside an M7 strap of the grid, and neither moving
 their repeaters off the strap columns nor cutting the straps out of the row channel
-changed that much in probes (runs/top_sixth_pass.rst). The net between a repeater and its
+changed that much in probes, and guides rewritten to a straight M7 column left a detailed
+route that did not converge (123 violations after six passes) (runs/top_sixth_pass.rst). The net between a repeater and its
 lane pin is kept from the timing repair, so where it runs down a channel only the
 repeater's size can change, and a lane output there drives the detour itself. The
 repeaters are placed after timing-driven global placement, which had already put some of
