@@ -243,7 +243,7 @@ loaded net annotated) fails at SS and FF in func, where the fifth build passed::
   path.
 - The hold misses are input ports to the top's registers (``scan_in[8]`` at SS,
   ``disp_data[6]`` and 9 more at FF, TNS -18.4 ps). The SDC counts its port budgets
-  from the mean clock arrival at the registers, which the sign-off's SDC helper
+  from the mean clock arrival at the registers, which the sign-off's SDC procedure
   measures over every register of the design it is given. In the flat session the
   lanes' registers join that mean, and the input delay's reference arrives at 729.6 ps
   on the SS hold path above, where the sign-off run's mean at the top's own registers
