@@ -66,6 +66,9 @@ TOP_ECO_SLEW_MARGIN = 10
 # Hold at the top's registers behind lane outputs read 3.9 ps worse in flat
 # timing than on the lane views after the third build's ECO at 5 ps.
 TOP_ECO_HOLD_MARGIN = 10
+# the third round repairs input ports' hold with their minimum delay this
+# much earlier, in ps, for flat timing's port budgets
+TOP_ECO_PORT_HOLD_SHIFT = 26
 # Each round gives a buffer over the slew limit on the extraction this size
 # when its drive is below it, before repair_design
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L

@@ -15,11 +15,11 @@ $(TOP_DIR)/%: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
 $(TOP_DIR)/%: export TOP_PARAMS :=
 $(TOP_DIR)/%: export KEEP_REGISTERS := 1
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
-export TOP_LANE_EDGE_KEEPOUT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_ECO2_SIZING_SLEW TOP_ECO_VT_MARGIN TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
+export TOP_LANE_EDGE_KEEPOUT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_SHIFT TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_ECO2_SIZING_SLEW TOP_ECO_VT_MARGIN TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY TOP_LANE_REPEATER TOP_LANE_REPEATER_OFFSET
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
-  top-eco top-eco2 top-eco3 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
+  top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
@@ -32,6 +32,7 @@ top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-eco2: $(TOP_DIR)/eco2.odb
 top-eco3: $(TOP_DIR)/eco3.odb
+top-eco4: $(TOP_DIR)/eco4.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -112,21 +113,34 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.sha
 	EXTRACT_STAGE=eco $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco.log
 	$(OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
 
-# the third ECO round: setup repair by threshold-voltage swaps on the second
-# round's extraction, with no new route
+# the third ECO round: the last slew misses on the second round's extraction,
+# with only the nets that it changes routed again
 $(TOP_DIR)/eco2.spef: $(TOP_DIR)/eco2.odb flow/top/extract.tcl
 	EXTRACT_STAGE=eco2 $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco2.log
 
 $(TOP_DIR)/eco3.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/extract.tcl flow/top/eco3.tcl,$(TOP_ECO_VT_MARGIN))
+	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/extract.tcl flow/top/eco3.tcl flow/common/eco.tcl flow/top/groute.tcl,\
+	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_SHIFT) $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE) \
+	  $(TOP_ROUTE_ITERATIONS))
 
 $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco2.spef $(TOP_DIR)/eco3.sha
 	$(OPENROAD) flow/top/eco3.tcl 2>&1 | tee $(TOP_DIR)/eco3.log
 
-$(TOP_DIR)/final.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco3.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+# the fourth ECO round: setup repair by threshold-voltage swaps on the third
+# round's extraction, with no new route
+$(TOP_DIR)/eco3.spef: $(TOP_DIR)/eco3.odb flow/top/extract.tcl
+	EXTRACT_STAGE=eco3 $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco3.log
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco3.odb $(TOP_DIR)/final.sha
+$(TOP_DIR)/eco4.sha: FORCE
+	$(call stamp,$(TOP_DIR)/eco3.sha flow/top/extract.tcl flow/top/eco4.tcl,$(TOP_ECO_VT_MARGIN))
+
+$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco3.spef $(TOP_DIR)/eco4.sha
+	$(OPENROAD) flow/top/eco4.tcl 2>&1 | tee $(TOP_DIR)/eco4.log
+
+$(TOP_DIR)/final.sha: FORCE
+	$(call stamp,$(TOP_DIR)/eco4.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco4.odb $(TOP_DIR)/final.sha
 	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS with the lanes' own GDS merged in

@@ -1,0 +1,104 @@
+# oleron_vpu fourth ECO round: setup repair by threshold-voltage swaps alone, on
+# the extraction of the third round's result. A swap keeps the cell's
+# footprint, pins and place, so every routed wire stands and nothing is
+# routed again: on the fourth build the second round's route of the whole top
+# left setup at -10.4 ps, and another such route moves every wire again.
+
+source flow/common/setup.tcl
+read_db [stage_path eco3.odb]
+finish_setup
+set ::clock_tree_built 1
+read_checked_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner [stage_path eco3.spef]
+}
+report_stage_timing eco4_before
+
+# masters and places before the swaps
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]
+}
+
+# A swap marks the cell's nets for the global router, which crashes in
+# swapMaster (GlobalRouter::addDirtyNet) unless its incremental mode is on.
+global_route -start_incremental -resistance_aware
+repair_timing -setup -setup_margin $::env(TOP_ECO_VT_MARGIN) -sequence vt_swap -skip_last_gasp
+
+# Reset paths into the lanes take the fastest cells. The lane's timing view
+# holds rst_n to one setup time, taken at an ideal input slew, and on the
+# sixth build flat timing read lane 7's path to a clock gate's enable 37 ps
+# later than the view did (-13.4 ps against +24.0 ps at SS).
+foreach pin [get_pins u_lane*/rst_n] {
+  foreach end [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    foreach point [get_property $end points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || ![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fastest]} continue
+      if {[get_lib_cells -quiet */$fastest] eq ""} {
+        error "eco4: no $fastest for [$inst getName]"
+      }
+      replace_cell [get_cells [$inst getName]] $fastest
+    }
+  }
+}
+report_stage_timing eco4_repaired
+
+# The swaps are applied to a second copy of the third round's database,
+# read with no tool attached, so that no net loses its wires. In the session's
+# own database the global router takes up the wires of every net that a swap
+# touches, incremental mode or not (22 nets on the fourth build).
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco4: new cell $name"
+  }
+  lassign [dict get $before $name] master location width height
+  if {[$inst getLocation] ne $location || [[$inst getMaster] getWidth] != $width \
+        || [[$inst getMaster] getHeight] != $height} {
+    error "eco4: $name moved or changed its outline"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set swaps $name [[$inst getMaster] getName]
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "eco4: cells were removed"
+}
+
+set copy [odb::dbDatabase_create]
+odb::read_db $copy [stage_path eco3.odb]
+set copy_block [[$copy getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$copy_block findInst $name]
+  set found NULL
+  foreach lib [$copy getLibs] {
+    set found [$lib findMaster $master]
+    if {$found ne "NULL"} break
+  }
+  if {$found eq "NULL" || $inst eq "NULL"} {
+    error "eco4: no $master or $name in the copy"
+  }
+  if {![$inst swapMaster $found]} {
+    error "eco4: $name takes no $master"
+  }
+}
+puts "eco4: [dict size $swaps] cells swapped to another threshold voltage, none moved: $swaps"
+
+# every connected signal net keeps its wires
+set unrouted {}
+foreach net [$copy_block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco4: [llength $unrouted] nets lost their wires: $unrouted"
+}
+odb::write_db $copy [stage_path eco4.odb]
+puts "saved [stage_path eco4.odb]"
