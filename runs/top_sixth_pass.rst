@@ -265,6 +265,86 @@ clock tree repair, where the report before repair equalled the fifth build's; it
 then stopped, to give the sixth build the machine, and no sign-off step ran. So
 ``make signoff`` has still not run from empty folders to its end.
 
+Third and fourth ECO rounds
+---------------------------
+
+The 28 slew pins above sat on 18 nets, read one by one on the final database. Nine
+ran between a lower-row lane pin and its repeater straight above: lane 7's
+``st_data[30]`` left its pin on M5, went 114 um west on M4 along the row channel, 97 um
+up the channel between lanes 6 and 7 on M3 and 114 um back east on M4 to its repeater
+96 um above the pin, while its neighbours ``st_data[29]`` and ``st_data[31]`` went
+straight up on M7. Seven were long strip nets behind a ``BUFx2`` or an ``INVx4``. One
+``BUFx12f`` drove three loads 120 to 150 um away over 266 um of wire, because the
+router had taken it 54 um up the strip and back; in a probe, ``BUFx24`` in its place
+took their slew only from 342 to 333 ps. The flat setup miss ran through the reset
+path into lane 7, whose lane view holds ``rst_n`` to one scalar setup time, taken at an
+ideal input slew.
+
+So the old third round (threshold-voltage swaps) became the fourth, and a new third
+round (``flow/top/eco3.tcl``, a7773ef) works on the second round's extraction and
+routes only what it changes:
+
+=============================================  =========================================
+step                                           on the sixth build
+=============================================  =========================================
+nets over the slew limit at SS                 19, of them 10 column nets
+column nets: wires taken up, straight M7       10
+guides (M5 and M6 at a lane pin, M1 to M6 at
+a cell pin, 9 gcells wide)
+drivers of the other misses sized              5 buffers to ``BUFx12f``, 3 inverters to
+                                               ``INVx13``
+``repair_design`` (10% margin)                 7 buffers in 14 nets
+misses left behind a 12-drive driver, split    1 (``net10663``, buffer at 250.9, 180.6 um)
+by a second buffer halfway to the loads
+hold repair, input ports' minimum delay 26 ps  226 buffers
+earlier (``TOP_ECO_PORT_HOLD_SHIFT``)
+cells new or resized, legalized alone          242
+nets routed again (CUGR guides, detailed       493; passes 2,037, 92, 69 and 0
+route keeping every other wire)                violations; antennas clean
+=============================================  =========================================
+
+The round took 63 minutes at 8 threads, half of it in the detailed route's first two
+passes, which read the whole top. Its first form ran ``global_route
+-start_incremental`` and ``-end_incremental`` around the edits: FastRoute had not
+finished the 42 changed nets after ten minutes (23 GB), so it was stopped, and the
+round now runs CUGR on the whole top (10 s) for guides, of which the detailed route
+takes only those of the nets without wires. The whole-top wire length went from
+627,733 um to 625,731 um in the trial below, so the other wires stayed put.
+
+Two trials in a copy of the build folder led to this form. Without the split and the
+port hold repair, the round's extraction had 3 slew pins left, all on ``net10663``
+(341.9 ps at ``place10661/A``). With the split and without the port hold repair (79
+nets routed, 19 hold buffers), no pin was over the limit, and flat timing after the
+fourth round read setup +6.3 ps at SS, hold -2.1 ps at SS and -3.0 ps at FF on input
+ports (``disp_data``, ``ld_data``). In the flat session the SDC's reference register
+for the port budgets is clocked at 729.7 ps at SS, against 755.7 ps for the top's own
+sign-off reference, which is why the round repairs input hold against a minimum delay
+26 ps earlier.
+
+The fourth round (``flow/top/eco4.tcl``) found no path under its 5 ps margin and
+swapped the 31 cells on the worst path into each lane's ``rst_n`` to SLVT (the eight
+``lane_reset_q`` flops, their buffers and NOR gates, and lane 7's repeater). Hold at
+FF went from +10.0 to +7.4 ps with those faster cells.
+
+=======================================  ==========  =========  =============  ==============
+point                                    setup, SS   hold, FF   slew pins, SS  flat func
+=======================================  ==========  =========  =============  ==============
+second round, extracted                  +3.9 ps     +8.2 ps    28 (final)     setup -13.4,
+                                                                               hold -3.0 ps
+third round, extracted                   +6.9 ps     +10.0 ps   0 (worst
+                                                                311.7 ps)
+fourth round and final database          +6.9 ps     +7.4 ps    0              setup +6.9,
+                                                                               hold +13.4 SS,
+                                                                               +3.4 FF,
+                                                                               +9.6 TT
+=======================================  ==========  =========  =============  ==============
+
+The third round ran once, in a copy of the build folder with the committed script and
+settings at 8 threads; its database was copied into ``build/flowtop/top`` after make
+had written the round's content stamp, and make ran the later stages there. The
+worst flat hold at FF is now on lane 7's ``st_data`` outputs into the top's
+``st_data`` registers (+3.4 ps), where the top's own sign-off reads at least +7.4 ps.
+
 What this leaves for the next build
 -----------------------------------
 
