@@ -51,3 +51,6 @@ top_eco2 sixth build,0830a30,eco round 2 (extracted after its whole route; befor
 top_final sixth build,0830a30,final (extracted; after round 3's threshold-voltage swap),8.1,0.0,8.2,,0,
 top_signoff sixth build,0830a30,sign-off in make signoff (slack met in both modes at SS TT FF; port skew 51.7 ps; IR 1.38%; 28 slew pins),8.1,,8.2,,0,
 top_flat sixth build,0830a30,flat timing func (setup at SS and hold at SS; lanes' own netlists and SPEF; fails),-13.4,-13.4,-3.0,,,
+top_eco3 sixth build,a7773ef,eco round 3 (extracted; 493 nets routed again; before round 4),6.9,0.0,10.0,,0,
+top_final sixth build after round 4,819577b,final (extracted; after round 4's threshold-voltage swaps),6.9,0.0,7.4,,0,
+top_flat sixth build after round 4,819577b,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF; passes),6.9,0.0,3.4,,,

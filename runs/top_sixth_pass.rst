@@ -160,7 +160,8 @@ Final database
 --------------
 
 The routed top is pictured in runs/top_sixth_route.png (``make top-final-image``; M5
-blue, M6 red, lanes grey; M7 is not drawn).
+blue, M6 red, lanes grey; M7 is not drawn), as it stands after the fourth ECO round
+described below.
 
 The final stage reads setup +8.1 ps at SS and hold +8.2 ps at FF on its extraction,
 with the lane views (fifth build +5.7 and +7.6). A probe session on ``final.odb`` with
@@ -345,8 +346,66 @@ had written the round's content stamp, and make ran the later stages there. The
 worst flat hold at FF is now on lane 7's ``st_data`` outputs into the top's
 ``st_data`` registers (+3.4 ps), where the top's own sign-off reads at least +7.4 ps.
 
+Sign-off after the fourth round
+-------------------------------
+
+``make signoff`` ran at 819577b on the build's folders, where every stage up to the
+second ECO round was current, and redid the stages from the third round's extraction
+on::
+
+  pass  lane-build (0 s)
+  pass  top-build (1 s)
+  pass  lane-signoff (354 s)
+  FAIL  top-signoff (2709 s)
+  pass  flat-timing (229 s)
+  pass  scan-lane (34 s)
+  pass  scan-top (184 s)
+  pass  figures (11 s)
+  pass  latency (2 s)
+  pass  rate (1 s)
+  pass  four-state (6 s)
+  signoff run: 10 passed, 1 failed
+
+The top's run failed only on its pending row::
+
+  FAIL  electrical   13 of 14 items passed, 1396 s
+          fail pending/*: nothing fails under the pending row oleron_vpu:electrical: remove the row
+  SIGNOFF FAIL oleron_vpu (not signed off): 29 passed; failed: electrical
+
+With both pending rows taken out, the same command (``signoff run
+signoff/oleron_vpu.toml -j 8 --record``) ran again on the same folders::
+
+  PASS  electrical   13 of 13 items passed, 1250 s
+  PASS  slack        36 of 36 items passed, 1251 s
+  SIGNOFF PASS oleron_vpu: 30 passed; not applicable: frozen, antenna, faults, record
+
+==============  =================================================================
+check           result
+==============  =================================================================
+electrical      pass: no pin over the slew or capacitance limit
+slack           pass: setup +6.9 ps (SS), hold +7.4 ps (FF), both modes
+clocks          pass: port skew 51.8 ps at SS, 43.6 at TT, 39.0 at FF against
+                62.5 ps, 0 of 899 port registers over; clock-pin slew 32.9 ps
+ir              pass: 1.16% VDD, 1.38% VSS (437.1 mW)
+drc, lvs        pass
+rtl, routing    pass
+==============  =================================================================
+
+Flat timing passed in both modes at every corner: func setup +6.9 ps at SS, hold
++13.4 ps at SS, +3.4 ps at FF and +9.6 ps at TT; shift hold +8.2 ps at FF, every
+loaded net annotated. ``make figures``: SLVT 4.8% of the top's cells (1,632 of 34,039),
+6.8% of the whole design (15,696 of 231,607). ``make scan-top``: 16 chains of 2,376 to
+2,378 flops, each pattern back after its traced length. The lane's run gave SIGNOFF
+PASS with its figures unchanged. ``make signoff`` has still not run from empty folders
+to its end.
+
 What this leaves for the next build
 -----------------------------------
+
+The list below was written after the second ECO round. The third round now mends the
+nets that still miss by their own route, and the last item describes the first two
+rounds only. What is left is ``make signoff`` from empty folders, and the cause inside
+the global router of the detours:
 
 - The repeater nets that run down the channels start, most of them, at a lane pin
   under or beside an M7 strap of the grid, but neither moving their repeaters off the
@@ -356,8 +415,8 @@ What this leaves for the next build
   the repeater, with M5 and M6 at the pin's end and M1 to M6 at the repeater's) and ran
   the detailed route (6 threads): its passes left 17,649, 653, 323, 129, 126 and 123
   violations (the build's own route 5,393, 475, 188 and 0), and it was stopped there as
-  not converging. Guides that narrow are not the cure as they stand; the pin's end in
-  the row channel is where to look next.
+  not converging. The third ECO round gives such guides (9 gcells wide) to the few nets
+  that miss and routes those alone, which converged.
 - The repeaters are inserted after timing-driven global placement, which had already
   placed buffers for the lower row over the upper lanes; inserting them before it would
   make the second round's moves unneeded.
