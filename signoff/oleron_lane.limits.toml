@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.035]
+
+# outline fixed at RTL freeze: 120.042 x 82.350 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9885.0
+max = 9886.0

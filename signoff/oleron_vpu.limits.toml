@@ -47,3 +47,9 @@ output_ns = [0.0, 0.56]
 [[goal]]
 figure = "bench_chain_rate_pct"
 min = 95.0
+
+# outline fixed at RTL freeze: 523.962 x 249.750 um, 2.10:1
+[[goal]]
+figure = "die_area_um2"
+min = 130859.0
+max = 130860.0
