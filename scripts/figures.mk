@@ -26,3 +26,12 @@ test-figures:
 	@grep -q "^FAIL  lane .*: SLVT" $(FIGURES_DIR)/bad.log \
 	  || { cat $(FIGURES_DIR)/bad.log; echo "test-figures: failed for another reason"; exit 1; }
 	@echo "test-figures: $$(grep -m 1 '^FAIL' $(FIGURES_DIR)/bad.log)"
+
+# Picture of the routed top for the README. It reads the final DEFs and LEFs
+# as they stand and has no stage as a prerequisite, so it never starts a build.
+TOP_PICTURE ?= runs/top_final.png
+.PHONY: top-picture
+top-picture:
+	PICTURE_DEF=$(or $(TOP_DIR),build/flowtop/top)/final.def PICTURE_LANE_DEF=$(LANE_DIR)/final.def \
+	  PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $(TOP_LANE_LEF) $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  PICTURE_PNG=$(TOP_PICTURE) klayout -zz -r scripts/top_picture.py
