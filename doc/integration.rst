@@ -5,15 +5,20 @@ Oleron is placed in the core as one hard block (``oleron_vpu``, 523.962 x 249.75
 contains its eight lanes. The scalar core abuts its north edge, where the dispatch and
 completion pins are, and the load/store unit (LSU) sits across a spine to the north,
 facing the load and store pins. It has one functional clock, ``clk`` at 800 MHz, and
-the load and store streams run on that clock, so no link crosses a clock boundary.
+the load and store streams run on that clock, so no link crosses a clock boundary. The
+block routes signals on M1 to M7 and uses M8 and M9 for power only.
+
+The figures below come from the signed-off sixth build. Each table or paragraph names
+the run that gave its figures and the commit at which that run was recorded.
 
 Ports and budgets
 -----------------
 
-The budgets are input and output delays in functional mode, measured from the mean
-clock arrival at the port registers. Every data port is registered inside the block.
-The internal share is what remains of the 1,250 ps cycle after the budget and the
-35 ps setup uncertainty.
+The budgets are input and output delays in functional mode, counted from the mean clock
+arrival at the block's port registers (the Clock section gives that arrival). Every data
+bus is registered at the port. The internal share is what remains of the 1,250 ps cycle
+after the budget and the 35 ps setup uncertainty. The meaning of every port is given in
+the Oleron-VPU interface (Top ports).
 
 ============  =========================================================  ======  ========
 interface     ports                                                      budget  internal
@@ -28,11 +33,31 @@ store         ``st_valid``, ``st_ready``, ``st_data[255:0]``,            560 ps 
 
 The clock, reset and scan ports are ``clk``, ``scan_clk`` (100 MHz, asynchronous to
 ``clk``), ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. The meaning of every port is given in the Oleron-VPU interface
-(Top ports).
+``scan_out[15:0]``. The SDC of each mode sets the rest of what the block was closed
+against (the scan ports here are ``scan_in``, ``scan_out``, ``scan_en`` and
+``scan_mode``):
 
-``rst_n`` is asynchronous and must stay low for at least ``RESET_CYCLES`` (8) cycles of
-``clk``. Within 8 cycles after it rises, ``disp_ready`` and ``ld_ready`` rise.
+==============================  ===================================  ===================================
+setting                         func                                 shift
+==============================  ===================================  ===================================
+clock                           ``clk``, 1,250 ps                    ``scan_clk``, 10,000 ps
+uncertainty                     35 ps setup, 8 ps hold               35 ps setup, 8 ps hold
+link ports                      budgets above                        2,000 ps in and out
+scan ports                      500 ps in and out                    2,000 ps in and out
+minimum delay, every port       0 ps                                 0 ps
+``rst_n``                       at most 1,000 ps to the              at most 1,000 ps to the
+                                synchronizer, no hold check          synchronizer, no hold check
+driver of every input           ``BUFx4_ASAP7_75t_L``                ``BUFx4_ASAP7_75t_L``
+load of every output            4 fF                                 4 fF
+slew at every pin               at most 320 ps                       at most 320 ps
+==============================  ===================================  ===================================
+
+In the top's sign-off run (``signoff run signoff/oleron_vpu.toml`` on the sixth build,
+recorded at db6a515) the 899 port registers stand within 51.8 ps of their mean clock
+arrival at SS, 43.6 ps at TT and 39.0 ps at FF, against 62.5 ps. The five flow-control
+outputs ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are
+a register ANDed with the synchronized reset, so that they fall as soon as the block
+enters reset.
 
 The load/store unit's side of the links
 ---------------------------------------
@@ -42,7 +67,7 @@ carries elements ``8b`` to ``8b+7``. A load or store of ``VL`` elements moves
 ``2*ceil(VL/16)`` beats (whole element groups). The LSU must keep to the rules below.
 
 * It sends a load beat only while it holds a load credit. It starts with none, and
-  Oleron returns ``LSB_DEPTH`` credits on ``ld_credit``, one a cycle, after
+  Oleron returns ``LSB_DEPTH`` (24) credits on ``ld_credit``, one a cycle, after
   ``ld_ready`` rises. Each pulse on ``ld_credit`` returns one beat's credit.
 * Load beats are taken by load instructions in dispatch order, and a beat may be sent
   before its load is dispatched. Every beat sent while ``ld_ready`` is high is
@@ -52,75 +77,307 @@ carries elements ``8b`` to ``8b+7``. A load or store of ``VL`` elements moves
   a credit and ``st_ready`` is high. Oleron's count of store credits is sized for
   ``LSB_DEPTH``, so the LSU must never have more than ``LSB_DEPTH`` store credits
   out at a time.
-* It takes ``ld_ready`` low as a reset of both links. It then drops its unspent load
-  credits and discards every load beat not yet sent and every unfinished store. When
-  ``ld_ready`` rises, it returns its store buffer's credits on ``st_credit``.
-* After that rise, the first load beat belongs to the first load dispatched after the
-  reset, and the first store beat to the first store.
+* It sends a load beat within one cycle of receiving a credit and returns a store
+  credit within one cycle of taking the beat, because the sustained rates of the
+  specification assume these turn-arounds (Oleron-VPU interface, Links).
 
-While Oleron is in reset, ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit``
-and ``st_valid`` are low, from the edge after ``rst_n`` falls at the latest, and
-``st_credit`` is ignored. The specification does not define a reset of the LSU alone,
-so ``rst_n`` must be held low whenever the LSU is reset.
+What the LSU does when ``ld_ready`` falls is given under Reset below.
 
 Pin order
 ---------
 
-The dispatch, completion, load and store pins are on the north edge. The LSU's pin
-order interleaves its two half-beats, so its element slots run 0, 4, 1, 5, 2, 6, 3, 7
+Every signal pin is an M5 pin of 0.024 x 0.5 µm on the die edge. The dispatch,
+completion, load and store pins are on the north edge in the LSU's pin order, which
+interleaves the LSU's two half-beats, so its element slots run 0, 4, 1, 5, 2, 6, 3, 7
 from west to east. Slot ``k`` holds bits ``[32k+31:32k]`` of both ``ld_data`` and
-``st_data``, and lane ``k`` sits in column ``k mod 4``, directly below its slot.
+``st_data``. The lanes stand under this order as the Oleron-VPU specification
+(Floorplan) places them. Lane ``k`` is in column ``k mod 4`` and row ``k div 4``, so
+slots ``k`` and ``k+4`` share the span over column ``k mod 4``. The upper-row lane's
+slot takes the west half of the span and the lower-row lane's slot the east half,
+where its wires drop into the row channel.
 
-========  ==========================================  ============
-position  pins                                        lanes below
-========  ==========================================  ============
-1 (west)  slot 0, slot 4                              0, 4
-2         slot 1, slot 5                              1, 5
-3         dispatch and completion                     (sequencer)
-4         slot 2, slot 6                              2, 6
-5 (east)  slot 3, slot 7                              3, 7
-========  ==========================================  ============
+Within a slot the ``ld_data`` bits come first, in ascending order from west to east,
+followed by the ``st_data`` bits in ascending order. The pin placement script reads
+the order from ``flow/top/pins.tsv``, which holds every pin with its edge, group and
+place in the order. The positions below were read from the final database of the
+sixth build in an OpenROAD session at 9ca57ea.
 
-The clock, reset and scan pins are at the middle of the south edge. The table that the
-pin placement script reads, with the order of the individual bits and the place of the
-single-bit link controls, is kept in the flow's top-level folder.
+====  ===================================================================  ================  ============
+ no.  pins, west to east                                                   x (µm)            lane below
+====  ===================================================================  ================  ============
+1     ``ld_data[31:0]``, ``st_data[31:0]`` (slot 0)                        5.3 to 63.9       0
+2     ``ld_data[159:128]``, ``st_data[159:128]`` (slot 4)                  64.8 to 123.4     4
+3     ``ld_data[63:32]``, ``st_data[63:32]`` (slot 1)                      137.1 to 186.6    1
+4     ``ld_data[191:160]``, ``st_data[191:160]`` (slot 5)                  187.4 to 236.8    5
+5     ``ld_valid``, ``ld_ready``, ``ld_credit``, ``disp_valid``,           237.9 to 269.5    centre
+      ``disp_ready``, ``disp_data[127:0]``                                                   channel
+6     ``cmpl_valid``, ``cmpl_ready``, ``cmpl_data[63:0]``, ``st_valid``,   269.8 to 286.1    centre
+      ``st_ready``, ``st_credit``                                                            channel
+7     ``ld_data[95:64]``, ``st_data[95:64]`` (slot 2)                      287.1 to 336.6    2
+8     ``ld_data[223:192]``, ``st_data[223:192]`` (slot 6)                  337.4 to 386.9    6
+9     ``ld_data[127:96]``, ``st_data[127:96]`` (slot 3)                    400.6 to 459.2    3
+10    ``ld_data[255:224]``, ``st_data[255:224]`` (slot 7)                  460.1 to 518.7    7
+====  ===================================================================  ================  ============
+
+Data pins stand on a pitch of about 0.93 µm over columns 0 and 3 and 0.79 µm over
+columns 1 and 2, and the link pins of groups 5 and 6 on a pitch of 0.24 µm. The clock,
+reset and scan pins are at the middle of the south edge on a pitch of 0.96 µm, from
+west to east ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``, ``scan_mode``, ``clk``,
+``scan_clk``, ``rst_n`` and ``scan_out[0]`` to ``scan_out[15]`` (244.7 to 279.3 µm,
+``clk`` at 262.0 µm).
+
+Clock
+-----
+
+``clk`` enters at the south edge and passes a clock mux behind a wrapper, which selects
+``scan_clk`` in shift mode. From the mux the lane clock pins get a branch of their own,
+and the top's registers are clocked from a separate tree behind delay buffers, so that
+they stand a set lead after the lane clock pins (Oleron-VPU specification, Floorplan).
+The lanes' registers then sit behind each lane's own tree.
+
+The table gives the insertion delay from the ``clk`` pin in functional mode, as the
+latest rise arrival without the 5% OCV derate. The top's figures come from a read-only
+OpenSTA session (``openroad``) on ``build/flowtop/top/final.odb`` with the lane's Liberty
+views, the top's sign-off SPEF of each corner and ``flow/top/oleron_vpu.func.sdc``, the
+derates set back to 1, reading ``arrival_max_rise`` at the clock pins of
+``all_registers -edge_triggered``. The lane's figures come from the same kind of session on
+``build/flow/lane/final.odb`` with the lane's sign-off SPEF and
+``flow/lane/oleron_lane.func.sdc``, from the lane's ``clk`` pin. Both sessions ran at
+9ca57ea on the sixth build's databases.
+
+===================================  ===============  ===============  ===============
+arrival                              SS               TT               FF
+===================================  ===============  ===============  ===============
+top registers, mean                  817.9 ps         616.7 ps         503.6 ps
+top registers, range                 790.6 to 898.9   595.1 to 690.3   484.7 to 571.7
+lane clock pins, mean                530.0 ps         402.1 ps         329.3 ps
+lane clock pins, range               524.3 to 538.7   396.2 to 408.1   323.1 to 335.0
+lane pin to lane registers, mean     282.7 ps         208.2 ps         166.2 ps
+lane pin to lane registers, range    247.8 to 338.9   182.3 to 256.0   144.9 to 209.6
+lead over the lane clock pins, mean  287.9 ps         214.7 ps         174.4 ps
+===================================  ===============  ===============  ===============
+
+The top has 4,409 register clock pins and eight lane clock pins. In the lane the 4,203
+flops and the read clocks of the eight macros make 4,211 clock pins. A range runs from
+the earliest to the latest pin, and the lead is the top's register mean less the lane
+clock pins' mean.
+
+Adding the two levels, a lane's registers are clocked 812.7 ps after ``clk`` at SS on
+the mean, 610.3 ps at TT and 495.5 ps at FF, close to the top's own. The clock tree
+stage sets the lead on early arrivals at FF against a target of 150 ps, and on the
+final database that measure gives 169.6 ps. The port budgets count from the mean over
+the port registers alone, which the top's sign-off run (db6a515) gives as 807.3 ps at
+SS, 609.4 ps at TT and 498.0 ps at FF. Clock slew at the register pins is at most
+32.9 ps at TT in the top and 26.7 ps in the lane, against 60 ps (top's sign-off,
+db6a515, and the lane's, in ``make signoff`` at 819577b).
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It asserts at once and is released through a
+two-stage synchronizer behind a wrapper, which drives a registered reset to the top's
+units and to each lane. Every other flop has a synchronous reset, so ``clk`` must run
+while ``rst_n`` is low. The rules below are those of the Oleron-VPU interface (Reset)
+and the Oleron-VPU specification (Reset).
+
+=====================================  ======================================================
+rule                                   value
+=====================================  ======================================================
+minimum low time                       ``RESET_CYCLES`` (8) cycles of ``clk``
+``scan_mode`` during a reset           low, because shift mode holds the synchronized reset
+                                       inactive
+outputs in reset                       ``disp_ready``, ``cmpl_valid``, ``ld_ready``,
+                                       ``ld_credit`` and ``st_valid`` low, from the edge
+                                       after ``rst_n`` falls at the latest
+inputs in reset                        no transfer is accepted, and ``st_credit`` is ignored
+after ``rst_n`` rises                  ``disp_ready`` and ``ld_ready`` high within 8 cycles,
+                                       then 24 pulses on ``ld_credit``, one a cycle
+state after a reset                    every instruction ended, both buffers and both links
+                                       empty, ``VL`` 256, exception mask ``4'b1111``, every
+                                       counter 0
+vector registers                       not reset
+=====================================  ======================================================
+
+Instructions in flight at a reset send no completion. The scalar core must therefore
+treat a reset of Oleron as the end of every instruction that it has dispatched.
+
+A reset of Oleron is also a reset of both load and store links, which the LSU sees as
+``ld_ready`` low. While ``ld_ready`` is low the LSU drops its unspent load credits and
+discards every load beat not yet sent and every unfinished store. When ``ld_ready``
+rises, it returns its store buffer's credits on ``st_credit`` (``LSB_DEPTH``, one a
+cycle), while Oleron returns its ``LSB_DEPTH`` load credits. After that rise, the first
+load beat belongs to the first load dispatched after the reset, and the first store
+beat to the first store. The specification defines no reset of the LSU alone, and
+``st_ready`` must not fall except in a reset of the LSU, so ``rst_n`` must be held low
+whenever the LSU is reset.
+
+In the top's sign-off run (db6a515) the recovery check from ``rst_n`` to the
+synchronizer's second stage leaves 886.3 ps at SS.
 
 Scan
 ----
 
-The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Each lane has
-two chains of its own, and they join top chains, so each of the 16 passes through one
-lane.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Each lane has two
+chains of its own, and chain ``k`` runs through a segment of the top's flops nearest its
+lane, then through chain ``k mod 2`` of lane ``k div 2``, and back out. A lockup latch
+(``scan_lockup0`` to ``scan_lockup15``, a ``DLL`` cell open while the clock is low)
+stands at each lane's ``scan_in`` pin and is clocked from the top's register tree, so it
+holds the top's last bit for half a cycle before the lane's first flop takes it. The
+chains below were traced from the final netlists by ``make scan-top`` in
+``make signoff`` at 819577b, which shifted a pattern through every chain and got it back
+after exactly the traced length.
 
-======  =============  ===========  ==================================================
+===================  ==================  ======  =======  ===========
+chains               lane chain          flops   lockup   at
+                                                 latches  ``scan_out``
+===================  ==================  ======  =======  ===========
+0, 2, 4 ... 14       chain 0 of lane     2,376   1        as shifted
+                     ``k div 2`` (2,101
+                     flops)
+1                    chain 1 of lane 0   2,377   1        inverted
+                     (2,102 flops)
+3, 5, 7 ... 15       chain 1 of lane     2,378   1        as shifted
+                     ``k div 2`` (2,102
+                     flops)
+===================  ==================  ======  =======  ===========
+
+The chains hold all 38,031 scan flops. The two stages of the reset synchronizer
+(``DFFASRHQNx1_ASAP7_75t_L`` with an asynchronous clear) are on no chain. A full load of
+the longest chain takes 2,378 shift cycles, or 23.8 µs at 100 MHz.
+
+======  =============  ===========  ====================================================
 mode    ``scan_mode``  ``scan_en``  effect
-======  =============  ===========  ==================================================
-func    0              0            ``clk`` at every register
-shift   1              1            ``scan_clk`` at every register, internal reset
-                                    held inactive
-======  =============  ===========  ==================================================
+======  =============  ===========  ====================================================
+func    0              0            ``clk`` at every register, functional inputs
+shift   1              1            ``scan_clk`` at every register, scan inputs, every
+                                    clock gate open, synchronized reset held inactive
+======  =============  ===========  ====================================================
 
 Shift runs at 100 MHz on ``scan_clk``. ``scan_en`` is also the test enable of every
-clock gate. The register-file macros are not held off in shift mode, so they see the
-random read and write enables that the shifted flops give them, including a read and a
-write of one word on the same edge. Their contents after a scan test are undefined, and
-a tester model of the macro must tolerate that. ``make scan-lane`` and ``make scan-top``
-shift a pattern through every chain of the final netlists and check what comes out.
+clock gate. Only these two modes are constrained and signed off. With ``scan_mode``
+high and ``scan_en`` low the flops take their functional inputs on ``scan_clk``, and no
+timing of that state has been checked. After a scan test a reset with ``scan_mode`` low
+is needed before functional use.
+
+The register-file macros are not held off in shift mode, so they see the random read
+and write enables that the shifted flops give them, including a read and a write of one
+word on the same edge. Their contents after a scan test are undefined, and a tester
+model of the macro must tolerate that. The macro model asserts on a read and a write of
+one word at one edge, so the scan simulation runs with assertions off. Known weaknesses
+below gives what this means for power.
 
 Power
 -----
 
-The block's grid is fed from the package bumps on its M9 straps, under 16 µm pads on a
-50 µm pitch for each rail. The block uses M8 and M9 for power only and routes signals
-up to M7. Its static drop stays within 2.5% per rail for both levels together, with
-every register-file macro at 1.2 mW.
+The block's grid is fed from the package bumps on its M9 straps. The bump model places
+16 µm pads on a 50 µm pitch for each rail, VDD at (12.5 + 50i, 12.5 + 50j) µm and VSS at
+(37.5 + 50i, 37.5 + 50j) µm, which gives 55 VDD and 50 VSS bumps on the die. Four 2 µm
+M9 straps of the pad's net run under each pad on a 4 µm pitch, and the pad feeds each
+of them at four points, so the grid has 880 VDD and 800 VSS feed points. The grid stage
+(``flow/top/pdn.tcl``) lays the straps under the pads and writes these points, and the
+top's sign-off reads the same list from ``signoff/oleron_vpu.power.toml``, which it
+holds equal to the flow's copy. The drop figures hold for bumps at these places, and
+another bump map needs the analysis run again.
+
+The static drop limit of 2.5% per rail is split as 0.5% for the lane and 2.0% for the
+top, because the drops of the two levels add. The figures below are the sign-off's
+static analysis at the power of the workload run at TT, as a share of the 0.70 V that
+the analysis applies. The current per rail is that power divided by 0.70 V, and the
+largest segment current is the highest current in one grid segment of the rail.
+
+===========  ========  =======  ================  ================  =====  =============
+level        power     current  VDD drop          VSS drop          limit  largest
+                       per                                                 segment
+                       rail                                                current
+===========  ========  =======  ================  ================  =====  =============
+lane         52.9 mW   75.6 mA  0.34% (2.35 mV)   0.29% (2.03 mV)   0.5%   0.51 mA
+top          437.1 mW  624 mA   1.16% (8.13 mV)   1.38% (9.68 mV)   2.0%   6.31 mA VDD,
+                                                                           5.41 mA VSS
+both levels                     1.50% (10.48 mV)  1.67% (11.71 mV)  2.5%
+===========  ========  =======  ================  ================  =====  =============
+
+The lane's figures come from its sign-off run in ``make signoff`` at 819577b, and the
+top's from the top's sign-off run recorded at db6a515. The top's power includes its
+eight lanes, and the last row adds the drops of the two levels. The lane's worst drop is
+at the pins of ``u_bank0.u_macro`` and the top's in the macro band of lane 6 in the
+lower row (327.9, 41.9 µm). The top counts each lane with the 52.9 mW of the lane's own
+run, so its own logic draws 13.9 mW. In millivolts the specification's shares are 3.2 mV
+for the lane and 12.6 mV for the top at 0.63 V, and the figures above are within them
+too.
+
+The specification assumes 1.2 mW per register-file macro at full rate. The sign-off adds
+that 1.2 mW to each macro on top of the power that the macro's Liberty view gives for
+the workload (4.47 mW a macro at TT), so each macro counts 5.67 mW, and the eight
+macros make 45.3 mW of the lane's 52.9 mW. Both parts rest on the macro's typical-only
+model, so these power and drop figures are estimates.
+
+Lane timing view
+----------------
+
+Today the lane's Liberty view gives its input pins no slew limit and holds each input
+to one setup time and one hold time, taken at an ideal input slew. The top's SDC
+therefore holds every pin to 320 ps, the lane input pins included, because each lane was
+closed with a ``BUFx4_ASAP7_75t_L`` driving each input. Flat timing (``make
+flat-timing``, the top with every lane's own netlist and parasitics) is the cross-check,
+and on the sixth build it passes in both modes at every corner, with functional setup
++6.9 ps at SS and hold +3.4 ps at FF (``make flat-timing`` in ``make signoff`` at
+819577b).
+
+What rests on the register-file model
+-------------------------------------
+
+The ``fakeregfile_64x64`` macro has a single typical timing and power view, which
+stands in at SS and at FF with a 10% derate. Every figure below uses that view, so each
+is an estimate.
+
+=====================  ===================================================================
+figure                 value and run
+=====================  ===================================================================
+E2 to E3 read cycle    about 500 ps of the 1,250 ps cycle for the macro read and the 8:1
+                       bank select, with a read of 218 ps typical and 240 ps derated
+                       (Oleron-VPU specification, Pipeline and issue latency)
+lane setup at SS       +142.8 ps on the worst path, which ends at
+                       ``u_bank0.u_macro/wdata_in[51]`` (lane's sign-off run in ``make
+                       signoff``, 819577b)
+top timing             setup +6.9 ps at SS and hold +7.4 ps at FF through the lane's
+                       views, which hold the macros' arcs (top's sign-off run, db6a515)
+power                  lane 52.9 mW, top 437.1 mW (the Power table)
+static drop            every figure of the Power table
+=====================  ===================================================================
+
+Known weaknesses
+----------------
+
+The points below are not fixed in this release.
+
+* In shift mode the register-file macros see random read and write enables, including
+  a read and a write of one word on one edge. The macro model's same-word check would
+  fire, so the scan simulation runs with assertions off and cannot catch any other
+  assertion in shift. Any macro can be read and written on every shift edge, so macro
+  activity in shift is not bounded by the functional workload, and neither the power
+  nor the drop in shift has been analyzed (both sign-off analyses run the functional
+  workload). If the specification's 1.2 mW at full rate holds, a macro read and written
+  on every edge at 100 MHz would draw at most an eighth of it, 0.15 mW, or 9.6 mW for
+  the 64 macros, which is an estimate that no run has checked.
+* More than four chained reads released at one bank in one window would exceed the
+  four-cycle chaining latency. This is a listed limit of the design (Oleron-VPU
+  specification, Chaining latency), and the testbench keeps to four.
+* The sustained rate has been measured only on the specified workload, which gives
+  97.99% of one instruction per 32 cycles (``sh tests/rate/run.sh`` at 9ca57ea).
+  Register choices that make several streams meet at one bank phase may sustain less,
+  and no recorded run covers such a chain.
+* The lane's timing view has the limits given above, so a change of the top's
+  constraints must be checked with flat timing too. The smallest flat margin is the
+  hold at FF from lane 1's store data into the top's ``st_data`` registers, +3.4 ps
+  (``make flat-timing`` in ``make signoff`` at 819577b).
+* The sign-off rests on a build made stage by stage. ``make signoff`` from empty
+  folders has not yet run to its end.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the routed databases into
-``build/handoff``. The lane's set is complete; the top's needs its routed database,
-which is not built yet.
+``make handoff`` collects the views below from the final databases of both levels into
+``build/handoff``.
 
 * GDS of the top with its eight lanes merged in, and of the lane.
 * LEF abstract of the top and of the lane.
@@ -129,6 +386,5 @@ which is not built yet.
 * Verilog netlist of the top and of the lane.
 * SPEF of the top and of the lane. The kit has one set of extraction rules, so one
   SPEF serves every corner.
-* SDC of each level for the func and shift modes. They read their port budgets from
-  the mean clock arrival with the sign-off command's ``sdc.tcl`` helper
-  (``at_mean_arrival``), which the integrating flow must provide.
+* SDC of each level for the func and shift modes, whose port budgets count from the
+  mean clock arrival at the port registers.
