@@ -225,21 +225,51 @@ $(LANE_DIR)/.tcl: FORCE
 clean-lane:
 	rm -rf $(LANE_DIR)
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-HANDOFF_DIR := build/handoff
+# Hand-off of both levels from their signed-off databases. It rebuilds no
+# stage, so the views must be made first (make lane-gds lane-views top-gds
+# top-views).
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_LANE_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+HANDOFF_LANE_FAST_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).fast.lib)
+
+# hand-off file=stage that made it=source, for a level
+handoff_views = $(1)/$(1).gds=$(2)-gds=$(3)/final.gds \
+  $(foreach suffix,odb def v,$(1)/$(1).$(suffix)=$(2)-final=$(3)/final.$(suffix)) \
+  $(foreach suffix,lef spef,$(1)/$(1).$(suffix)=$(2)-final=$(3)/$(1).$(suffix)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1).$(corner).lib=$(2)-views=$(3)/$(1).$(corner).lib)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(1)/$(1).$(mode).$(corner).sdc=handoff=$(2)/$(1).$(mode).sdc))
+HANDOFF_COPIES = $(call handoff_views,oleron_lane,lane,$(LANE_DIR)) $(call handoff_views,oleron_vpu,top,$(TOP_DIR)) \
+  oleron_vpu/pins.tsv=repository=$(TOP_PINS) setup_platform.sh=repository=scripts/setup_platform.sh
+HANDOFF_SDCS = $(call handoff_sdcs,oleron_lane,flow/lane) $(call handoff_sdcs,oleron_vpu,flow/top)
+
+# SDC of a level (its build folder, SDC folder and macro views at slow, fast
+# and typical) in one timing session a mode and corner, because the
+# reference pins that resolve the port budgets differ by corner.
+handoff_sdc = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    name=$(1).$$mode.$$corner; start=$$SECONDS; \
+    HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MODE_SDC=$(3)/$(1).$$mode.sdc \
+      HANDOFF_ODB=$(2)/final.odb HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$$name.sdc \
+      HANDOFF_SLOW_LIBS="$(4)" HANDOFF_FAST_LIBS="$(5)" HANDOFF_TYPICAL_LIBS="$(6)" \
+      $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/log/$$name.log 2>&1 \
+      || { tail -n 5 $(HANDOFF_DIR)/log/$$name.log; exit 1; }; \
+    echo "$$(tail -n 1 $(HANDOFF_DIR)/log/$$name.log), $$((SECONDS - start)) s"; \
+  done; done
+
 .PHONY: handoff signoff
-handoff: lane-gds lane-views top-gds top-views
+handoff:
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/oleron_lane $(HANDOFF_DIR)/oleron_vpu
-	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/oleron_lane/oleron_lane.gds
-	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/oleron_lane/oleron_lane.v
-	cp $(LANE_DIR)/oleron_lane.lef $(LANE_DIR)/oleron_lane.spef $(LANE_DIR)/oleron_lane.*.lib \
-	  $(LANE_MODE_SDCS) flow/lane/oleron_lane.ports.sdc $(HANDOFF_DIR)/oleron_lane/
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/oleron_vpu/oleron_vpu.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/oleron_vpu/oleron_vpu.v
-	cp $(TOP_DIR)/oleron_vpu.lef $(TOP_DIR)/oleron_vpu.spef $(TOP_DIR)/oleron_vpu.*.lib \
-	  $(TOP_MODE_SDCS) $(HANDOFF_DIR)/oleron_vpu/
-	ls -l $(HANDOFF_DIR)/*
+	mkdir -p $(HANDOFF_DIR)/oleron_lane $(HANDOFF_DIR)/oleron_vpu $(HANDOFF_DIR)/log
+	for entry in $(HANDOFF_COPIES); do cp $${entry##*=} $(HANDOFF_DIR)/$${entry%%=*} || exit 1; done
+
+	$(call handoff_sdc,oleron_lane,$(LANE_DIR),flow/lane,$(HANDOFF_LANE_MACRO_LIBS),$(HANDOFF_LANE_FAST_MACRO_LIBS),$(HANDOFF_LANE_MACRO_LIBS))
+	$(call handoff_sdc,oleron_vpu,$(TOP_DIR),flow/top,$(TOP_LANE_LIB),$(TOP_LANE_FAST_LIB),$(TOP_LANE_TYPICAL_LIB))
+
+	sh scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_COPIES) $(HANDOFF_SDCS) > $(HANDOFF_DIR)/manifest.new
+	mv $(HANDOFF_DIR)/manifest.new $(HANDOFF_DIR)/manifest.tsv
+	cut -f 1,2 $(HANDOFF_DIR)/manifest.tsv
 
 # every level to GDS, the sign-off runs and the project's own checks
 signoff:
