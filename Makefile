@@ -68,7 +68,7 @@ $(LANE_DIR)/%: export VERILOG_FILES := $(LANE_VERILOG_FILES)
 $(LANE_DIR)/%: export CLOCK_PERIOD_PS := $(LANE_CLOCK_PERIOD_PS)
 $(LANE_DIR)/%: export TOP_PARAMS := $(LANE_TOP_PARAMS)
 $(LANE_DIR)/%: export MAX_ROUTING_LAYER := $(LANE_MAX_ROUTING_LAYER)
-export LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
+export LANE_DIE LANE_UTILIZATION LANE_PIN_CHANNEL LANE_PAIR_GAP LANE_ROW_EDGE LANE_CORE_MARGIN \
   LANE_MACRO_HALO LANE_M5_PITCH LANE_BANK_M5_PITCH LANE_ROUTE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN LANE_M6_PITCH LANE_PIN_ORDER LANE_PLACE_DENSITY LANE_SCAN_COLUMNS \
   LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_LAYER_ADJUSTMENT LANE_ROUTE_ITERATIONS LANE_FILL_CELLS
 
@@ -90,7 +90,7 @@ $(LANE_DIR)/synth.v: $(PLATFORM_STAMP) $(LANE_DIR)/synth.sha
 
 $(LANE_DIR)/floorplan.sha: FORCE
 	$(call stamp,$(LANE_DIR)/synth.sha $(COMMON_TCL) flow/lane/floorplan.tcl $(LANE_SDC_FILES),\
-	  $(LANE_UTILIZATION) $(LANE_PIN_CHANNEL) $(LANE_PAIR_GAP) $(LANE_ROW_EDGE) \
+	  $(LANE_DIE) $(LANE_UTILIZATION) $(LANE_PIN_CHANNEL) $(LANE_PAIR_GAP) $(LANE_ROW_EDGE) \
 	  $(LANE_CORE_MARGIN) $(LANE_MACRO_HALO))
 
 $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.sha
@@ -175,11 +175,13 @@ lane-views: $(LANE_DIR)/oleron_lane.slow.lib $(LANE_DIR)/oleron_lane.fast.lib \
   $(LANE_DIR)/oleron_lane.typical.lib
 
 $(LANE_DIR)/views.sha: FORCE
-	$(call stamp,$(LANE_DIR)/final.sha flow/common/views.tcl flow/lane/oleron_lane.views.sdc)
+	$(call stamp,$(LANE_DIR)/final.sha flow/common/views.tcl flow/common/view_tables.py \
+	  flow/lane/oleron_lane.views.sdc,$(VIEW_INPUT_SLEWS) $(VIEW_SLEW_LIMIT))
 
 lane_view_macro_libs = $(if $(filter fast,$(1)),$(FAST_MACRO_LIBS),$(MACRO_LIBS))
 $(LANE_DIR)/oleron_lane.%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views.sha
-	FLOW_CORNERS=$* VIEW_SDC=flow/lane/oleron_lane.views.sdc VIEW_MACRO_LIBS="$(call lane_view_macro_libs,$*)" \
+	FLOW_CORNERS=$* VIEW_SDC=flow/lane/oleron_lane.views.sdc VIEW_CLOCK_PORTS=clk \
+	  VIEW_MACRO_LIBS="$(call lane_view_macro_libs,$*)" \
 	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(LANE_DIR)/views_$*.log
 
 # the whole sign-off run on the lane

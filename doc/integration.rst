@@ -49,7 +49,8 @@ minimum delay, every port       0 ps                                 0 ps
                                 synchronizer, no hold check          synchronizer, no hold check
 driver of every input           ``BUFx4_ASAP7_75t_L``                ``BUFx4_ASAP7_75t_L``
 load of every output            4 fF                                 4 fF
-slew at every pin               at most 320 ps                       at most 320 ps
+slew at every pin               the cells' 320 ps, and the lane      the cells' 320 ps, and the lane
+                                view's limit at lane input pins      view's limit at lane input pins
 ==============================  ===================================  ===================================
 
 In the top's sign-off run (``signoff run signoff/oleron_vpu.toml`` on the sixth build,
@@ -314,14 +315,18 @@ model, so these power and drop figures are estimates.
 Lane timing view
 ----------------
 
-Today the lane's Liberty view gives its input pins no slew limit and holds each input
-to one setup time and one hold time, taken at an ideal input slew. The top's SDC
-therefore holds every pin to 320 ps, the lane input pins included, because each lane was
-closed with a ``BUFx4_ASAP7_75t_L`` driving each input. Flat timing (``make
-flat-timing``, the top with every lane's own netlist and parasitics) is the cross-check,
-and on the sixth build it passes in both modes at every corner, with functional setup
-+6.9 ps at SS and hold +3.4 ps at FF (``make flat-timing`` in ``make signoff`` at
-819577b).
+The lane's Liberty views are written with ``write_timing_model``, once at each input
+slew from 5 to 320 ps, and merged, so that each setup, hold, recovery and removal check
+on a lane input is a table over that pin's own transition. The lane's ``rst_n`` at SS,
+for example, needs 260.8 ps of setup at a 5 ps slew and 324.6 ps at 320 ps. Each input
+pin also carries a ``max_transition``: the cells' 320 ps less what the lane's own wire
+adds at that slew (``clk`` 304.1 ps, the data pins 305.2 to 319.9 ps at SS). The clock
+pin's own slew is not an index of the tables, so the top must keep it near the
+values that its clock tree gives today (33 ps at TT at most). Flat timing (``make
+flat-timing``, the top with every lane's own netlist and parasitics) stays the
+cross-check. On the sixth build, whose views held each input to one value taken at an
+ideal slew, it passed in both modes at every corner, with functional setup +6.9 ps at
+SS and hold +3.4 ps at FF (``make flat-timing`` in ``make signoff`` at 819577b).
 
 What rests on the register-file model
 -------------------------------------
@@ -366,8 +371,9 @@ The points below are not fixed in this release.
   97.99% of one instruction per 32 cycles (``sh tests/rate/run.sh`` at 9ca57ea).
   Register choices that make several streams meet at one bank phase may sustain less,
   and no recorded run covers such a chain.
-* The lane's timing view has the limits given above, so a change of the top's
-  constraints must be checked with flat timing too. The smallest flat margin is the
+* The lane's timing view tables its input checks over the input slew alone, not over
+  the clock pin's slew, so a change of the top's clock tree must be checked with flat
+  timing too. The smallest flat margin is the
   hold at FF from lane 1's store data into the top's ``st_data`` registers, +3.4 ps
   (``make flat-timing`` in ``make signoff`` at 819577b).
 * The sign-off rests on a build made stage by stage. ``make signoff`` from empty
@@ -377,14 +383,29 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views below from the final databases of both levels into
-``build/handoff``.
+``build/handoff``, and rebuilds no stage, so ``make lane-gds lane-views top-gds
+top-views`` must have run first (``make signoff`` runs it last).
 
 * GDS of the top with its eight lanes merged in, and of the lane.
+* The routed databases (ODB) and DEF of both levels.
 * LEF abstract of the top and of the lane.
 * Liberty timing models at the slow, fast and typical corners, each written in a
   session with only that corner loaded.
 * Verilog netlist of the top and of the lane.
 * SPEF of the top and of the lane. The kit has one set of extraction rules, so one
   SPEF serves every corner.
-* SDC of each level for the func and shift modes, whose port budgets count from the
-  mean clock arrival at the port registers.
+* SDC of each level for each mode and corner (``LEVEL.MODE.CORNER.sdc``, ps and fF).
+  Each is written by ``write_sdc`` in a timing session of the routed database and its
+  SPEF at that corner, after the mode SDC. It is plain SDC, and counts every port
+  budget from the clock pin of the register nearest the mean clock arrival at that
+  corner (``-reference_pin``), so the SDC of the corner being timed must be used. Read
+  back in fresh sessions, the twelve SDCs give the same worst setup and hold slack as
+  the mode SDCs, within 0.01 ps. In the lane's shift mode the reference register
+  differs from the one that the sign-off run picks, because that run finds a clock
+  arrival at 557 of the 4,203 registers only, with ``scan_en`` held at 1; the shift
+  budgets are 2,000 ps, so this moves no check near its limit.
+* The set-up script that removes the withdrawn ``fakeregfile_128x64`` from the kit and
+  writes the register file's fast-corner library (``fakeregfile_64x64_fast``, which the
+  lane's fast SDC names), and the top's pin order (``pins.tsv``).
+* ``manifest.tsv``: every file with the stage that made it, its size, its SHA-256 and
+  the commit.

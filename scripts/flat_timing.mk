@@ -7,6 +7,8 @@ FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
 FLAT_LANE_SPEF ?= $(LANE_DIR)/oleron_lane.spef
 FLAT_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
 FLAT_FAST_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).fast.lib)
+# sessions at a time, 2 threads each
+FLAT_JOBS ?= 6
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast typical,$(mode).$(corner)))
 flat_env = FLAT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(1) \
@@ -20,6 +22,7 @@ flat-timing:
 	rm -f $(FLAT_DIR)/*.txt
 	status=0; \
 	for run in $(FLAT_RUNS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(FLAT_JOBS) ]; do sleep 5; done; \
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  $(call flat_env,$(FLAT_LANE_SPEF)) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 & \

@@ -16,7 +16,9 @@ LANE_FLOW_SDC = flow/lane/oleron_lane.flow.sdc
 LANE_MODE_SDCS = flow/lane/oleron_lane.func.sdc flow/lane/oleron_lane.shift.sdc
 LANE_SDC_FILES = $(LANE_FLOW_SDC) $(LANE_MODE_SDCS) flow/lane/oleron_lane.ports.sdc
 
-# floorplan
+# floorplan: the outline frozen with the RTL, in um, and the utilization
+# that it must give within a row
+LANE_DIE = 120.042 82.350
 LANE_UTILIZATION = 54
 LANE_PIN_CHANNEL = 9.0
 LANE_PAIR_GAP = 4.0

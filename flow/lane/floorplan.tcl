@@ -29,27 +29,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The width follows the register-file row: four facing pairs with a pin
-# channel inside each pair and a gap between pairs.
+# The outline is fixed since RTL freeze. The core must hold the
+# register-file row: four facing pairs with a pin channel inside each pair and
+# a gap between pairs.
+set margin $::env(LANE_CORE_MARGIN)
+lassign $::env(LANE_DIE) die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set channel $::env(LANE_PIN_CHANNEL)
 set gap $::env(LANE_PAIR_GAP)
 set edge $::env(LANE_ROW_EDGE)
-set core_width [expr {2 * $edge + 4 * (2 * $macro_width + $channel) + 3 * $gap}]
+set row_width [expr {2 * $edge + 4 * (2 * $macro_width + $channel) + 3 * $gap}]
+if {$row_width > $core_width + 1e-6} {
+  error [format "outline: the register-file row needs %.3f um, the core is %.3f um wide" $row_width $core_width]
+}
 
-# The height gives the target utilization, in whole rows.
-set utilization [expr {$::env(LANE_UTILIZATION) / 100.0}]
+# The utilization must stay within one row's worth of the target.
 set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set margin $::env(LANE_CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, at %.0f%% -> core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $::env(LANE_UTILIZATION) $core_width $core_height $die_width $die_height]
-puts [format "outline: utilization %.2f%%" \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set tolerance [expr {$utilization * $row_height / $core_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: utilization %.2f%%, target %s%% within %.2f" $utilization $::env(LANE_UTILIZATION) $tolerance]
+if {abs($utilization - $::env(LANE_UTILIZATION)) > $tolerance} {
+  error "outline: utilization off its target by more than a row"
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

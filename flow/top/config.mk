@@ -20,7 +20,9 @@ TOP_LANE_TYPICAL_LIB ?= $(FLOW_BUILD)/lane/oleron_lane.typical.lib
 TOP_FLOW_SDC = flow/top/oleron_vpu.flow.sdc
 TOP_MODE_SDCS = flow/top/oleron_vpu.func.sdc flow/top/oleron_vpu.shift.sdc
 
-# floorplan: lane channels and the north strip
+# floorplan: the outline frozen with the RTL, in um, lane channels and the
+# north strip
+TOP_DIE = 523.962 249.750
 TOP_CHANNEL_LIMIT = 12.0
 TOP_STRIP_UTILIZATION = 40
 TOP_MAX_ASPECT = 2.1
@@ -62,23 +64,21 @@ TOP_LAYER_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_ITERATIONS = 64
 
 # ECO on the routed top with extracted parasitics, in % and ps
-TOP_ECO_SLEW_MARGIN = 10
+# The ECO repairs slew to 20% under the limit: on the seventh build a net that
+# it routed again came in 18% slower than on the route, behind a stronger
+# driver (333 ps against 393 ps at SS on cmd_rd_valid[2]).
+TOP_ECO_SLEW_MARGIN = 20
 # Hold at the top's registers behind lane outputs read 3.9 ps worse in flat
 # timing than on the lane views after the third build's ECO at 5 ps.
 TOP_ECO_HOLD_MARGIN = 10
-# the third round repairs input ports' hold with their minimum delay this
+# the ECO round repairs input ports' hold with their minimum delay this
 # much earlier, in ps, for flat timing's port budgets
 TOP_ECO_PORT_HOLD_SHIFT = 26
-# Each round gives a buffer over the slew limit on the extraction this size
+# The ECO round gives a buffer over the slew limit on the extraction this size
 # when its drive is below it, before repair_design
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_ECO_SLEW_DRIVE = 12
-# The second round also sizes the buffers that drive a pin over this slew,
-# in ps, before its route of the whole top: on the fourth build 62 lane
-# command repeaters under 320 ps on the first round's extraction went over it
-# once the round had routed the whole top again.
-TOP_ECO2_SIZING_SLEW = 240
-# setup margin of the third round's threshold-voltage swaps, in ps
+# setup margin of the threshold-voltage swaps, in ps
 TOP_ECO_VT_MARGIN = 5
 
 # fill and GDS, with the lanes' own GDS

@@ -1,7 +1,7 @@
 # oleron_vpu fill, final database, netlist, abstract and parasitics
 
 source flow/common/setup.tcl
-read_db [stage_path eco4.odb]
+read_db [stage_path eco2.odb]
 finish_setup
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)

@@ -39,29 +39,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The strip takes the rows that the top's cells need at the strip
-# utilization, or more where the outline would otherwise be wider than the
-# aspect limit.
+# The outline is fixed since RTL freeze: the two lane rows at their pitch
+# and the strip above them, which must hold the top's cells within the strip
+# utilization and in whole rows.
 set margin_x $::env(TOP_MARGIN_X)
 set margin_y $::env(TOP_MARGIN_Y)
-set core_width [expr {3 * $pitch_x + $lane_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+lassign $::env(TOP_DIE) die_width die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set strip_height [expr {$core_height - $pitch_y - $lane_height}]
+set strip_rows [expr {round($strip_height / $row_height)}]
 set cell_rows [expr {int(ceil($cell_area / ($::env(TOP_STRIP_UTILIZATION) / 100.0) / $core_width / $row_height))}]
-set lowest_die [expr {$die_width / $::env(TOP_MAX_ASPECT)}]
-set aspect_rows [expr {int(ceil(($lowest_die - 2 * $margin_y - $pitch_y - $lane_height) / $row_height))}]
-set strip_rows [expr {max($cell_rows, $aspect_rows)}]
-set strip_height [expr {$strip_rows * $row_height}]
-set core_height [expr {$pitch_y + $lane_height + $strip_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "outline: lane %.3f x %.3f um, channels %.3f and %.3f um" \
   $lane_width $lane_height [expr {$pitch_x - $lane_width}] [expr {$pitch_y - $lane_height}]]
-puts [format "outline: strip of %d rows (%.2f um): %d for %.1f um2 of cells at %s%%, %d for %s:1" \
-  $strip_rows $strip_height $cell_rows $cell_area $::env(TOP_STRIP_UTILIZATION) $aspect_rows \
-  $::env(TOP_MAX_ASPECT)]
-puts [format "outline: die %.3f x %.3f um (%.2f:1), cells %.1f%% of the strip" \
-  $die_width $die_height [expr {$die_width / $die_height}] \
+puts [format "outline: die %.3f x %.3f um (%.2f:1), strip of %d rows (%.2f um), cells %.1f um2, %.1f%% of the strip" \
+  $die_width $die_height [expr {$die_width / $die_height}] $strip_rows $strip_height $cell_area \
   [expr {100.0 * $cell_area / ($core_width * $strip_height)}]]
+if {abs($core_width - (3 * $pitch_x + $lane_width)) > 1e-6} {
+  error [format "outline: the core is %.3f um wide, the lane columns need %.3f um" $core_width \
+    [expr {3 * $pitch_x + $lane_width}]]
+}
+if {abs($strip_height - $strip_rows * $row_height) > 1e-6 || $strip_rows < $cell_rows} {
+  error "outline: the strip is not whole rows, or holds fewer than the $cell_rows rows that the cells need"
+}
+if {$die_width / $die_height > $::env(TOP_MAX_ASPECT) + 0.005} {
+  error "outline: aspect over $::env(TOP_MAX_ASPECT):1"
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

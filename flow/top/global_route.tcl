@@ -32,6 +32,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 top_global_route [stage_path congestion.rpt]
 
+# Nets between a lower-row lane pin and its repeater that the router sent out
+# of their straight column, most of them from a pin under an M7 strap. Guides
+# for straight columns for all of them did not converge in the detailed route
+# (sixth build, 181 nets: 306 violations after six passes), so the ECO round
+# straightens only those that miss the slew limit.
+set columns 0
+set leaving 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || ![is_column_net $net]} continue
+  incr columns
+  if {[leaves_column $net]} {
+    incr leaving
+  }
+}
+puts "global route: $leaving of $columns column nets leave their column"
+
 # No repair on the routed estimate: every repeater that repair_design places
 # reroutes its nets through the global router, so on the third build the slew
 # repair took 35 minutes and the setup repair had not finished after another

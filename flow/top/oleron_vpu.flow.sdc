@@ -14,10 +14,6 @@ set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
-# The kit's cells limit slew to 320 ps, but the lanes' Liberty view gives its
-# input pins no limit, so this holds every pin to it, the lane input pins
-# too: each lane was closed with a BUFx4 driving each input.
-set_max_transition 320 [current_design]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

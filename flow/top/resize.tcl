@@ -57,6 +57,12 @@ proc lane_repeaters {master offset} {
         if {[string match "TIE*" [[[$other getInst] getMaster] getName]]} { set tied 1 }
       }
       if {$tied || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      # The scan lockup latch already stands at the pin that it feeds.
+      set latched 0
+      foreach other [$net getITerms] {
+        if {[string match scan_lockup* [[$other getInst] getName]]} { set latched 1 }
+      }
+      if {$latched} continue
       lassign [$iterm getAvgXY] found x_dbu
       if {!$found} {
         error "lane repeaters: u_lane$k/[$mterm getName] has no pin shape"
@@ -89,6 +95,43 @@ proc lane_repeaters {master offset} {
   puts "place: $count lane repeaters of $master in the strip above the lower lane row"
 }
 lane_repeaters $::env(TOP_LANE_REPEATER) $::env(TOP_LANE_REPEATER_OFFSET)
+
+# Timing-driven global placement ran before the repeaters existed, so it drew
+# the logic of the lower row's nets over the upper lanes and into the row
+# channel, whence legalization kept it there. On the sixth build 1,131 cells
+# stood below the strip after placement, 188 of them driving repeaters, and
+# their nets ran down to the row channel and back up. Every such cell now
+# moves straight up into the strip beside the repeaters, before repair and
+# legalization. Tie cells, port buffers and the lockup latches at the lane
+# pins stay where they are.
+proc raise_into_strip {offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip_y 0
+  foreach macro [block_macros] {
+    set strip_y [expr {max($strip_y, [[$macro getBBox] yMax])}]
+  }
+  set y [expr {$strip_y + round($offset * $dbu)}]
+  set raised 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[lindex [$inst getLocation] 1] >= $strip_y} continue
+    if {[string match TIE* [$master getName]] || [string match scan_lockup* [$inst getName]]} continue
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+        set at_port 1
+      }
+    }
+    if {$at_port} continue
+    $inst setLocation [lindex [$inst getLocation] 0] $y
+    incr raised
+  }
+  puts "place: $raised cells raised from below the strip"
+}
+raise_into_strip $::env(TOP_LANE_REPEATER_OFFSET)
 
 # buffering and legal placement
 estimate_parasitics -placement

@@ -15,11 +15,11 @@ $(TOP_DIR)/%: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
 $(TOP_DIR)/%: export TOP_PARAMS :=
 $(TOP_DIR)/%: export KEEP_REGISTERS := 1
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
-export TOP_LANE_EDGE_KEEPOUT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_SHIFT TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_ECO2_SIZING_SLEW TOP_ECO_VT_MARGIN TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
+export TOP_DIE TOP_LANE_EDGE_KEEPOUT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LANE_CLOCK_LEAD TOP_LAYER_ADJUSTMENT TOP_ROUTE_ITERATIONS TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_SHIFT TOP_ECO_SLEW_BUFFER TOP_ECO_SLEW_DRIVE TOP_ECO_VT_MARGIN TOP_FILL_CELLS TOP_CHANNEL_LIMIT TOP_STRIP_UTILIZATION TOP_MAX_ASPECT TOP_MARGIN_X TOP_MARGIN_Y TOP_LANE_HALO TOP_PINS \
   TOP_BUMP_PITCH TOP_BUMP_PAD TOP_PLACE_DENSITY TOP_LANE_REPEATER TOP_LANE_REPEATER_OFFSET
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-cts top-global-route top-route \
-  top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
+  top-eco top-eco2 top-final top-gds top-views top-signoff top-final-image check-top-floorplan clean-top top-tcl
 
 top: top-place
 top-synth: $(TOP_DIR)/synth.v
@@ -31,8 +31,6 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-eco2: $(TOP_DIR)/eco2.odb
-top-eco3: $(TOP_DIR)/eco3.odb
-top-eco4: $(TOP_DIR)/eco4.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -49,7 +47,7 @@ $(TOP_DIR)/synth.v: $(PLATFORM_STAMP) $(TOP_DIR)/synth.sha
 $(TOP_DIR)/floorplan.sha: FORCE
 	$(call stamp,$(TOP_DIR)/synth.sha $(TOP_LANE_LEF) $(TOP_FLOW_SDC) $(TOP_PINS) $(COMMON_TCL) \
 	  flow/top/floorplan.tcl flow/top/pins.tcl,\
-	  $(TOP_CHANNEL_LIMIT) $(TOP_STRIP_UTILIZATION) $(TOP_MAX_ASPECT) $(TOP_MARGIN_X) $(TOP_MARGIN_Y) \
+	  $(TOP_DIE) $(TOP_CHANNEL_LIMIT) $(TOP_STRIP_UTILIZATION) $(TOP_MAX_ASPECT) $(TOP_MARGIN_X) $(TOP_MARGIN_Y) \
 	  $(TOP_LANE_HALO))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.sha
@@ -95,52 +93,45 @@ $(TOP_DIR)/route.sha: FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.sha
 	$(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
 
-# slew, hold and setup repair on the routed top, with the lane's extraction script
+# parasitics of a routed stage's database, for the round after it; the
+# extraction session's own database is not saved
+$(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb flow/top/extract.tcl
+	EXTRACT_STAGE=$* $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_$*.log
+
+# the ECO round: slew, setup and hold repair on the route's extraction, with
+# only the nets that it changes routed again. A pass is repeated on its own
+# extraction until one finds nothing to repair, three repairing passes at most.
 $(TOP_DIR)/eco.sha: FORCE
-	$(call stamp,$(TOP_DIR)/route.sha flow/lane/extract.tcl flow/common/eco.tcl flow/top/eco_round.tcl \
-	  flow/top/groute.tcl flow/top/eco.tcl,\
-	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE))
-
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/eco.sha
-	$(OPENROAD) flow/lane/extract.tcl 2>&1 | tee $(TOP_DIR)/extract.log
-	$(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco.log
-
-# the second ECO round, on the extraction of the first round's result
-$(TOP_DIR)/eco2.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco.sha flow/top/extract.tcl flow/top/eco2.tcl,$(TOP_ECO2_SIZING_SLEW))
-
-$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.sha
-	EXTRACT_STAGE=eco $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco.log
-	$(OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
-
-# the third ECO round: the last slew misses on the second round's extraction,
-# with only the nets that it changes routed again
-$(TOP_DIR)/eco2.spef: $(TOP_DIR)/eco2.odb flow/top/extract.tcl
-	EXTRACT_STAGE=eco2 $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco2.log
-
-$(TOP_DIR)/eco3.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/extract.tcl flow/top/eco3.tcl flow/common/eco.tcl flow/top/groute.tcl,\
+	$(call stamp,$(TOP_DIR)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/common/eco.tcl flow/top/groute.tcl,\
 	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_SHIFT) $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE) \
 	  $(TOP_ROUTE_ITERATIONS))
 
-$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco2.spef $(TOP_DIR)/eco3.sha
-	$(OPENROAD) flow/top/eco3.tcl 2>&1 | tee $(TOP_DIR)/eco3.log
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/eco.sha
+	input=route; \
+	for pass in 1 2 3 4; do \
+	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$pass $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco_$$pass.log \
+	    || exit 1; \
+	  if grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log; then break; fi; \
+	  EXTRACT_STAGE=eco_$$pass $(OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/extract_eco_$$pass.log 2>&1 \
+	    || exit 1; \
+	  input=eco_$$pass; \
+	done; \
+	grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log || { echo "eco: misses left after 3 passes"; exit 1; }; \
+	cp $(TOP_DIR)/$$input.odb $@; \
+	cp $(TOP_DIR)/$$input.spef $(TOP_DIR)/eco.spef
 
-# the fourth ECO round: setup repair by threshold-voltage swaps on the third
-# round's extraction, with no new route
-$(TOP_DIR)/eco3.spef: $(TOP_DIR)/eco3.odb flow/top/extract.tcl
-	EXTRACT_STAGE=eco3 $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_eco3.log
+# the threshold-voltage round: setup repair by swaps on the ECO round's
+# extraction, with no new route
+$(TOP_DIR)/eco2.sha: FORCE
+	$(call stamp,$(TOP_DIR)/eco.sha flow/top/extract.tcl flow/top/eco2.tcl,$(TOP_ECO_VT_MARGIN))
 
-$(TOP_DIR)/eco4.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco3.sha flow/top/extract.tcl flow/top/eco4.tcl,$(TOP_ECO_VT_MARGIN))
-
-$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco3.spef $(TOP_DIR)/eco4.sha
-	$(OPENROAD) flow/top/eco4.tcl 2>&1 | tee $(TOP_DIR)/eco4.log
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(TOP_DIR)/eco2.sha
+	$(OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
 
 $(TOP_DIR)/final.sha: FORCE
-	$(call stamp,$(TOP_DIR)/eco4.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
+	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco4.odb $(TOP_DIR)/final.sha
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/final.sha
 	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS with the lanes' own GDS merged in
@@ -158,12 +149,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/gds.sha
 top-views: $(TOP_DIR)/oleron_vpu.slow.lib $(TOP_DIR)/oleron_vpu.fast.lib $(TOP_DIR)/oleron_vpu.typical.lib
 
 $(TOP_DIR)/views.sha: FORCE
-	$(call stamp,$(TOP_DIR)/final.sha flow/common/views.tcl flow/top/oleron_vpu.views.sdc \
-	  $(TOP_LANE_LIB) $(TOP_LANE_FAST_LIB) $(TOP_LANE_TYPICAL_LIB))
+	$(call stamp,$(TOP_DIR)/final.sha flow/common/views.tcl flow/common/view_tables.py flow/top/oleron_vpu.views.sdc \
+	  $(TOP_LANE_LIB) $(TOP_LANE_FAST_LIB) $(TOP_LANE_TYPICAL_LIB),$(VIEW_INPUT_SLEWS) $(VIEW_SLEW_LIMIT))
 
 top_view_macro_libs = $(if $(filter fast,$(1)),$(TOP_LANE_FAST_LIB),$(if $(filter typical,$(1)),$(TOP_LANE_TYPICAL_LIB),$(TOP_LANE_LIB)))
 $(TOP_DIR)/oleron_vpu.%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/views.sha
-	FLOW_CORNERS=$* VIEW_SDC=flow/top/oleron_vpu.views.sdc VIEW_MACRO_LIBS="$(call top_view_macro_libs,$*)" \
+	FLOW_CORNERS=$* VIEW_SDC=flow/top/oleron_vpu.views.sdc VIEW_CLOCK_PORTS="clk scan_clk" \
+	  VIEW_MACRO_LIBS="$(call top_view_macro_libs,$*)" \
 	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_DIR)/views_$*.log
 
 # the whole sign-off run on the top
