@@ -54,3 +54,9 @@ top_flat sixth build,0830a30,flat timing func (setup at SS and hold at SS; lanes
 top_eco3 sixth build,a7773ef,eco round 3 (extracted; 493 nets routed again; before round 4),6.9,0.0,10.0,,0,
 top_final sixth build after round 4,819577b,final (extracted; after round 4's threshold-voltage swaps),6.9,0.0,7.4,,0,
 top_flat sixth build after round 4,819577b,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF; passes),6.9,0.0,3.4,,,
+top_cts seventh build,3cefc7e,cts (placement estimate; 1396 hold buffers; 1632 lower-row lane repeaters; 1255 cells raised into the strip),21.2,0.0,6.8,,,
+top_gr seventh build,3cefc7e,global route (CUGR; routed estimate; no repair; 183 of 1632 column nets leave their column),-51.7,-11247.5,-20.2,257,,
+top_route seventh build,3cefc7e,detailed route (extracted; before the ECO stage),-14.5,-270.6,-40.5,,0,
+top_eco seventh build first try,uncommitted,eco round (one pass; extracted; 2 nets left open by a pin swap; 10 slew pins at sign-off),-0.7,-0.7,10.0,,0,
+top_eco_1 seventh build,3cefc7e,eco pass 1 (extracted; 1036 nets routed again; 8 slew nets left),0.6,0.0,10.0,,0,
+top_eco_2 seventh build,3cefc7e,eco pass 2 (extracted; 95 nets routed again; 2 slew nets left),-1.0,-1.0,9.9,,0,
