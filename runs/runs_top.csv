@@ -60,3 +60,4 @@ top_route seventh build,3cefc7e,detailed route (extracted; before the ECO stage)
 top_eco seventh build first try,uncommitted,eco round (one pass; extracted; 2 nets left open by a pin swap; 10 slew pins at sign-off),-0.7,-0.7,10.0,,0,
 top_eco_1 seventh build,3cefc7e,eco pass 1 (extracted; 1036 nets routed again; 8 slew nets left),0.6,0.0,10.0,,0,
 top_eco_2 seventh build,3cefc7e,eco pass 2 (extracted; 95 nets routed again; 2 slew nets left),-1.0,-1.0,9.9,,0,
+top_eco_3 seventh build,3cefc7e,eco pass 3 (extracted; 28 nets routed again; 1 slew net left; a fourth pass needed),-0.0,-0.0,10.0,,0,

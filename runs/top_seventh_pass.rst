@@ -176,11 +176,20 @@ pass   repair on the extraction before it                      route
 2      8 slew nets, 5 buffers sized, 3 nets split; 48 cells    95 nets, 30.9 min; 2,550,
        new or resized                                          111, 47, 4, 4, 2, 0; then
                                                                -1.0 ps, +9.9 ps
-3      2 slew nets, 1 buffer sized, 2 nets split; 13 cells     28 nets, running when this
-       new or resized                                          record was written
+3      2 slew nets, 1 buffer sized, 2 nets split; 13 cells     28 nets, 27.7 min; 509, 36,
+       new or resized                                          29, 0; then -0.0 ps, +10.0 ps
+4      1 slew net, split (``eco_3_net_1``, the one that pass   running when this record was
+       3's own split had made)                                 written; the stage stops
+                                                               after it by its own rule
 =====  ======================================================  ============================
 
-The nets that each pass leaves are the same kind: long command nets along the strip's
+One chain of nets shows the fault of the split. ``wire14731`` (a BUFx24 in the middle
+channel) fed five loads along the strip's lower edge between x = 225 and 356 um: a
+lane repeater and four buffers. Each pass split the net that was left with one buffer
+halfway between the driver and the loads' centre, and each time the new buffer drove
+the same five loads, 130 um apart, so the far ones stayed over the limit (pass 3 split
+``net16724``, pass 4 the net that pass 3 had made). A split must divide the loads by
+place, not only move the driver. The other nets that each pass leaves are the same kind: long command nets along the strip's
 lower edge, such as ``net10683`` from ``place10683`` at x = 305 um to three loads at
 172 to 196 um, which a pass sizes, whose new route then comes in slower, and which the
 next pass splits. Each pass's detailed route takes about 30 minutes however few nets it
@@ -191,11 +200,13 @@ minutes, where the stage was meant to take one.
 What this leaves
 ----------------
 
-* The seventh build is not signed off. Its ECO stage was in its third pass when this
-  record was written, and the sign-off run and flat timing were not run on its result.
-* The first pass should split every long net that it sizes, rather than leave it to the
-  next pass, and the placement stage should buffer the strip's long command nets by
-  length. Neither was tried.
+* The seventh build is not signed off. Its ECO stage needed a fourth repairing pass, so
+  it stops by its own rule, and the sign-off run and flat timing were not run on a
+  result of the looped stage.
+* The split should divide a net's loads into groups by place, each with its buffer, and
+  the first pass should split every long net that it sizes rather than leave it to the
+  next pass; the placement stage could buffer the strip's long command nets by length.
+  None of these was tried.
 * ``make signoff`` has not run from empty folders with this flow. From this build's
   stage times it should take about 4.3 hours plus 30 minutes for each ECO pass (an
   estimate: lane 96 minutes, top 100 minutes to the detailed route and 15 after the ECO
