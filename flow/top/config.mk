@@ -78,6 +78,8 @@ TOP_ECO_PORT_HOLD_SHIFT = 26
 # when its drive is below it, before repair_design
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_ECO_SLEW_DRIVE = 12
+# widest group of loads, in um, behind one buffer of the ECO's split
+TOP_ECO_SPLIT_SPAN = 50
 # setup margin of the threshold-voltage swaps, in ps
 TOP_ECO_VT_MARGIN = 5
 

@@ -101,31 +101,58 @@ foreach net [eco_slew_nets] {
   set drive [[[$driver getInst] getMaster] getName]
   if {![regexp {^(BUF|INV)x(\d+)} $drive -> kind size] || $size < $::env(TOP_ECO_SLEW_DRIVE)} continue
   lassign [$driver getAvgXY] - x y
-  set load_x 0
-  set load_y 0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] - lx ly
-    set load_x [expr {$load_x + $lx}]
-    set load_y [expr {$load_y + $ly}]
-  }
-  set load_x [expr {$load_x / [llength $loads]}]
-  set load_y [expr {$load_y / [llength $loads]}]
-  incr split
-  set buffer [odb::dbInst_create $block $buffer_master ${output}_buffer_$split]
-  set branch [odb::dbNet_create $block ${output}_net_$split]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  set buffer_x [expr {($x + $load_x) / 2}]
-  set buffer_y [expr {($y + $load_y) / 2}]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
+
+  # Loads are grouped by x, each group no wider than TOP_ECO_SPLIT_SPAN, and
+  # each group gets its own buffer: one buffer before five loads spread
+  # 130 um along the strip left them over the limit pass after pass.
   set dbu [$block getDbUnitsPerMicron]
-  puts "eco: [$net getName] ([llength $loads] loads) split by [$buffer getName] at\
-    [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] um"
+  set span [expr {$::env(TOP_ECO_SPLIT_SPAN) * $dbu}]
+  set groups {}
+  set group {}
+  foreach entry [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] - lx ly
+    list $iterm $lx $ly
+  }]] {
+    if {[llength $group] > 0 && [lindex $entry 1] - [lindex $group 0 1] > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups $group
+  set single [expr {[llength $groups] == 1}]
+  foreach group $groups {
+    set load_x 0
+    set load_y 0
+    foreach entry $group {
+      set load_x [expr {$load_x + [lindex $entry 1]}]
+      set load_y [expr {$load_y + [lindex $entry 2]}]
+    }
+    set load_x [expr {$load_x / [llength $group]}]
+    set load_y [expr {$load_y / [llength $group]}]
+    incr split
+    set buffer [odb::dbInst_create $block $buffer_master ${output}_buffer_$split]
+    set branch [odb::dbNet_create $block ${output}_net_$split]
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+
+    # one group: halfway to its loads; several: at each group's centre
+    if {$single} {
+      set buffer_x [expr {($x + $load_x) / 2}]
+      set buffer_y [expr {($y + $load_y) / 2}]
+    } else {
+      set buffer_x $load_x
+      set buffer_y $load_y
+    }
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$net getName] ([llength $group] of [llength $loads] loads) split by [$buffer getName] at\
+      [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] um"
+  }
 }
 puts "eco: $split nets split"
 
