@@ -61,3 +61,4 @@ top_eco seventh build first try,uncommitted,eco round (one pass; extracted; 2 ne
 top_eco_1 seventh build,3cefc7e,eco pass 1 (extracted; 1036 nets routed again; 8 slew nets left),0.6,0.0,10.0,,0,
 top_eco_2 seventh build,3cefc7e,eco pass 2 (extracted; 95 nets routed again; 2 slew nets left),-1.0,-1.0,9.9,,0,
 top_eco_3 seventh build,3cefc7e,eco pass 3 (extracted; 28 nets routed again; 1 slew net left; a fourth pass needed),-0.0,-0.0,10.0,,0,
+top_eco_4 seventh build,275e607,eco pass 4 by hand on pass 3's database (extracted; split by place; 8 nets routed again; no slew net),3.3,0.0,10.0,,0,

@@ -178,18 +178,26 @@ pass   repair on the extraction before it                      route
                                                                -1.0 ps, +9.9 ps
 3      2 slew nets, 1 buffer sized, 2 nets split; 13 cells     28 nets, 27.7 min; 509, 36,
        new or resized                                          29, 0; then -0.0 ps, +10.0 ps
-4      1 slew net, split (``eco_3_net_1``, the one that pass   running when this record was
-       3's own split had made)                                 written; the stage stops
-                                                               after it by its own rule
+4      1 slew net (``eco_3_net_1``, the one that pass 3's      8 nets, 28 min; 97, 15, 14,
+       own split had made), split by place into three groups   0; then +3.3 ps, +10.0 ps,
+       (275e607, run by hand on pass 3's database)             no slew net
+5      nothing to repair                                       none
 =====  ======================================================  ============================
+
+The stage in 3cefc7e allows three repairing passes, so it stopped after the fourth
+pass's repair began; that pass was then run by hand, with the split of 275e607, on the
+third pass's database and extraction, and a fifth pass on its extraction found nothing
+to repair.
 
 One chain of nets shows the fault of the split. ``wire14731`` (a BUFx24 in the middle
 channel) fed five loads along the strip's lower edge between x = 225 and 356 um: a
 lane repeater and four buffers. Each pass split the net that was left with one buffer
 halfway between the driver and the loads' centre, and each time the new buffer drove
 the same five loads, 130 um apart, so the far ones stayed over the limit (pass 3 split
-``net16724``, pass 4 the net that pass 3 had made). A split must divide the loads by
-place, not only move the driver. The other nets that each pass leaves are the same kind: long command nets along the strip's
+``net16724``, pass 4 the net that pass 3 had made). A split now divides the loads by
+place (275e607): loads wider than ``TOP_ECO_SPLIT_SPAN`` (50 um) go into groups, each
+with a buffer at its centre, and the fourth pass split that net into groups of two, one
+and two loads and left no slew net. The other nets that each pass leaves are the same kind: long command nets along the strip's
 lower edge, such as ``net10683`` from ``place10683`` at x = 305 um to three loads at
 172 to 196 um, which a pass sizes, whose new route then comes in slower, and which the
 next pass splits. Each pass's detailed route takes about 30 minutes however few nets it
@@ -200,13 +208,15 @@ minutes, where the stage was meant to take one.
 What this leaves
 ----------------
 
-* The seventh build is not signed off. Its ECO stage needed a fourth repairing pass, so
-  it stops by its own rule, and the sign-off run and flat timing were not run on a
-  result of the looped stage.
-* The split should divide a net's loads into groups by place, each with its buffer, and
-  the first pass should split every long net that it sizes rather than leave it to the
-  next pass; the placement stage could buffer the strip's long command nets by length.
-  None of these was tried.
+* The seventh build is not signed off. After its fourth ECO pass (by hand) it has no
+  slew miss, setup +3.3 ps and hold +10.0 ps on the extraction, but the
+  threshold-voltage round, the final stage, the sign-off run and flat timing were not
+  run on it before this landing, and its stage history is not one that ``make``
+  reproduces.
+* With the split by place from the first pass, fewer passes should be needed, but that
+  was not run. The first pass could also split every long net that it sizes, and the
+  placement stage could buffer the strip's long command nets by length; neither was
+  tried.
 * ``make signoff`` has not run from empty folders with this flow. From this build's
   stage times it should take about 4.3 hours plus 30 minutes for each ECO pass (an
   estimate: lane 96 minutes, top 100 minutes to the detailed route and 15 after the ECO

@@ -34,8 +34,9 @@ each input pin a slew limit, both outlines are fixed settings, placement raises 
 lower row's logic into the strip, and the four ECO rounds became one ECO stage of
 incremental passes and the threshold-voltage round. That flow's seventh build ran in a
 scratch folder ([Top seventh build](runs/top_seventh_pass.rst)); it is better than the
-sixth at every stage up to the detailed route, but its ECO stage needed a fourth pass,
-which its own rule does not allow, so it is not signed off.
+sixth at every stage up to the detailed route, but its ECO stage needed a fourth pass
+(run by hand, with a split by place that is now in the flow), and it was not taken to
+sign-off, so it is not signed off.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
@@ -51,7 +52,7 @@ which its own rule does not allow, so it is not signed off.
 | top clock tree, sixth build | lane clock pins led by 150 ps at FF, no negative slack | lead 162.0 ps at FF; setup +14.7 ps, hold +6.7 ps on the placement estimate (649 hold buffers), 1,640 lower-row lane repeaters placed | interim | [Top sixth build](runs/top_sixth_pass.rst), 9fcddef |
 | top global and detailed route, sixth build | no overflow, no router violation | CUGR overflow 198 by its own count (fifth build 347); routed estimate setup -118.2 ps, hold -48.0 ps, 285 slew pins, 13 of them lower-row lane pins (fifth build 501 and 236); 80 of 1,640 repeater nets with over 50 um of M3 guides (fifth build 299 of 1,656); detailed route 0 violations in 31 minutes; extracted setup -76.0 ps, hold -74.6 ps | interim | [Top sixth build](runs/top_sixth_pass.rst), 9fcddef |
 | top ECO, sixth build, four rounds | no negative slack, no slew miss, no router violation | round 1: 17 slew drivers sized, 97 buffers, 173 hold buffers, whole top routed (0 violations), extracted -39.7 ps, -40.8 ps, 96 slew pins; round 2: 72 repeater drivers moved into the strip, 11 repeaters out (setup +1.0 ps), buffers driving 431 pins over 240 ps sized, 18 buffers, 43 hold buffers, whole top routed (0 violations), extracted +3.9 ps, +8.2 ps; round 3: 10 column nets on straight M7 guides, 8 drivers sized, 8 buffers, 226 hold buffers (input ports against a reference 26 ps earlier), 493 nets routed (0 violations), extracted +6.9 ps, +10.0 ps, 0 slew pins; round 4: 31 cells on the lanes' reset paths to SLVT; final +6.9 ps, +7.4 ps | met | [Top sixth build](runs/top_sixth_pass.rst), a7773ef |
-| top, seventh build (the flow of this landing, scratch folder) | no negative slack, no slew miss, no router violation | clock tree +21.2 ps, +6.8 ps (1,396 hold buffers); routed estimate -51.7 ps, -20.2 ps, 168 slew pins (sixth -118.2, -48.0, 285); detailed route 0 violations in 31.7 min, extracted -14.5 ps, -40.5 ps, 48 slew nets (sixth -76.0, -74.6); ECO pass 1: 1,036 nets routed again (0 violations), 8 slew nets left, +0.6 ps, +10.0 ps; pass 2: 95 nets, 2 slew nets left, -1.0 ps, +9.9 ps; pass 3: 28 nets, 1 slew net left, a fourth pass needed, so the stage stops by its own rule | not met | [Top seventh build](runs/top_seventh_pass.rst), 3cefc7e |
+| top, seventh build (the flow of this landing, scratch folder) | no negative slack, no slew miss, no router violation | clock tree +21.2 ps, +6.8 ps (1,396 hold buffers); routed estimate -51.7 ps, -20.2 ps, 168 slew pins (sixth -118.2, -48.0, 285); detailed route 0 violations in 31.7 min, extracted -14.5 ps, -40.5 ps, 48 slew nets (sixth -76.0, -74.6); ECO pass 1: 1,036 nets routed again (0 violations), 8 slew nets left, +0.6 ps, +10.0 ps; pass 2: 95 nets, 2 slew nets left, -1.0 ps, +9.9 ps; pass 3: 28 nets, 1 slew net left, so the stage stopped by its own rule; a fourth pass by hand with the split by place of 275e607: 8 nets, no slew net, +3.3 ps, +10.0 ps; not taken to sign-off | not met | [Top seventh build](runs/top_seventh_pass.rst), 3cefc7e |
 | top routing and GDS | no marker beyond a stock block's | sixth build routed to GDS with no router violation; DRC deck and LVS pass | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
 | top verdict, whole `signoff run` | SIGNOFF PASS | sixth build after four ECO rounds: SIGNOFF PASS, 30 checks (in `make signoff` it failed only on the electrical row still pending, and passed with the row taken out); three ECO rounds gave SIGNOFF OPEN (electrical), the fifth build SIGNOFF FAIL | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
 | `make signoff`, every level and the project's checks | every step passes | not run with the flow of this landing, whose steps now run side by side; 10 of 11 steps passed at 819577b on the sixth build's folders; top-signoff failed only on a pending row that nothing failed under, and passed when run again without the row. From empty folders it has not yet run to its end: a copy at f1f9297 passed its lane-build step in 5,758 s with the lane's views byte for byte equal, and was stopped in the top's clock tree stage | open | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
@@ -98,8 +99,8 @@ Open:
   ECO round ran in a copy of the build folder ([Top closure](runs/top_closure.rst),
   section How the sign-off was run).
 - The flow of this landing has not given a signed-off top yet: the ECO stage of its
-  seventh build needed a fourth pass, because its split puts one buffer before loads
-  spread 130 um along the strip instead of dividing them, and because long strip nets
+  seventh build needed a fourth pass, because its split put one buffer before loads
+  spread 130 um along the strip (the split now divides them by place), and because long strip nets
   that a pass gives a stronger driver come in slower once routed again. Each pass costs
   about 30 minutes of detailed route however few nets it routes, because the router's
   first two passes cover the whole top ([Top seventh build](runs/top_seventh_pass.rst)).
