@@ -100,7 +100,7 @@ $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb flow/top/extract.tcl
 
 # the ECO round: slew, setup and hold repair on the route's extraction, with
 # only the nets that it changes routed again. A pass is repeated on its own
-# extraction until one finds nothing to repair, three repairing passes at most.
+# extraction until one finds nothing to repair, four repairing passes at most.
 $(TOP_DIR)/eco.sha: FORCE
 	$(call stamp,$(TOP_DIR)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/common/eco.tcl flow/top/groute.tcl,\
 	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_SHIFT) $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE) \
@@ -108,7 +108,7 @@ $(TOP_DIR)/eco.sha: FORCE
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/eco.sha
 	input=route; \
-	for pass in 1 2 3 4; do \
+	for pass in 1 2 3 4 5; do \
 	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$pass $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco_$$pass.log \
 	    || exit 1; \
 	  if grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log; then break; fi; \
@@ -116,7 +116,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/eco.sh
 	    || exit 1; \
 	  input=eco_$$pass; \
 	done; \
-	grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log || { echo "eco: misses left after 3 passes"; exit 1; }; \
+	grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log || { echo "eco: misses left after 4 passes"; exit 1; }; \
 	cp $(TOP_DIR)/$$input.odb $@; \
 	cp $(TOP_DIR)/$$input.spef $(TOP_DIR)/eco.spef
 
