@@ -121,6 +121,7 @@ foreach net [eco_slew_nets] {
   }
   lappend groups $group
   set single [expr {[llength $groups] == 1}]
+  set centres {}
   foreach group $groups {
     set load_x 0
     set load_y 0
@@ -128,8 +129,32 @@ foreach net [eco_slew_nets] {
       set load_x [expr {$load_x + [lindex $entry 1]}]
       set load_y [expr {$load_y + [lindex $entry 2]}]
     }
-    set load_x [expr {$load_x / [llength $group]}]
-    set load_y [expr {$load_y / [llength $group]}]
+    lappend centres [list [expr {$load_x / [llength $group]}] [expr {$load_y / [llength $group]}]]
+  }
+
+  # A buffer driver far from every group is moved to the middle of them
+  # first, since its groups' buffers would otherwise hang on one long trunk.
+  # On the seventh build scan_en's last repeater stood 40 um down the middle
+  # column channel, below loads spread 125 um along the strip, and buffers
+  # split in front of them twice left 432 ps at the far ones.
+  set nearest [tcl::mathfunc::min {*}[lmap centre $centres {
+    expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}
+  }]]
+  set driver_inst [$driver getInst]
+  if {!$single && $nearest > $span && ![string match lane_repeater_* [$driver_inst getName]]} {
+    set xs [lmap centre $centres {lindex $centre 0}]
+    set ys [lmap centre $centres {lindex $centre 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    $driver_inst setLocation $x $y
+    $driver_inst setPlacementStatus PLACED
+    set snapshot [lreplace $snapshot 0 0 [dict remove [lindex $snapshot 0] [$driver_inst getName]]]
+    puts "eco: [$driver_inst getName] moved to [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um,\
+      [expr {double($nearest) / $dbu}] um from its nearest group of loads"
+  }
+
+  foreach group $groups centre $centres {
+    lassign $centre load_x load_y
     incr split
     set buffer [odb::dbInst_create $block $buffer_master ${output}_buffer_$split]
     set branch [odb::dbNet_create $block ${output}_net_$split]
