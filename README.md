@@ -55,7 +55,7 @@ sign-off, so it is not signed off.
 | top, seventh build (the flow of this landing, scratch folder) | no negative slack, no slew miss, no router violation | clock tree +21.2 ps, +6.8 ps (1,396 hold buffers); routed estimate -51.7 ps, -20.2 ps, 168 slew pins (sixth -118.2, -48.0, 285); detailed route 0 violations in 31.7 min, extracted -14.5 ps, -40.5 ps, 48 slew nets (sixth -76.0, -74.6); ECO pass 1: 1,036 nets routed again (0 violations), 8 slew nets left, +0.6 ps, +10.0 ps; pass 2: 95 nets, 2 slew nets left, -1.0 ps, +9.9 ps; pass 3: 28 nets, 1 slew net left, so the stage stopped by its own rule; a fourth pass by hand with the split by place of 275e607: 8 nets, no slew net, +3.3 ps, +10.0 ps; not taken to sign-off | not met | [Top seventh build](runs/top_seventh_pass.rst), 3cefc7e |
 | top routing and GDS | no marker beyond a stock block's | sixth build routed to GDS with no router violation; DRC deck and LVS pass | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
 | top verdict, whole `signoff run` | SIGNOFF PASS | sixth build after four ECO rounds: SIGNOFF PASS, 30 checks (in `make signoff` it failed only on the electrical row still pending, and passed with the row taken out); three ECO rounds gave SIGNOFF OPEN (electrical), the fifth build SIGNOFF FAIL | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
-| `make signoff`, every level and the project's checks | every step passes | not run with the flow of this landing, whose steps now run side by side; 10 of 11 steps passed at 819577b on the sixth build's folders; top-signoff failed only on a pending row that nothing failed under, and passed when run again without the row. From empty folders it has not yet run to its end: a copy at f1f9297 passed its lane-build step in 5,758 s with the lane's views byte for byte equal, and was stopped in the top's clock tree stage | open | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
+| `make signoff`, every level and the project's checks | every step passes, from empty folders | first clean attempt at a246714: latency, rate, four-state, lane build (5,792 s), lane scan and the lane's SIGNOFF PASS passed; stopped in the top's ECO stage after its route had matched the seventh build's byte for byte, because the same stage on that route still repaired `scan_en` in a fifth pass, which fails the stage (fixed in 893c908) | open | [Clean sign-off runs](runs/signoff_clean.rst), a246714 |
 | top setup and hold, extracted, both modes | no negative slack | setup +6.9 ps (SS), hold +7.4 ps (FF), with the lane views | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
 | top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
 | top slew and capacitance | Liberty's limits, and 320 ps at every pin by the SDC | no pin over at any corner, worst 311.7 ps at SS on the flow's extraction (second ECO round: 28 pins, worst 607.5 ps; fifth build 151) | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
@@ -95,9 +95,12 @@ Passed:
 
 Open:
 
-- `make signoff` from empty folders has not run to its end, and the sixth build's third
-  ECO round ran in a copy of the build folder ([Top closure](runs/top_closure.rst),
-  section How the sign-off was run).
+- `make signoff` from empty folders has not run to its end. Its first clean attempt
+  (a246714) passed every lane step and would have failed in the top's ECO stage on
+  `scan_en`, whose repeater the stage now moves before a split (893c908)
+  ([Clean sign-off runs](runs/signoff_clean.rst)). The sixth build's third ECO round
+  ran in a copy of the build folder ([Top closure](runs/top_closure.rst), section How
+  the sign-off was run).
 - The flow of this landing has not given a signed-off top yet: the ECO stage of its
   seventh build needed a fourth pass, because its split put one buffer before loads
   spread 130 um along the strip (the split now divides them by place), and because long strip nets
