@@ -62,3 +62,7 @@ top_eco_1 seventh build,3cefc7e,eco pass 1 (extracted; 1036 nets routed again; 8
 top_eco_2 seventh build,3cefc7e,eco pass 2 (extracted; 95 nets routed again; 2 slew nets left),-1.0,-1.0,9.9,,0,
 top_eco_3 seventh build,3cefc7e,eco pass 3 (extracted; 28 nets routed again; 1 slew net left; a fourth pass needed),-0.0,-0.0,10.0,,0,
 top_eco_4 seventh build,275e607,eco pass 4 by hand on pass 3's database (extracted; split by place; 8 nets routed again; no slew net),3.3,0.0,10.0,,0,
+top_eco_1 check of 893c908,893c908,eco pass 1 on the first clean attempt's route (extracted; 1040 nets routed again; 10 slew nets left),1.8,0.0,9.7,,0,
+top_eco_2 check of 893c908,893c908,eco pass 2 (extracted; 82 nets routed again; 1 slew net left),-1.7,-7.3,9.9,,0,
+top_eco_3 check of 893c908,893c908,eco pass 3 (extracted; 21 nets routed again; no slew net; pass 4 found nothing to repair),0.3,0.0,9.9,,0,
+top_final check of 893c908,893c908,final (after the threshold-voltage round; signoff PASS),5.5,0.0,9.9,,0,

@@ -76,3 +76,82 @@ Fix, 893c908: a buffer that drives spread groups from further than
 ``TOP_ECO_SPLIT_SPAN`` away from every one of them is now moved to their middle before
 the split. On pass 5's database it moved ``wire16739`` 63.5 um, to (287.6, 182.0) um
 (that run was stopped before its route).
+
+Check of the fix, 893c908
+-------------------------
+
+A new checkout of 893c908 ran ``make signoff`` on a copy of the first attempt's build
+folder, so that every stage up to the top's detailed route was the first attempt's and
+make took up the work at the ECO stage, whose script had changed. The lane stages and
+the simulations found nothing to do or ran again in seconds. This is not the clean run
+that sign-off asks for, but with the flow's stages repeating exactly at 8 threads, a
+clean run of this flow should give the same databases.
+
+The ECO stage needed three repairing passes, and the fourth found nothing to repair:
+
+=====  ==========================================================  ======================
+pass   repair on the extraction before it                          detailed route
+=====  ==========================================================  ======================
+1      -14.5 ps, hold -40.5 ps; 48 slew nets (11 column nets on    1,040 nets, 28.3 min;
+       straight guides), 20 buffers and 12 inverters sized, one    8,339, 297, 146, 11,
+       driver moved 64.6 um, 14 nets split; 513 cells new or       0 violations
+       resized
+2      +1.8 ps, +9.7 ps; 10 slew nets (``scan_en``'s five loads    82 nets, 24.5 min;
+       among them), 7 buffers sized, 4 nets split; 42 cells        1,925, 65, 22, 1, 1, 0
+3      -1.7 ps, +9.9 ps; 1 slew net (``scan_en`` at 343.1 ps),     21 nets, 25.8 min;
+       driver sized; 9 cells                                       472, 31, 21, 1, 1, 0
+4      +0.3 ps, +9.9 ps; nothing to repair                         none
+=====  ==========================================================  ======================
+
+The stage took 102 minutes. The threshold-voltage round swapped one cell
+(``_44201_``, AO21x1 to SLVT) and took setup from +0.3 to +5.5 ps, and the final stage
+reports setup +5.5 ps and hold +9.9 ps on its own extraction.
+
+Every step of ``scripts/signoff.sh`` passed (``signoff run: 12 passed, 0 failed,
+9576 s`` on this partly built folder):
+
+==============  =========  =======================================================
+step            time       result
+==============  =========  =======================================================
+lane-signoff    665 s      SIGNOFF PASS oleron_lane: 28 passed
+top-build       6,693 s    pass (ECO stage 102 min, then the threshold-voltage
+                           round, final stage, GDS and views)
+top-signoff     2,835 s    SIGNOFF PASS oleron_vpu: 30 passed; not applicable:
+                           frozen, antenna, faults, record
+flat-timing     303 s      pass: func setup +5.5 ps at SS, hold +2.7 ps at FF,
+                           +12.4 ps at TT, +17.6 ps at SS; shift hold +8.2 ps at
+                           FF; every loaded net annotated
+scan-top        138 s      pass, 16 chains of 2,376 to 2,378 flops
+figures         8 s        pass: top 4.7% SLVT (1,579 of 33,922), whole design
+                           6.8% (15,643 of 231,490)
+handoff         343 s      pass
+==============  =========  =======================================================
+
+Against the sixth build's sign-off, the top's figures are setup +5.5 ps (sixth +6.9),
+hold +9.9 ps (+7.4), 436.8 mW (437.1), wire length 590,418 um (626,100) and cell area
+4,748.2 um2 (4,771.1); the worst slew is 317.3 ps at ``u_lane6/cmd_ld_word[0]`` against
+its own 319.9 ps limit, and the IR drop 1.16% on VDD and 1.38% on VSS. The run wrote
+these figures to ``runs/signoff.csv``.
+
+Time of a clean run
+-------------------
+
+From the two runs above, a clean ``make signoff`` of 893c908 takes about 97 minutes for
+the lane, 92 for the top to its detailed route, 102 for the ECO stage, 15 for the
+threshold-voltage round, final stage, GDS and views, and 47 for the top's sign-off,
+about 6 hours in all. That misses the 5 hours aimed at, mostly because each ECO pass
+routes for 25 to 30 minutes however few nets it changes (the router's first two
+iterations cover the whole top, about 13 minutes each, even for 21 nets).
+
+A further change that splits every first miss whose loads spread wider than
+``TOP_ECO_SPLIT_SPAN``, even when its new driver meets the limit on the old wires, was
+tried on the same route in a scratch folder: its first pass split 30 nets instead of 14
+and routed 1,056 nets, after which 8 slew nets were left (10 in the check above). That
+saves no pass, so it was dropped, and its run was stopped there.
+
+What is open
+------------
+
+* No ``make signoff`` has yet run from empty folders to its end. The second attempt
+  should run 893c908 or a later commit with the same flow files.
+* The ECO stage still takes three repairing passes, not one.

@@ -28,8 +28,10 @@ and a line in the [table of top runs](runs/runs_top.csv). The RTL is frozen toge
 with both outlines (Oleron-VPU specification, section RTL freeze and outlines). How the
 top was closed is told in [Top closure](runs/top_closure.rst).
 
-The flow has changed since the sixth build, whose figures below were made with the flow
-at db6a515. The lane's views now table their input checks over the input slew and give
+The top's sign-off figures below come from the check of 893c908 in [Clean sign-off
+runs](runs/signoff_clean.rst): `make signoff` on a copy of the first clean attempt's
+build folder, from the top's ECO stage on, which passed every step. The rows that still
+name the sixth build were made with the flow at db6a515. The lane's views now table their input checks over the input slew and give
 each input pin a slew limit, both outlines are fixed settings, placement raises the
 lower row's logic into the strip, and the four ECO rounds became one ECO stage of
 incremental passes and the threshold-voltage round. That flow's seventh build ran in a
@@ -54,30 +56,31 @@ sign-off, so it is not signed off.
 | top ECO, sixth build, four rounds | no negative slack, no slew miss, no router violation | round 1: 17 slew drivers sized, 97 buffers, 173 hold buffers, whole top routed (0 violations), extracted -39.7 ps, -40.8 ps, 96 slew pins; round 2: 72 repeater drivers moved into the strip, 11 repeaters out (setup +1.0 ps), buffers driving 431 pins over 240 ps sized, 18 buffers, 43 hold buffers, whole top routed (0 violations), extracted +3.9 ps, +8.2 ps; round 3: 10 column nets on straight M7 guides, 8 drivers sized, 8 buffers, 226 hold buffers (input ports against a reference 26 ps earlier), 493 nets routed (0 violations), extracted +6.9 ps, +10.0 ps, 0 slew pins; round 4: 31 cells on the lanes' reset paths to SLVT; final +6.9 ps, +7.4 ps | met | [Top sixth build](runs/top_sixth_pass.rst), a7773ef |
 | top, seventh build (the flow of this landing, scratch folder) | no negative slack, no slew miss, no router violation | clock tree +21.2 ps, +6.8 ps (1,396 hold buffers); routed estimate -51.7 ps, -20.2 ps, 168 slew pins (sixth -118.2, -48.0, 285); detailed route 0 violations in 31.7 min, extracted -14.5 ps, -40.5 ps, 48 slew nets (sixth -76.0, -74.6); ECO pass 1: 1,036 nets routed again (0 violations), 8 slew nets left, +0.6 ps, +10.0 ps; pass 2: 95 nets, 2 slew nets left, -1.0 ps, +9.9 ps; pass 3: 28 nets, 1 slew net left, so the stage stopped by its own rule; a fourth pass by hand with the split by place of 275e607: 8 nets, no slew net, +3.3 ps, +10.0 ps; not taken to sign-off | not met | [Top seventh build](runs/top_seventh_pass.rst), 3cefc7e |
 | top routing and GDS | no marker beyond a stock block's | sixth build routed to GDS with no router violation; DRC deck and LVS pass | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
-| top verdict, whole `signoff run` | SIGNOFF PASS | sixth build after four ECO rounds: SIGNOFF PASS, 30 checks (in `make signoff` it failed only on the electrical row still pending, and passed with the row taken out); three ECO rounds gave SIGNOFF OPEN (electrical), the fifth build SIGNOFF FAIL | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
-| `make signoff`, every level and the project's checks | every step passes, from empty folders | first clean attempt at a246714: latency, rate, four-state, lane build (5,792 s), lane scan and the lane's SIGNOFF PASS passed; stopped in the top's ECO stage after its route had matched the seventh build's byte for byte, because the same stage on that route still repaired `scan_en` in a fifth pass, which fails the stage (fixed in 893c908) | open | [Clean sign-off runs](runs/signoff_clean.rst), a246714 |
-| top setup and hold, extracted, both modes | no negative slack | setup +6.9 ps (SS), hold +7.4 ps (FF), with the lane views | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
+| top verdict, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the ECO stage of 893c908 over the first clean attempt's route (three repairing passes); earlier the sixth build after four ECO rounds | met, not yet from empty folders | [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
+| `make signoff`, every level and the project's checks | every step passes, from empty folders | first clean attempt at a246714: latency, rate, four-state, lane build (5,792 s), lane scan and the lane's SIGNOFF PASS passed; stopped in the top's ECO stage after its route had matched the seventh build's byte for byte, because the same stage on that route still repaired `scan_en` in a fifth pass, which fails the stage. With the fix (893c908) `make signoff` on a copy of that folder, taking up the work at the ECO stage, passed all 12 steps; not yet run from empty folders (about 6 hours) | open | [Clean sign-off runs](runs/signoff_clean.rst), a246714 and 893c908 |
+| top setup and hold, extracted, both modes | no negative slack | setup +5.5 ps (SS), hold +9.9 ps, with the lane views (sixth build +6.9 and +7.4) | met | [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
 | top `rtl` check, routed netlist against the RTL | every register's next state and every output equal | 6 of 6 comparisons pass | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
-| top slew and capacitance | Liberty's limits, and 320 ps at every pin by the SDC | no pin over at any corner, worst 311.7 ps at SS on the flow's extraction (second ECO round: 28 pins, worst 607.5 ps; fifth build 151) | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
+| top slew and capacitance | Liberty's limits and each lane input's own limit | no pin over at any corner, worst 317.3 ps at SS at `u_lane6/cmd_ld_word[0]` (limit 319.9 ps) | met | [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
 | top port registers from the mean arrival | 62.5 ps | 51.8 ps at SS, 39.0 ps at FF, no port register over | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
-| flat timing, every mode and corner | no negative slack, every loaded net annotated | pass: func setup +6.9 ps at SS, hold +13.4 ps at SS, +3.4 ps at FF, +9.6 ps at TT; shift hold +8.2 ps at FF; every loaded net annotated (before the third and fourth ECO rounds: func setup -13.4 ps, hold -3.0 ps) | met | `make flat-timing` in `make signoff` on the sixth build, 819577b |
+| flat timing, every mode and corner | no negative slack, every loaded net annotated | pass: func setup +5.5 ps at SS, hold +17.6 ps at SS, +2.7 ps at FF, +12.4 ps at TT; shift hold +8.2 ps at FF; every loaded net annotated | met | `make flat-timing` in `make signoff`, [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
 | issue to operands at the pipe inputs | at most 4 cycles | 4 (model 4) | met | tests/latency, 4a041a0 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4), 2,557 chained reads | met | tests/latency, 4a041a0 |
 | sustained chained workload | at least 95% | 98.0 at LSB_DEPTH 24; 98.2 at 8 | met | bench workload and tests/rate, 4a041a0 |
 | cells per lane | planned 28,000 | 19,244 synthesized, 24,696 in the final lane | planned size corrected | [Lane sign-off](runs/lane_signoff.rst), third pass, d399d31 |
 | lane utilization | 54% at the floorplan | 53.9% | met | [Lane floorplan](runs/lane_floorplan.rst) |
 | top outline | about 2:1, channels at most 12 um | 524 x 250 um, 2.10:1, 11.7 and 11.9 um | met | [Top floorplan](runs/top_floorplan.rst) |
-| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 4.8% (1,632 of 34,039), whole design 6.8% (15,696 of 231,607), final databases | met | `make figures` in `make signoff` on the sixth build, 819577b |
-| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` in `make signoff` on the sixth build, 819577b |
+| SLVT share | at most 32% of cells | lane 7.1% (1,758 of 24,696), top 4.7% (1,579 of 33,922), whole design 6.8% (15,643 of 231,490), final databases | met | `make figures` in `make signoff`, [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
+| top scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, each through one lane chain, pass | met | `make scan-top` in `make signoff`, [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
 | testbench, both levels | every run passes | 10 of 10 runs pass | met | `signoff --only bench`, 1810926 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | `signoff --only coverage`, 1810926 |
 | mutants | 85% of 30 and 70% of 20 | lane 96.7% and 80% (1810926); top 96.7% and 90% (29 of 30, 18 of 20; survivors 14, 93 and 112) | met, survivors listed | [Mutants at both levels](runs/function_mutants.rst); the top's whole run, [Top third pass](runs/top_third_pass.rst), 19268bc |
-| top static IR drop | 2.0% per rail | 1.16% VDD, 1.38% VSS (0.437 W) | met | [Top sixth build](runs/top_sixth_pass.rst), 819577b |
+| top static IR drop | 2.0% per rail | 1.16% VDD, 1.38% VSS (0.437 W) | met | [Clean sign-off runs](runs/signoff_clean.rst), 893c908 |
 
 ## Sign-off status
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed off. Both levels
-give it on the sixth build, and every script of the project passes. The design counts
+give it with the flow of 893c908, and every script of the project passes, on a build
+whose stages up to the top's detailed route came from the first clean attempt. The design counts
 as signed off once one `make signoff` from a clean checkout gives that at every level.
 `make signoff` has not yet run from empty folders to its end, so the present verdicts
 rest on a build made stage by stage.
@@ -97,8 +100,9 @@ Open:
 
 - `make signoff` from empty folders has not run to its end. Its first clean attempt
   (a246714) passed every lane step and would have failed in the top's ECO stage on
-  `scan_en`, whose repeater the stage now moves before a split (893c908)
-  ([Clean sign-off runs](runs/signoff_clean.rst)). The sixth build's third ECO round
+  `scan_en`, whose repeater the stage now moves before a split (893c908); that flow
+  passed every step from the ECO stage on, and a clean run of it takes about 6 hours,
+  over the 5 aimed at ([Clean sign-off runs](runs/signoff_clean.rst)). The sixth build's third ECO round
   ran in a copy of the build folder ([Top closure](runs/top_closure.rst), section How
   the sign-off was run).
 - The flow of this landing has not given a signed-off top yet: the ECO stage of its
