@@ -312,6 +312,24 @@ def workload_case():
     return case
 
 
+# The INT to FMA pair on fixed registers, at the workload's length and stalls. It has
+# no rate limit of its own, because the specification's limit is for the workload.
+def pair_case():
+    case = Case("pair", 43)
+    segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
+    load_all(segment, (4, 9, 10))
+
+    segment = case.segment(0, Profile(5, 5, 0, 100), mode=1, flags=FLAG_RATE)
+    for _ in range(48):
+        segment.op("vadd", 2, 4, 9)
+        segment.op("vfmadd", 21, 2, 10, 10)
+
+    segment = case.segment(0, QUIET, mode=1)
+    segment.vst(2)
+    segment.vst(21)
+    return case
+
+
 def review_case():
     case = Case("review", 7)
     segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
@@ -804,6 +822,7 @@ def main():
         reset_case(),
         reset_sweep_case(),
         reset_random_case(),
+        pair_case(),
     ]
     os.makedirs(arguments.out, exist_ok=True)
     for case in cases:
