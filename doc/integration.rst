@@ -367,10 +367,12 @@ The points below are not fixed in this release.
 * More than four chained reads released at one bank in one window would exceed the
   four-cycle chaining latency. This is a listed limit of the design (Oleron-VPU
   specification, Chaining latency), and the testbench keeps to four.
-* The sustained rate has been measured only on the specified workload, which gives
-  97.99% of one instruction per 32 cycles (``sh tests/rate/run.sh`` at 9ca57ea).
-  Register choices that make several streams meet at one bank phase may sustain less,
-  and no recorded run covers such a chain.
+* The sustained rate of 97.99% (``sh tests/rate/run.sh``) holds for the specified
+  workload, not for every register choice. The chain ``vadd v2 = v4 + v9; vfmadd v21 =
+  v2 * v10 + v10`` sustains 94.12% (``sh tests/rate/pair.sh``), because the next
+  ``vadd``'s first read meets the older ``vfmadd``'s two reads of one word in the same
+  bank at every pair and the pair takes 34 cycles. Ten register variants ran at 94.12,
+  96.97 or 100% (Run records, INT to FMA pair rate).
 * The lane's timing view tables its input checks over the input slew alone, not over
   the clock pin's slew, so a change of the top's clock tree must be checked with flat
   timing too. The smallest flat margin is the
