@@ -8,8 +8,10 @@ facing the load and store pins. It has one functional clock, ``clk`` at 800 MHz,
 the load and store streams run on that clock, so no link crosses a clock boundary. The
 block routes signals on M1 to M7 and uses M8 and M9 for power only.
 
-The figures below come from the signed-off sixth build. Each table or paragraph names
-the run that gave its figures and the commit at which that run was recorded.
+The figures below come from the clean run of 99c93a7, the build that the hand-off holds:
+one ``make signoff`` of that commit in a new checkout with empty build folders. Each
+table or paragraph names the step of that run, or the read-only session on its
+databases, that gave its figures.
 
 Ports and budgets
 -----------------
@@ -53,11 +55,11 @@ slew at every pin               the cells' 320 ps, and the lane      the cells' 
                                 view's limit at lane input pins      view's limit at lane input pins
 ==============================  ===================================  ===================================
 
-In the top's sign-off run (``signoff run signoff/oleron_vpu.toml`` on the sixth build,
-recorded at db6a515) the 899 port registers stand within 51.8 ps of their mean clock
-arrival at SS, 43.6 ps at TT and 39.0 ps at FF, against 62.5 ps. The five flow-control
-outputs ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are
-a register ANDed with the synchronized reset, so that they fall as soon as the block
+In the top's sign-off run in the clean run (``signoff run signoff/oleron_vpu.toml``)
+the 899 port registers stand within 42.7 ps of their mean clock arrival at SS, 38.1 ps
+at TT and 35.0 ps at FF, against 62.5 ps. The five flow-control outputs
+``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are a
+register ANDed with the synchronized reset, so that they fall as soon as the block
 enters reset.
 
 The load/store unit's side of the links
@@ -100,8 +102,8 @@ where its wires drop into the row channel.
 Within a slot the ``ld_data`` bits come first, in ascending order from west to east,
 followed by the ``st_data`` bits in ascending order. The pin placement script reads
 the order from ``flow/top/pins.tsv``, which holds every pin with its edge, group and
-place in the order. The positions below were read from the final database of the
-sixth build in an OpenROAD session at 9ca57ea.
+place in the order. The positions below were read from the top's final database of the
+clean run of 99c93a7 in a read-only OpenROAD session.
 
 ====  ===================================================================  ================  ============
  no.  pins, west to east                                                   x (µm)            lane below
@@ -143,19 +145,20 @@ views, the top's sign-off SPEF of each corner and ``flow/top/oleron_vpu.func.sdc
 derates set back to 1, reading ``arrival_max_rise`` at the clock pins of
 ``all_registers -edge_triggered``. The lane's figures come from the same kind of session on
 ``build/flow/lane/final.odb`` with the lane's sign-off SPEF and
-``flow/lane/oleron_lane.func.sdc``, from the lane's ``clk`` pin. Both sessions ran at
-9ca57ea on the sixth build's databases.
+``flow/lane/oleron_lane.func.sdc``, from the lane's ``clk`` pin. Both sessions ran on
+the databases of the clean run of 99c93a7, through ``make top-tcl`` and ``make lane-tcl``
+with the session's script as ``SCRIPT``.
 
 ===================================  ===============  ===============  ===============
 arrival                              SS               TT               FF
 ===================================  ===============  ===============  ===============
-top registers, mean                  817.9 ps         616.7 ps         503.6 ps
-top registers, range                 790.6 to 898.9   595.1 to 690.3   484.7 to 571.7
-lane clock pins, mean                530.0 ps         402.1 ps         329.3 ps
-lane clock pins, range               524.3 to 538.7   396.2 to 408.1   323.1 to 335.0
+top registers, mean                  799.1 ps         600.5 ps         489.0 ps
+top registers, range                 752.7 to 842.7   565.5 to 639.3   460.2 to 524.6
+lane clock pins, mean                510.9 ps         385.4 ps         314.2 ps
+lane clock pins, range               500.9 to 522.5   378.3 to 394.0   308.9 to 320.8
 lane pin to lane registers, mean     282.7 ps         208.2 ps         166.2 ps
 lane pin to lane registers, range    247.8 to 338.9   182.3 to 256.0   144.9 to 209.6
-lead over the lane clock pins, mean  287.9 ps         214.7 ps         174.4 ps
+lead over the lane clock pins, mean  288.2 ps         215.1 ps         174.8 ps
 ===================================  ===============  ===============  ===============
 
 The top has 4,409 register clock pins and eight lane clock pins. In the lane the 4,203
@@ -163,14 +166,14 @@ flops and the read clocks of the eight macros make 4,211 clock pins. A range run
 the earliest to the latest pin, and the lead is the top's register mean less the lane
 clock pins' mean.
 
-Adding the two levels, a lane's registers are clocked 812.7 ps after ``clk`` at SS on
-the mean, 610.3 ps at TT and 495.5 ps at FF, close to the top's own. The clock tree
+Adding the two levels, a lane's registers are clocked 793.6 ps after ``clk`` at SS on
+the mean, 593.6 ps at TT and 480.4 ps at FF, close to the top's own. The clock tree
 stage sets the lead on early arrivals at FF against a target of 150 ps, and on the
-final database that measure gives 169.6 ps. The port budgets count from the mean over
-the port registers alone, which the top's sign-off run (db6a515) gives as 807.3 ps at
-SS, 609.4 ps at TT and 498.0 ps at FF. Clock slew at the register pins is at most
-32.9 ps at TT in the top and 26.7 ps in the lane, against 60 ps (top's sign-off,
-db6a515, and the lane's, in ``make signoff`` at 819577b).
+final database the same session gives 170.2 ps at FF. The port budgets count from the
+mean over the port registers alone, which the top's sign-off run in the clean run
+gives as 788.7 ps at SS, 593.3 ps at TT and 483.5 ps at FF. Clock slew at the register pins is at most 35.5 ps
+at TT in the top (the session above) and 26.7 ps in the lane (lane's sign-off run in
+the clean run of 99c93a7), against 60 ps.
 
 Reset
 -----
@@ -212,8 +215,9 @@ beat to the first store. The specification defines no reset of the LSU alone, an
 ``st_ready`` must not fall except in a reset of the LSU, so ``rst_n`` must be held low
 whenever the LSU is reset.
 
-In the top's sign-off run (db6a515) the recovery check from ``rst_n`` to the
-synchronizer's second stage leaves 886.3 ps at SS.
+The recovery check from ``rst_n`` to the synchronizer's second stage leaves 915.7 ps
+at SS (top's sign-off run, ``signoff run signoff/oleron_vpu.toml`` in the clean run of
+99c93a7).
 
 Scan
 ----
@@ -224,9 +228,9 @@ lane, then through chain ``k mod 2`` of lane ``k div 2``, and back out. A lockup
 (``scan_lockup0`` to ``scan_lockup15``, a ``DLL`` cell open while the clock is low)
 stands at each lane's ``scan_in`` pin and is clocked from the top's register tree, so it
 holds the top's last bit for half a cycle before the lane's first flop takes it. The
-chains below were traced from the final netlists by ``make scan-top`` in
-``make signoff`` at 819577b, which shifted a pattern through every chain and got it back
-after exactly the traced length.
+chains below were traced from the final netlists by ``make scan-top`` in the clean run
+of 99c93a7, which shifted a pattern through every chain and got it back after exactly
+the traced length.
 
 ===================  ==================  ======  =======  ===========
 chains               lane chain          flops   lockup   at
@@ -292,17 +296,16 @@ level        power     current  VDD drop          VSS drop          limit  large
                        rail                                                current
 ===========  ========  =======  ================  ================  =====  =============
 lane         52.9 mW   75.6 mA  0.34% (2.35 mV)   0.29% (2.03 mV)   0.5%   0.51 mA
-top          437.1 mW  624 mA   1.16% (8.13 mV)   1.38% (9.68 mV)   2.0%   6.31 mA VDD,
+top          436.8 mW  624 mA   1.16% (8.13 mV)   1.38% (9.68 mV)   2.0%   6.31 mA VDD,
                                                                            5.41 mA VSS
 both levels                     1.50% (10.48 mV)  1.67% (11.71 mV)  2.5%
 ===========  ========  =======  ================  ================  =====  =============
 
-The lane's figures come from its sign-off run in ``make signoff`` at 819577b, and the
-top's from the top's sign-off run recorded at db6a515. The top's power includes its
-eight lanes, and the last row adds the drops of the two levels. The lane's worst drop is
+Both rows come from the sign-off runs in the clean run of 99c93a7. The top's power includes its eight lanes, and the
+last row adds the drops of the two levels. The lane's worst drop is
 at the pins of ``u_bank0.u_macro`` and the top's in the macro band of lane 6 in the
 lower row (327.9, 41.9 µm). The top counts each lane with the 52.9 mW of the lane's own
-run, so its own logic draws 13.9 mW. In millivolts the specification's shares are 3.2 mV
+run, so its own logic draws 13.6 mW. In millivolts the specification's shares are 3.2 mV
 for the lane and 12.6 mV for the top at 0.63 V, and the figures above are within them
 too.
 
@@ -322,11 +325,10 @@ for example, needs 260.8 ps of setup at a 5 ps slew and 324.6 ps at 320 ps. Each
 pin also carries a ``max_transition``: the cells' 320 ps less what the lane's own wire
 adds at that slew (``clk`` 304.1 ps, the data pins 305.2 to 319.9 ps at SS). The clock
 pin's own slew is not an index of the tables, so the top must keep it near the
-values that its clock tree gives today (33 ps at TT at most). Flat timing (``make
-flat-timing``, the top with every lane's own netlist and parasitics) stays the
-cross-check. On the sixth build, whose views held each input to one value taken at an
-ideal slew, it passed in both modes at every corner, with functional setup +6.9 ps at
-SS and hold +3.4 ps at FF (``make flat-timing`` in ``make signoff`` at 819577b).
+values that its clock tree gives in the clean run of 99c93a7 (35.5 ps at TT at most).
+Flat timing (``make flat-timing``, the top with every lane's own netlist and
+parasitics) stays the cross-check. In the clean run of 99c93a7 it passed in both modes at every corner, with
+functional setup +5.5 ps at SS and hold +2.7 ps at FF (``make flat-timing``).
 
 What rests on the register-file model
 -------------------------------------
@@ -342,11 +344,12 @@ E2 to E3 read cycle    about 500 ps of the 1,250 ps cycle for the macro read and
                        bank select, with a read of 218 ps typical and 240 ps derated
                        (Oleron-VPU specification, Pipeline and issue latency)
 lane setup at SS       +142.8 ps on the worst path, which ends at
-                       ``u_bank0.u_macro/wdata_in[51]`` (lane's sign-off run in ``make
-                       signoff``, 819577b)
-top timing             setup +6.9 ps at SS and hold +7.4 ps at FF through the lane's
-                       views, which hold the macros' arcs (top's sign-off run, db6a515)
-power                  lane 52.9 mW, top 437.1 mW (the Power table)
+                       ``u_bank0.u_macro/wdata_in[51]`` (lane's sign-off run, clean
+                       run of 99c93a7)
+top timing             setup +5.5 ps at SS and hold +9.9 ps at FF through the lane's
+                       views, which hold the macros' arcs (top's sign-off run, clean
+                       run of 99c93a7)
+power                  lane 52.9 mW, top 436.8 mW (the Power table)
 static drop            every figure of the Power table
 =====================  ===================================================================
 
@@ -375,11 +378,12 @@ The points below are not fixed in this release.
   96.97 or 100% (Run records, INT to FMA pair rate).
 * The lane's timing view tables its input checks over the input slew alone, not over
   the clock pin's slew, so a change of the top's clock tree must be checked with flat
-  timing too. The smallest flat margin is the
-  hold at FF from lane 1's store data into the top's ``st_data`` registers, +3.4 ps
-  (``make flat-timing`` in ``make signoff`` at 819577b).
-* The sign-off rests on a build made stage by stage. ``make signoff`` from empty
-  folders has not yet run to its end.
+  timing too. The smallest flat margin is the hold at FF from lane 4's store data
+  register into the top's ``st_data[151]`` register, +2.7 ps (``make flat-timing`` in
+  the clean run of 99c93a7).
+* The top's ECO stage needs three repairing passes, each with 33 to 35 minutes of
+  detailed route in the clean run, so a rebuild from empty folders takes about 6.5
+  hours (Clean sign-off runs).
 
 Hand-off views
 --------------
@@ -401,11 +405,12 @@ top-views`` must have run first (``make signoff`` runs it last).
   SPEF at that corner, after the mode SDC. It is plain SDC, and counts every port
   budget from the clock pin of the register nearest the mean clock arrival at that
   corner (``-reference_pin``), so the SDC of the corner being timed must be used. Read
-  back in fresh sessions, the twelve SDCs give the same worst setup and hold slack as
-  the mode SDCs, within 0.01 ps. In the lane's shift mode the reference register
-  differs from the one that the sign-off run picks, because that run finds a clock
-  arrival at 557 of the 4,203 registers only, with ``scan_en`` held at 1; the shift
-  budgets are 2,000 ps, so this moves no check near its limit.
+  back in fresh sessions, the twelve SDCs of the clean run of 99c93a7 give the same
+  worst setup and hold slack as the mode SDCs in its ``make handoff``, within 0.01 ps.
+  In the lane's shift mode the reference register differs from the one that the
+  sign-off run picks, because with ``scan_en`` held at 1 the hand-off session's mean
+  counts 557 of the 4,203 registers only, where the sign-off run counts them all. The
+  shift budgets are 2,000 ps, so this moves no check near its limit.
 * The set-up script that removes the withdrawn ``fakeregfile_128x64`` from the kit and
   writes the register file's fast-corner library (``fakeregfile_64x64_fast``, which the
   lane's fast SDC names), and the top's pin order (``pins.tsv``).

@@ -22,3 +22,5 @@ lane_signoff_bank_straps,3db42d2,sign-off (FAIL: slew 26 pins; rest passes),138.
 lane_global_route_slew_last,7d5afdf,global route (last slew repair after the hold buffers),127.3,0.0,8.3,9,,5904.7
 lane_final_vt_swap_eco,d399d31,final (ECO: 9 Vt swaps for hold; nothing routed again),142.8,0.0,8.2,0,0,5904.7
 lane_signoff_vt_swap_eco,d399d31,sign-off (SIGNOFF PASS),142.8,0.0,7.6,0,0,5904.7
+lane_final clean run,99c93a7,final (make signoff from empty folders; views equal to the first clean attempt's),142.8,0.0,8.2,,0,5904.7
+lane_signoff clean run,99c93a7,sign-off (SIGNOFF PASS; --release SIGNOFF PASS),142.8,0.0,7.6,,0,5904.7

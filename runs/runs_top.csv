@@ -66,3 +66,11 @@ top_eco_1 check of 893c908,893c908,eco pass 1 on the first clean attempt's route
 top_eco_2 check of 893c908,893c908,eco pass 2 (extracted; 82 nets routed again; 1 slew net left),-1.7,-7.3,9.9,,0,
 top_eco_3 check of 893c908,893c908,eco pass 3 (extracted; 21 nets routed again; no slew net; pass 4 found nothing to repair),0.3,0.0,9.9,,0,
 top_final check of 893c908,893c908,final (after the threshold-voltage round; signoff PASS),5.5,0.0,9.9,,0,
+top_cts clean run,99c93a7,cts (make signoff from empty folders; placement estimate; equal to the first clean attempt's),21.2,0.0,6.8,,,
+top_gr clean run,99c93a7,global route (CUGR; routed estimate; no repair),-51.7,-11247.5,-20.2,257,,
+top_route clean run,99c93a7,detailed route (extracted; route.odb equal to the first clean attempt's),-14.5,-270.6,-40.5,,0,
+top_eco_1 clean run,99c93a7,eco pass 1 (extracted; 1040 nets routed again in 35.3 min; 10 slew nets left),1.8,0.0,9.7,,0,
+top_eco_2 clean run,99c93a7,eco pass 2 (extracted; 82 nets routed again in 33.5 min; 1 slew net left),-1.7,-7.3,9.9,,0,
+top_eco_3 clean run,99c93a7,eco pass 3 (extracted; 21 nets routed again in 33.2 min; no slew net; pass 4 found nothing to repair),0.3,0.0,9.9,,0,
+top_final clean run,99c93a7,final (after the threshold-voltage round; final.odb equal to the check of 893c908),5.5,0.0,9.9,,0,
+top_signoff clean run,99c93a7,sign-off in make signoff (SIGNOFF PASS; 12 of 12 steps in 25023 s),5.5,0.0,9.9,,0,

@@ -149,9 +149,121 @@ tried on the same route in a scratch folder: its first pass split 30 nets instea
 and routed 1,056 nets, after which 8 slew nets were left (10 in the check above). That
 saves no pass, so it was dropped, and its run was stopped there.
 
+Second attempt, 99c93a7
+-----------------------
+
+A new clone of 99c93a7, whose flow files are those of 893c908, got an empty build
+folder of its own, and ``make signoff`` started at 23:29:42 on 26 December and ended at
+06:26:45 on 27 December, after 25,023 s (6 h 57 min). It ran at 8 flow threads
+throughout. Every step passed::
+
+  pass  latency (43 s)
+  pass  four-state (55 s)
+  pass  rate (74 s)
+  pass  lane-build (6546 s)
+  pass  scan-lane (27 s)
+  pass  lane-signoff (726 s)
+  pass  top-build (14262 s)
+  pass  flat-timing (475 s)
+  pass  scan-top (197 s)
+  pass  figures (13 s)
+  pass  handoff (467 s)
+  pass  top-signoff (4215 s)
+  signoff run: 12 passed, 0 failed, 25023 s
+
+==============  =========  =======================================================
+step            time       result
+==============  =========  =======================================================
+latency         43 s       pass: issue to operands 4, write to dependent read 3
+four-state      55 s       pass
+rate            74 s       pass: 98.20% at ``LSB_DEPTH`` 8, 97.99% at 24
+lane-build      6,546 s    pass: synthesis 1 min, floorplan to the tree 5 min,
+                           global route 41.5 min, detailed route 56.5 min, then
+                           ECO, final stage, GDS and views 4.7 min
+scan-lane       27 s       pass, chains of 2,101 and 2,102 flops
+lane-signoff    726 s      SIGNOFF PASS oleron_lane: 28 passed
+top-build       14,262 s   pass: synthesis 1 min, floorplan and grid 4.6 min,
+                           placement 5.6 min, clock tree 42 min, global route
+                           4.7 min, detailed route 33.8 min, ECO stage 132 min,
+                           then 12.5 min to the views
+flat-timing     475 s      pass: func setup +5.5 ps at SS, hold +2.7 ps at FF,
+                           +12.4 ps at TT, +17.6 ps at SS; shift hold +8.2 ps at
+                           FF; every loaded net annotated
+scan-top        197 s      pass, 16 chains of 2,376 to 2,378 flops
+figures         13 s       pass: lane 7.1% SLVT (1,758 of 24,696), top 4.7%
+                           (1,579 of 33,922), whole design 6.8% (15,643 of
+                           231,490)
+handoff         467 s      pass
+top-signoff     4,215 s    SIGNOFF PASS oleron_vpu: 30 passed
+==============  =========  =======================================================
+
+The verdict lines::
+
+  SIGNOFF PASS oleron_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS oleron_vpu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The run repeated the check of 893c908 stage for stage. The lane's three views and the
+top's ``route.odb`` came out byte for byte equal to the first attempt's (MD5
+90d86262... for the route), and the top's ``final.odb`` equal to the check's
+(881de121...). The ECO stage repaired 48, 10 and 1 slew nets in its three passes and
+routed 1,040, 82 and 21 nets again, and its fourth pass found nothing to repair, as in
+the check. Every item of both sign-off reports reads as in the check, and ``--record``
+left ``runs/signoff.csv`` unchanged. The floorplan checks (``tests/floorplan``) passed
+on both placed databases of the run, and ``make top-picture`` drew the README's
+picture again byte for byte.
+
+The run took an hour longer than the 6 hours estimated. The ECO stage's three detailed
+routes took 35.3, 33.5 and 33.2 minutes (25 to 28 in the check), and the top's sign-off
+4,215 s (2,835 s), because a second sign-off run of the top (the release run below) and
+some read-only timing sessions ran beside it from 05:17 on. The lane's ``--release``
+run ran beside the top's clock tree stage.
+
+Release runs
+~~~~~~~~~~~~
+
+The release runs read the clean run's build. The lane's ran in the clean checkout once
+its sign-off step had passed, and the top's in a second clone of 99c93a7 whose build
+folder linked to the clean run's lane and top folders and to the lane's sign-off
+report, so that it could run beside the top's sign-off step::
+
+  signoff run signoff/oleron_lane.toml --release -j 4
+  SIGNOFF PASS oleron_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/oleron_vpu.toml --release -j 6 -D top_dir=build/flowtop/top
+  (not ended at this commit)
+
+In the lane's, ``record`` passed, so every main figure lies within 2% of
+``runs/signoff.csv``. A first start of the top's release run, without the link to the
+lane's sign-off report, noted that the lanes' power was only what their Liberty views
+state, so its power and drop would not have been the sign-off's; it was stopped after
+25 minutes and started again with the link.
+
+Against the sixth build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's figures equal the sixth build's. The top's:
+
+===========================================  ==================  ===================
+figure                                       sixth build         clean run, 99c93a7
+===========================================  ==================  ===================
+setup, SS                                    +6.9 ps             +5.5 ps
+hold, FF                                     +7.4 ps             +9.9 ps
+port registers from the mean arrival, SS     51.8 ps             42.7 ps
+clock-pin slew, TT                           32.9 ps             35.5 ps
+worst slew against its limit                 no pin over         317.3 of 319.9 ps
+IR drop, VDD and VSS                         1.16%, 1.38%        1.16%, 1.38%
+power                                        437.1 mW            436.8 mW
+wire length                                  626,100 um          590,418 um
+cell area                                    4,771.1 um2         4,748.2 um2
+top's own cells, SLVT                        34,039, 4.8%        33,922, 4.7%
+flat func setup SS, hold FF                  +6.9 ps, +3.4 ps    +5.5 ps, +2.7 ps
+flat shift hold FF                           +8.2 ps             +8.2 ps
+ECO                                          four rounds, one    one stage of three
+                                             in a copied folder  passes, in the run
+===========================================  ==================  ===================
+
 What is open
 ------------
 
-* No ``make signoff`` has yet run from empty folders to its end. The second attempt
-  should run 893c908 or a later commit with the same flow files.
-* The ECO stage still takes three repairing passes, not one.
+* The ECO stage still takes three repairing passes, not one, and each pass routes for
+  over 25 minutes however few nets it changes, so ``make signoff`` takes about 6 to 7
+  hours, over the 5 aimed at.

@@ -224,10 +224,191 @@ from the lane DEF, because their GDS is empty. The script prints what it drew::
 What is open
 ------------
 
-- ``make signoff`` from empty folders to its end.
+- The ECO stage of the flow that gave the clean run (Clean sign-off runs, second
+  attempt) still needs three repairing passes, each with 25 to 30 minutes of detailed
+  route, so ``make signoff`` takes over the 5 hours aimed at.
 - The cause inside the global router of the repeater nets that run down the column
-  channels (about 80 of 1,640).
-- Repeaters inserted before timing-driven global placement, so that the second round's
-  driver moves are not needed.
+  channels (183 of 1,632 in the seventh build, most under an M7 strap).
 - An ECO round that could release a kept repeater net that misses, so that a buffer
   can be added where the router takes it down a channel.
+
+Results table before the clean run
+----------------------------------
+
+Until the second attempt at a clean run (Clean sign-off runs), the README kept the table
+below, each row naming the build and commit that gave its figure. It is kept here as it
+stood at 99c93a7, with each link reduced to its record's title.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - status
+     - run, commit
+   * - lane verdict, whole ``signoff run``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks; 28 with ``signoff`` 1.6d on the lane rebuilt at 19268bc and again rebuilt from empty folders at 27d2a0e, every figure equal; again in ``make signoff`` at dc61bcc, 0830a30 and 819577b (27 pass, ``rebuilt`` not applicable), figures equal
+     - met
+     - Lane sign-off, third pass, d399d31; Top fourth build; Top fifth build; Top sixth build
+   * - lane setup at SS, extracted, both modes
+     - 1.25 ns
+     - WNS +142.8 ps
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane hold at FF, TT and SS
+     - no negative slack
+     - +7.6 ps (8 ps kept for flat timing)
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane slew, capacitance, fanout
+     - Liberty's limits
+     - no pin over
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane clock-pin slew at TT
+     - 60 ps
+     - 26.7 ps
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane port registers from the mean arrival
+     - 62.5 ps
+     - 33.6 ps
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane routing, DRC, LVS
+     - no marker, no error beyond a stock block's
+     - 0 markers, 0 DRC (21,189 stock), LVS clean
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane static IR drop
+     - 0.5% per rail
+     - 0.34% VDD, 0.29% VSS, 52.9 mW
+     - met
+     - Lane sign-off, third pass, d399d31
+   * - lane scan shift, both chains
+     - pattern back after the traced length
+     - 2,101 and 2,102 flops, pass
+     - met
+     - tests/scan on the final netlist, d399d31
+   * - top clock tree, sixth build
+     - lane clock pins led by 150 ps at FF, no negative slack
+     - lead 162.0 ps at FF; setup +14.7 ps, hold +6.7 ps on the placement estimate (649 hold buffers), 1,640 lower-row lane repeaters placed
+     - interim
+     - Top sixth build, 9fcddef
+   * - top global and detailed route, sixth build
+     - no overflow, no router violation
+     - CUGR overflow 198 by its own count (fifth build 347); routed estimate setup -118.2 ps, hold -48.0 ps, 285 slew pins, 13 of them lower-row lane pins (fifth build 501 and 236); 80 of 1,640 repeater nets with over 50 um of M3 guides (fifth build 299 of 1,656); detailed route 0 violations in 31 minutes; extracted setup -76.0 ps, hold -74.6 ps
+     - interim
+     - Top sixth build, 9fcddef
+   * - top ECO, sixth build, four rounds
+     - no negative slack, no slew miss, no router violation
+     - round 1: 17 slew drivers sized, 97 buffers, 173 hold buffers, whole top routed (0 violations), extracted -39.7 ps, -40.8 ps, 96 slew pins; round 2: 72 repeater drivers moved into the strip, 11 repeaters out (setup +1.0 ps), buffers driving 431 pins over 240 ps sized, 18 buffers, 43 hold buffers, whole top routed (0 violations), extracted +3.9 ps, +8.2 ps; round 3: 10 column nets on straight M7 guides, 8 drivers sized, 8 buffers, 226 hold buffers (input ports against a reference 26 ps earlier), 493 nets routed (0 violations), extracted +6.9 ps, +10.0 ps, 0 slew pins; round 4: 31 cells on the lanes' reset paths to SLVT; final +6.9 ps, +7.4 ps
+     - met
+     - Top sixth build, a7773ef
+   * - top, seventh build (the flow of this landing, scratch folder)
+     - no negative slack, no slew miss, no router violation
+     - clock tree +21.2 ps, +6.8 ps (1,396 hold buffers); routed estimate -51.7 ps, -20.2 ps, 168 slew pins (sixth -118.2, -48.0, 285); detailed route 0 violations in 31.7 min, extracted -14.5 ps, -40.5 ps, 48 slew nets (sixth -76.0, -74.6); ECO pass 1: 1,036 nets routed again (0 violations), 8 slew nets left, +0.6 ps, +10.0 ps; pass 2: 95 nets, 2 slew nets left, -1.0 ps, +9.9 ps; pass 3: 28 nets, 1 slew net left, so the stage stopped by its own rule; a fourth pass by hand with the split by place of 275e607: 8 nets, no slew net, +3.3 ps, +10.0 ps; not taken to sign-off
+     - not met
+     - Top seventh build, 3cefc7e
+   * - top routing and GDS
+     - no marker beyond a stock block's
+     - sixth build routed to GDS with no router violation; DRC deck and LVS pass
+     - met
+     - Top sixth build, 819577b
+   * - top verdict, whole ``signoff run``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, on the ECO stage of 893c908 over the first clean attempt's route (three repairing passes); earlier the sixth build after four ECO rounds
+     - met, not yet from empty folders
+     - Clean sign-off runs, 893c908
+   * - ``make signoff``, every level and the project's checks
+     - every step passes, from empty folders
+     - first clean attempt at a246714: latency, rate, four-state, lane build (5,792 s), lane scan and the lane's SIGNOFF PASS passed; stopped in the top's ECO stage after its route had matched the seventh build's byte for byte, because the same stage on that route still repaired ``scan_en`` in a fifth pass, which fails the stage. With the fix (893c908) ``make signoff`` on a copy of that folder, taking up the work at the ECO stage, passed all 12 steps; not yet run from empty folders (about 6 hours)
+     - open
+     - Clean sign-off runs, a246714 and 893c908
+   * - top setup and hold, extracted, both modes
+     - no negative slack
+     - setup +5.5 ps (SS), hold +9.9 ps, with the lane views (sixth build +6.9 and +7.4)
+     - met
+     - Clean sign-off runs, 893c908
+   * - top ``rtl`` check, routed netlist against the RTL
+     - every register's next state and every output equal
+     - 6 of 6 comparisons pass
+     - met
+     - Top sixth build, 819577b
+   * - top slew and capacitance
+     - Liberty's limits and each lane input's own limit
+     - no pin over at any corner, worst 317.3 ps at SS at ``u_lane6/cmd_ld_word[0]`` (limit 319.9 ps)
+     - met
+     - Clean sign-off runs, 893c908
+   * - top port registers from the mean arrival
+     - 62.5 ps
+     - 51.8 ps at SS, 39.0 ps at FF, no port register over
+     - met
+     - Top sixth build, 819577b
+   * - flat timing, every mode and corner
+     - no negative slack, every loaded net annotated
+     - pass: func setup +5.5 ps at SS, hold +17.6 ps at SS, +2.7 ps at FF, +12.4 ps at TT; shift hold +8.2 ps at FF; every loaded net annotated
+     - met
+     - ``make flat-timing`` in ``make signoff``, Clean sign-off runs, 893c908
+   * - issue to operands at the pipe inputs
+     - at most 4 cycles
+     - 4 (model 4)
+     - met
+     - tests/latency, 4a041a0
+   * - producer write to dependent read
+     - at most 4 cycles
+     - 3 (model 4), 2,557 chained reads
+     - met
+     - tests/latency, 4a041a0
+   * - sustained chained workload
+     - at least 95%
+     - 98.0 at LSB_DEPTH 24; 98.2 at 8
+     - met
+     - bench workload and tests/rate, 4a041a0
+   * - cells per lane
+     - planned 28,000
+     - 19,244 synthesized, 24,696 in the final lane
+     - planned size corrected
+     - Lane sign-off, third pass, d399d31
+   * - lane utilization
+     - 54% at the floorplan
+     - 53.9%
+     - met
+     - Lane floorplan
+   * - top outline
+     - about 2:1, channels at most 12 um
+     - 524 x 250 um, 2.10:1, 11.7 and 11.9 um
+     - met
+     - Top floorplan
+   * - SLVT share
+     - at most 32% of cells
+     - lane 7.1% (1,758 of 24,696), top 4.7% (1,579 of 33,922), whole design 6.8% (15,643 of 231,490), final databases
+     - met
+     - ``make figures`` in ``make signoff``, Clean sign-off runs, 893c908
+   * - top scan shift, 16 chains
+     - pattern back after the traced length
+     - 2,376 to 2,378 flops a chain, each through one lane chain, pass
+     - met
+     - ``make scan-top`` in ``make signoff``, Clean sign-off runs, 893c908
+   * - testbench, both levels
+     - every run passes
+     - 10 of 10 runs pass
+     - met
+     - ``signoff --only bench``, 1810926
+   * - coverage
+     - 90% of lines and branches
+     - lane 100% and 100%, top 100% and 99.8%
+     - met
+     - ``signoff --only coverage``, 1810926
+   * - mutants
+     - 85% of 30 and 70% of 20
+     - lane 96.7% and 80% (1810926); top 96.7% and 90% (29 of 30, 18 of 20; survivors 14, 93 and 112)
+     - met, survivors listed
+     - Mutants at both levels; the top's whole run, Top third pass, 19268bc
+   * - top static IR drop
+     - 2.0% per rail
+     - 1.16% VDD, 1.38% VSS (0.437 W)
+     - met
+     - Clean sign-off runs, 893c908
