@@ -52,7 +52,7 @@ with the lanes' Liberty views and checked flat.
 | mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 96.7% and 90% | met, survivors listed | clean run, 99c93a7; [Mutants](runs/function_mutants.rst) |
 | scan shift, 16 chains | pattern back after the traced length | 2,376 to 2,378 flops a chain, pass | met | clean run, 99c93a7 |
 | four-state simulation | no control output unknown after reset | pass | met | clean run, 99c93a7 |
-| power at SS, functional workload | none set | top 436.8 mW, lane 52.9 mW | estimate | clean run, 99c93a7 |
+| power at TT, functional workload | none set | top 436.8 mW, lane 52.9 mW | estimate | clean run, 99c93a7 |
 | `make signoff` wall-clock | about 5 hours aimed at | 25,023 s (6 h 57 min), with the release run of the top beside its last 70 minutes | not met | clean run, 99c93a7 |
 
 ## Signed off and open
