@@ -229,10 +229,11 @@ report, so that it could run beside the top's sign-off step::
   signoff run signoff/oleron_lane.toml --release -j 4
   SIGNOFF PASS oleron_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   signoff run signoff/oleron_vpu.toml --release -j 6 -D top_dir=build/flowtop/top
-  (not ended at this commit)
+  SIGNOFF PASS oleron_vpu: 31 passed; not applicable: frozen, antenna, faults
 
-In the lane's, ``record`` passed, so every main figure lies within 2% of
-``runs/signoff.csv``. A first start of the top's release run, without the link to the
+In both, ``record`` passed, so every main figure lies within 2% of
+``runs/signoff.csv``. The top's release run took 75 minutes beside the top's sign-off
+step and ended at 07:15. A first start of the top's release run, without the link to the
 lane's sign-off report, noted that the lanes' power was only what their Liberty views
 state, so its power and drop would not have been the sign-off's; it was stopped after
 25 minutes and started again with the link.

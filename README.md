@@ -83,10 +83,29 @@ Open, each a weakness rather than a miss:
 
 ## Release 1.0
 
-Not yet made at this commit. On the clean run's build, `signoff run
-signoff/oleron_lane.toml --release` gave `SIGNOFF PASS oleron_lane: 29 passed`; the
-top's release run had not ended ([Clean sign-off runs](runs/signoff_clean.rst), section
-Release runs).
+Release 1.0 is the commit tagged `1.0`, which added this section. Its RTL, constraints, flow and sign-off
+configuration are those of 99c93a7, the commit of the clean run; the commits after it
+changed only the README, documents, run records and a measurement case with its
+script (`tests/rate/pair.sh`). On the clean run's build, `signoff run
+signoff/oleron_lane.toml --release` gave `SIGNOFF PASS oleron_lane: 29 passed` and
+`signoff run signoff/oleron_vpu.toml --release -D top_dir=build/flowtop/top` gave
+`SIGNOFF PASS oleron_vpu: 31 passed; not applicable: frozen, antenna, faults`, each with its figures within the record's 2% of runs/signoff.csv
+([Clean sign-off runs](runs/signoff_clean.rst), section Release runs).
+
+`make handoff`, the last step of `make signoff`, writes build/handoff from the signed-off
+databases. For `oleron_lane` and for `oleron_vpu` it holds the GDS (the top's with its
+lanes merged in), the routed ODB and DEF, the LEF abstract, the routed Verilog netlist,
+the SPEF (one set of extraction rules serves every corner), Liberty at SS, TT and FF,
+each written with that corner alone loaded, and a plain SDC for each mode (`func`,
+`shift`) and corner, with the port budgets resolved to delays from reference pins. It
+also holds the set-up script that removes the withdrawn `fakeregfile_128x64` from the
+kit, the top's pin order (`pins.tsv`), and `manifest.tsv`, which gives each file's stage,
+size, SHA-256 and commit. The pin order table, the clock, reset, scan and power figures
+and the known weaknesses are in the [Integration notes](doc/integration.rst); the
+latency and throughput measurements are in [Latencies](runs/latency.rst) and
+[Sustained rate](runs/rate.rst).
+
+The open items and weaknesses listed above are not fixed in 1.0.
 
 ## Building
 
