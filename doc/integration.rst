@@ -59,8 +59,8 @@ In the top's sign-off run in the clean run (``signoff run signoff/oleron_vpu.tom
 the 899 port registers stand within 42.7 ps of their mean clock arrival at SS, 38.1 ps
 at TT and 35.0 ps at FF, against 62.5 ps. The five flow-control outputs
 ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are a
-register ANDed with the synchronized reset, so that they fall as soon as the block
-enters reset.
+register ANDed with the units' registered reset, so that they fall at an edge of
+``clk``, one edge before the logic behind them enters reset.
 
 The load/store unit's side of the links
 ---------------------------------------
@@ -71,7 +71,7 @@ carries elements ``8b`` to ``8b+7``. A load or store of ``VL`` elements moves
 
 * It sends a load beat only while it holds a load credit. It starts with none, and
   Oleron returns ``LSB_DEPTH`` (24) credits on ``ld_credit``, one a cycle, after
-  ``ld_ready`` rises. Each pulse on ``ld_credit`` returns one beat's credit.
+  ``ld_ready`` rises, the first in the first cycle in which ``ld_ready`` is high. Each pulse on ``ld_credit`` returns one beat's credit.
 * Load beats are taken by load instructions in dispatch order, and a beat may be sent
   before its load is dispatched. Every beat sent while ``ld_ready`` is high is
   accepted.
@@ -178,10 +178,10 @@ the clean run of 99c93a7), against 60 ps.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It asserts at once and is released through a
-two-stage synchronizer behind a wrapper, which drives a registered reset to the top's
-units and to each lane. Every other flop has a synchronous reset, so ``clk`` must run
-while ``rst_n`` is low. The rules below are those of the Oleron-VPU interface (Reset)
+``rst_n`` is asynchronous and active low. A two-stage synchronizer behind a wrapper
+takes both of its edges on ``clk`` and drives a registered reset to the top's units
+and to each lane. Every flop has a synchronous reset, so ``clk`` must run while
+``rst_n`` is low. The rules below are those of the Oleron-VPU interface (Reset)
 and the Oleron-VPU specification (Reset).
 
 =====================================  ======================================================
@@ -191,15 +191,22 @@ minimum low time                       ``RESET_CYCLES`` (8) cycles of ``clk``
 ``scan_mode`` during a reset           low, because shift mode holds the synchronized reset
                                        inactive
 outputs in reset                       ``disp_ready``, ``cmpl_valid``, ``ld_ready``,
-                                       ``ld_credit`` and ``st_valid`` low, from the edge
-                                       after ``rst_n`` falls at the latest
-inputs in reset                        no transfer is accepted, and ``st_credit`` is ignored
+                                       ``ld_credit`` and ``st_valid`` low from the third
+                                       edge of ``clk`` after ``rst_n`` falls, or the fourth
+                                       when it falls within a setup time of the first
+inputs in reset                        the logic enters reset one edge after the outputs
+                                       fall, so no transfer is accepted, and ``st_credit``
+                                       is ignored
 after ``rst_n`` rises                  ``disp_ready`` and ``ld_ready`` high within 8 cycles,
-                                       then 24 pulses on ``ld_credit``, one a cycle
+                                       then 24 pulses on ``ld_credit``, one a cycle, the
+                                       first in the first cycle in which ``ld_ready`` is
+                                       high
 state after a reset                    every instruction ended, both buffers and both links
                                        empty, ``VL`` 256, exception mask ``4'b1111``, every
                                        counter 0
-vector registers                       not reset
+vector registers                       not reset; an element that an instruction open at
+                                       the reset writes holds its old value or one that
+                                       such an instruction wrote
 =====================================  ======================================================
 
 Instructions in flight at a reset send no completion. The scalar core must therefore
@@ -209,15 +216,12 @@ A reset of Oleron is also a reset of both load and store links, which the LSU se
 ``ld_ready`` low. While ``ld_ready`` is low the LSU drops its unspent load credits and
 discards every load beat not yet sent and every unfinished store. When ``ld_ready``
 rises, it returns its store buffer's credits on ``st_credit`` (``LSB_DEPTH``, one a
-cycle), while Oleron returns its ``LSB_DEPTH`` load credits. After that rise, the first
+cycle), while Oleron returns its ``LSB_DEPTH`` load credits, the first in the first
+cycle in which ``ld_ready`` is high. After that rise, the first
 load beat belongs to the first load dispatched after the reset, and the first store
 beat to the first store. The specification defines no reset of the LSU alone, and
 ``st_ready`` must not fall except in a reset of the LSU, so ``rst_n`` must be held low
 whenever the LSU is reset.
-
-The recovery check from ``rst_n`` to the synchronizer's second stage leaves 915.7 ps
-at SS (top's sign-off run, ``signoff run signoff/oleron_vpu.toml`` in the clean run of
-99c93a7).
 
 Scan
 ----
@@ -246,8 +250,8 @@ chains               lane chain          flops   lockup   at
                      flops)
 ===================  ==================  ======  =======  ===========
 
-The chains hold all 38,031 scan flops. The two stages of the reset synchronizer
-(``DFFASRHQNx1_ASAP7_75t_L`` with an asynchronous clear) are on no chain. A full load of
+The chains hold all 38,031 scan flops. The two stages of the reset synchronizer are
+plain ``DFFHQN`` flops on no chain, so that the first stage feeds only the second. A full load of
 the longest chain takes 2,378 shift cycles, or 23.8 µs at 100 MHz.
 
 ======  =============  ===========  ====================================================

@@ -80,6 +80,8 @@ bits       field     meaning
 127:99     --        ignored
 =========  ========  ============================================================
 
+Fields that an opcode does not use are ignored.
+
 ======  ===========  =====  =====================================================
 opcode  name         pipe   element result
 ======  ===========  =====  =====================================================
@@ -131,20 +133,20 @@ or store moves ``2n`` beats. A load beat's inactive elements are not written, an
 store beat carries the register's stored value in every element, active or not.
 Whole groups keep every load on a word boundary of the load buffer, so beats that
 arrive ahead of their load need no knowledge of its length. For example a load at
-``VL`` = 9 moves two beats, and only element 0 of the first and element 8 of the
-second are written.
+``VL`` = 9 moves two beats, and all eight elements of the first and only element 8
+of the second are written.
 
 Configuration packet
 --------------------
 
-========  =============================================================================
-bits      meaning
-========  =============================================================================
-8:0       vector length ``VL``, 1 to 256; any other value makes the packet illegal
-12:9      exception mask, ``{NV, OF, UF, NX}``; a set bit masks that exception
-13        preset counter 0 (cycles) to ``scalar[63:16]``
-14        clear counters 1 to 3
-========  =============================================================================
+==================  =======================================================================
+bits of ``scalar``  meaning
+==================  =======================================================================
+8:0                 vector length ``VL``, 1 to 256; any other value makes the packet illegal
+12:9                exception mask, ``{NV, OF, UF, NX}``; a set bit masks that exception
+13                  preset counter 0 (cycles) to ``scalar[63:16]``
+14                  clear counters 1 to 3
+==================  =======================================================================
 
 ``VL`` and the mask take effect at the packet's acceptance on the dispatch link, for
 every instruction accepted after it and for none accepted before. The presets take
@@ -168,7 +170,12 @@ index  counts
 =====  ===================================================================
 
 A ``cntrd`` reads its counter at the edge at which its completion packet is first
-offered, so the value counts every event before that edge. Any other index completes with status 2.
+offered, so the value counts every event before that edge. An event counts at the
+edge that samples it, so a read at edge Q counts the events sampled at edges before
+Q, and a preset or clear at edge P keeps the event sampled at P. After a reset,
+counter 0 counts every edge from the one before the edge that raises ``disp_ready``,
+and counters 1 to 3 count the events sampled from that edge on. Any other index
+completes with status 2.
 
 Completion packet
 -----------------
@@ -223,12 +230,17 @@ Reset
 
 ``rst_n`` must stay low for at least ``RESET_CYCLES`` cycles of ``clk``. A reset
 ends every instruction, empties both buffers and both links, and sets ``VL``, the
-mask and the counters as above. While the logic behind them is in reset,
-``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are low,
-driven so by the synchronized reset itself, and ``st_credit`` is ignored. They are
-low from the edge after ``rst_n`` falls at the latest. After ``rst_n`` rises,
-``disp_ready`` and ``ld_ready`` rise within ``RESET_CYCLES`` cycles, and
-Oleron then returns ``LSB_DEPTH`` load credits on ``ld_credit``, one a cycle.
+mask and the counters as above. ``rst_n`` is taken by a two-stage synchronizer on
+``clk``, so a reset reaches every port and register at an edge of ``clk``.
+
+``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are
+low from the third edge of ``clk`` after ``rst_n`` falls, or from the fourth when
+``rst_n`` falls within a setup time of the first. The logic behind them enters reset
+one edge later, so no port accepts a transfer while the logic behind it is in reset.
+They stay low while the logic is in reset, and ``st_credit`` is ignored. After
+``rst_n`` rises, ``disp_ready`` and ``ld_ready`` rise within ``RESET_CYCLES``
+cycles, and Oleron then returns ``LSB_DEPTH`` load credits on ``ld_credit``, one a
+cycle, the first in the first cycle in which ``ld_ready`` is high.
 
 ``ld_ready`` low is a reset of both links at the LSU. The LSU drops its unspent load
 credits, discards every load beat and every unfinished store from before, and, when
@@ -236,8 +248,11 @@ credits, discards every load beat and every unfinished store from before, and, w
 load beat after the rise belongs to the first load dispatched after the reset, and
 the first store beat to the first store.
 
-The register contents are not reset. In scan shift mode (``scan_mode`` high) the
-synchronized reset is held inactive.
+The register contents are not reset. An instruction is open from its acceptance
+until its completion is accepted. After a reset, an element that an open instruction
+writes holds its old value or one that such an instruction wrote, and every other
+element keeps its value. In scan shift mode (``scan_mode`` high) the synchronized
+reset is held inactive.
 
 Ordering where requests meet
 ----------------------------

@@ -201,44 +201,49 @@ they are idle.
 Reset
 -----
 
-``rst_n`` is asynchronous. A two-stage synchronizer behind a wrapper asserts at once and
-releases on the second edge, and it drives a registered reset to the top's units and
-to each lane. Every other flop has a synchronous reset, because ASAP7's scan flops have
-no asynchronous one. In shift mode the synchronizer output is held inactive.
+``rst_n`` is asynchronous. A two-stage synchronizer behind a wrapper takes both of
+its edges on ``clk``, and its output drives a registered reset to the top's units and
+to each lane. Every flop has a synchronous reset, because ASAP7's scan flops have no
+asynchronous one. A reset therefore reaches every register, port and macro enable at
+an edge of ``clk``, and the eight lanes take it at the same edge. In shift mode the
+synchronizer output is held inactive.
 
-Each lane and the units get a reset flop of their own, placed near what it drives.
-The synchronizer output is also ANDed in behind each flop, so that a lane enters
-reset from the fall of ``rst_n``. The path from the synchronizer's second stage
-through that AND is false. The stage falls only by its asynchronous clear, and in
-the cycle after it rises the lane's flop still holds 0, so the release reaches the
-lane one cycle later through the flop. The top smoke test checks this at every release.
+The five flow-control outputs are ANDed with the units' registered reset, so they
+fall at the edge at which it falls, one edge before the logic behind them is reset.
+Each lane ANDs its own reset into its macros' read and write enables, so a group is
+written in every lane or in none.
+
+Each lane and the units get a reset register of their own, so that each drives a net
+of its own. The placement puts the synchronizer and the nine reset registers in one
+column of the north strip above the middle channel, among the port registers, because
+there they share the port registers' clock leaves and stay within the port skew
+limit. The lower-row lanes' reset nets therefore cross the upper row.
 
 A flop behind a stopped clock gate would never see its synchronous reset. Each gate's
 wrapper therefore enables the gate while its local reset is asserted, and the first
 gated edge in reset comes one latch cycle after the reset reaches the gate.
 
-The minimum length ``RESET_CYCLES`` = 8 is counted in series from the fall of
-``rst_n``. We take no credit for the asynchronous assertion, nor for the cycles that
-the synchronizer holds the reset after ``rst_n`` rises.
+The synchronizer delays the fall and the rise of ``rst_n`` alike, so the registered
+reset stays low for as many edges as the first stage sampled ``rst_n`` low. At the
+minimum length ``RESET_CYCLES`` = 8 that is at least 7 edges, since the first edge
+may fall within a setup time. The steps below must fit in it, counted from the edge
+at which the registered reset falls.
 
 =============================================================  ======
 step                                                           cycles
 =============================================================  ======
-synchronizer, two stages                                       2
-registered reset at the top's units and lanes, outputs low     1
+outputs low, logic behind them reset at the next edge          1
 clock gate's enable latch, first edge at the gated registers   1
 ``ld_ready`` low captured at the LSU                           1
 LSU turn-around, last beat or ``st_credit`` sent before it     1
 that beat captured in the port register                        1
 push it would cause held off in the command register           1
-total                                                          8
+total                                                          6
 =============================================================  ======
 
 Every pipeline stage resets its valid bit on the first edge that reaches it, so the
-pipes and the command path clear within the gate step. In the real sequence the
-assertion is asynchronous and the gate step overlaps the LSU's capture, so the count
-carries some margin. The return of ``LSB_DEPTH`` load credits comes after ``rst_n``
-rises and is not part of it.
+pipes and the command path clear within the gate step. The return of ``LSB_DEPTH``
+load credits comes after ``rst_n`` rises and is not part of the count.
 
 Levels and names
 ----------------
@@ -392,7 +397,7 @@ The two measured results are obtained as follows.
 * Chained rate. The workload run is a sustained chained stream of full-length
   instructions with loads and stores (for example ``vld v1``,
   ``vfmadd v2 = v1 * v3 + v2``, ``vadd v4 = v2 + v5``, ``vst v4``, repeated with
-  register numbers drawn at random). It prints ``FIGURE chain_rate_pct``, which is
+  five distinct registers drawn anew for each iteration). It prints ``FIGURE chain_rate_pct``, which is
   100 x 32 x the full-length instructions retired on the busiest stream in a steady
   window, divided by the window's cycles. The figure is 100 at best and falls with every
   bubble on that stream. It must be at least 95. A project script repeats the run with

@@ -1,4 +1,4 @@
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer, both edges taken on clk
 module oleron_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -9,15 +9,11 @@ module oleron_reset_sync (
   logic stage1;
   logic stage2;
 
-  // The only asynchronous reset in the design.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The fall of rst_n is synchronized like its rise, so that every reset
+  // register behind stage2 takes it at the same edge.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // held inactive in scan shift

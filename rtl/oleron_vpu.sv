@@ -51,32 +51,32 @@ module oleron_vpu
     .reset_n   (reset_n_sync)
   );
 
-  // One reset flop per lane so that each can be placed at its lane. Synthesis
-  // merged the nine equal flops into one, which then drove every lane, so each
-  // process is kept.
+  // The nine reset registers are kept apart so that each drives its own net.
+  // Synthesis would merge them into one. The placement puts all nine beside the
+  // synchronizer in the north strip above the middle channel, where the port
+  // registers are.
   (* keep *) always_ff @(posedge core_clk) unit_reset_q <= reset_n_sync;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane_reset
     (* keep *) always_ff @(posedge core_clk) lane_reset_q[i] <= reset_n_sync;
   end
 
-  // The synchronizer output is ANDed in so that the units and lanes are in reset
-  // from the fall of rst_n, before the reset flops have seen an edge.
-  assign unit_rst_n = unit_reset_q & reset_n_sync;
-  assign lane_rst_n = lane_reset_q & {8{reset_n_sync}};
+  assign unit_rst_n = unit_reset_q;
+  assign lane_rst_n = lane_reset_q;
 
-  // ports driven low by the synchronized reset itself
+  // The ports fall at the edge at which the registered reset falls, one edge
+  // before the logic behind them is reset.
   logic disp_ready_q;
   logic cmpl_valid_q;
   logic ld_ready_q;
   logic ld_credit_q;
   logic st_valid_q;
 
-  assign disp_ready = disp_ready_q & reset_n_sync;
-  assign cmpl_valid = cmpl_valid_q & reset_n_sync;
-  assign ld_ready = ld_ready_q & reset_n_sync;
-  assign ld_credit = ld_credit_q & reset_n_sync;
-  assign st_valid = st_valid_q & reset_n_sync;
+  assign disp_ready = disp_ready_q & unit_reset_q;
+  assign cmpl_valid = cmpl_valid_q & unit_reset_q;
+  assign ld_ready = ld_ready_q & unit_reset_q;
+  assign ld_credit = ld_credit_q & unit_reset_q;
+  assign st_valid = st_valid_q & unit_reset_q;
 
   always_ff @(posedge core_clk) begin
     if (!unit_rst_n) begin

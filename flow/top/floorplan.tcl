@@ -10,6 +10,35 @@ read_checked_sdc $::env(FLOW_SDC)
 # scan flops first, so that the strip is judged with them
 swap_scan_flops SDFH
 
+# The reset synchronizer goes back to plain flops and stays off the chains. A
+# chain through its first stage would give that stage a second load.
+set db [ord::get_db]
+set plain_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "u_reset_sync.*" [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^SDFHx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> drive suffix]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set plain [odb::dbInst_create [ord::get_db_block] [$db findMaster DFFHQNx${drive}_$suffix] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$plain findITerm $pin] connect $net
+    }
+  }
+  incr plain_flops
+}
+if {$plain_flops != 2} {
+  error "expected the two synchronizer stages, found $plain_flops"
+}
+
 # lane outline, by query
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -77,14 +77,8 @@ set_input_delay {*}$slow -min 0 [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports scan_mode]
 
 # reset
-# rst_n is asynchronous and enters only the reset synchronizer, so we bound its
-# wire to the first stage instead of giving it a budget, and drop the hold check.
+# rst_n is asynchronous and enters only the D pin of the synchronizer's first
+# stage, so we bound its wire instead of giving it a budget. That stage may go
+# metastable at either edge of rst_n, so no hold check from rst_n applies.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer's first stage may go metastable on release, so no hold or
-# removal check from rst_n applies.
 set_false_path -hold -from [get_ports rst_n]
-# The synchronized reset also reaches each lane ANDed in straight from stage2.
-# That path is false. stage2 falls only by its asynchronous clear, and in the
-# cycle after it rises each lane's reset flop still holds 0, so the lane's rst_n
-# rises a cycle later through the flop (timed). The top smoke test asserts it.
-set_false_path -from [get_cells {u_reset_sync.stage2*}] -through [get_pins {u_lane*/rst_n}]

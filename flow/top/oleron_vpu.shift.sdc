@@ -47,9 +47,8 @@ set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset
-# rst_n is asynchronous and enters only the reset synchronizer, so we bound its
-# wire to the first stage instead of giving it a budget, and drop the hold check.
+# rst_n is asynchronous and enters only the D pin of the synchronizer's first
+# stage, so we bound its wire instead of giving it a budget. That stage may go
+# metastable at either edge of rst_n, so no hold check from rst_n applies.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer's first stage may go metastable on release, so no hold or
-# removal check from rst_n applies.
 set_false_path -hold -from [get_ports rst_n]

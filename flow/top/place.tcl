@@ -12,9 +12,10 @@ global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven -routability_
 # The reset synchronizer goes into the strip above the middle column channel,
 # among the port registers. Left beside rst_n at the south edge, it hung on a
 # clock leaf of its own, 98 ps after the port registers' mean arrival at SS.
-# The eight lane reset registers join it there: on the fourth build the placer
+# The nine reset registers join it there: on the fourth build the placer
 # put lane_reset_q[6] and [7] in the channel between the lane rows, on a leaf
-# 81 ps after the mean at SS, over the port skew limit.
+# 81 ps after the mean at SS, over the port skew limit. The units' register
+# also gates the five flow-control outputs at the north edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set north_top 0
@@ -28,13 +29,14 @@ set lane_edges [lsort -integer -index 0 -unique $lane_edges]
 set middle_x [expr {([lindex $lane_edges 1 1] + [lindex $lane_edges 2 0]) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {[string match "u_reset_sync.*" [$inst getName]] || [string match "lane_reset_q*" [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match "u_reset_sync.*" $name] || [string match "lane_reset_q*" $name] || [string match "unit_reset_q*" $name]} {
     $inst setLocation $middle_x [expr {$north_top + round(3.0 * $dbu) + $moved * round(0.27 * $dbu)}]
     incr moved
   }
 }
-if {$moved == 0} {
-  error "no reset register to place"
+if {$moved != 11} {
+  error "expected the synchronizer and nine reset registers, moved $moved"
 }
 puts "place: $moved reset registers moved into the strip"
 

@@ -2,6 +2,11 @@
 
 include flow/top/config.mk
 
+# The top's stages take 10 threads, so that the lane's sign-off and scan run
+# fit beside them. Results repeat only at a fixed count.
+TOP_FLOW_THREADS ?= 10
+TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_FLOW_THREADS) -exit
+
 $(TOP_DIR)/%: export DESIGN := $(TOP_DESIGN)
 $(TOP_DIR)/%: export STAGE_DIR := $(TOP_DIR)
 $(TOP_DIR)/%: export MACROS := $(TOP_MACROS)
@@ -51,26 +56,26 @@ $(TOP_DIR)/floorplan.sha: FORCE
 	  $(TOP_LANE_HALO))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.sha
-	$(OPENROAD) flow/top/floorplan.tcl 2>&1 | grep -v PPL-0070 | tee $(TOP_DIR)/floorplan.log
+	$(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | grep -v PPL-0070 | tee $(TOP_DIR)/floorplan.log
 
 $(TOP_DIR)/pdn.sha: FORCE
 	$(call stamp,$(TOP_DIR)/floorplan.sha flow/top/pdn.tcl flow/top/straps.tcl,\
 	  $(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_LANE_EDGE_KEEPOUT))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/pdn.sha
-	$(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/pdn.log
+	$(TOP_OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/pdn.log
 
 $(TOP_DIR)/global_place.sha: FORCE
 	$(call stamp,$(TOP_DIR)/pdn.sha flow/top/place.tcl flow/top/scan_stitch.tcl,$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/pdn.odb $(TOP_DIR)/global_place.sha
-	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/global_place.log
+	$(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/global_place.log
 
 $(TOP_DIR)/place.sha: FORCE
 	$(call stamp,$(TOP_DIR)/global_place.sha flow/top/resize.tcl,$(TOP_LANE_REPEATER) $(TOP_LANE_REPEATER_OFFSET))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(TOP_DIR)/place.sha
-	$(OPENROAD) flow/top/resize.tcl 2>&1 | tee $(TOP_DIR)/place.log
+	$(TOP_OPENROAD) flow/top/resize.tcl 2>&1 | tee $(TOP_DIR)/place.log
 
 # The tree balances against the lanes' insertion delay, so it follows the
 # content of their timing views.
@@ -79,24 +84,24 @@ $(TOP_DIR)/cts.sha: FORCE
 	  flow/top/lane_clock.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_LANE_CLOCK_LEAD))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_DIR)/cts.sha
-	$(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
+	$(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 
 $(TOP_DIR)/global_route.sha: FORCE
 	$(call stamp,$(TOP_DIR)/cts.sha flow/top/global_route.tcl flow/top/groute.tcl,$(TOP_LAYER_ADJUSTMENT))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.sha
-	$(OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
+	$(TOP_OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
 
 $(TOP_DIR)/route.sha: FORCE
 	$(call stamp,$(TOP_DIR)/global_route.sha flow/top/route.tcl,$(TOP_ROUTE_ITERATIONS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.sha
-	$(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
+	$(TOP_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
 
 # parasitics of a routed stage's database, for the round after it; the
 # extraction session's own database is not saved
 $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb flow/top/extract.tcl
-	EXTRACT_STAGE=$* $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_$*.log
+	EXTRACT_STAGE=$* $(TOP_OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/extract_$*.log
 
 # the ECO round: slew, setup and hold repair on the route's extraction, with
 # only the nets that it changes routed again. A pass is repeated on its own
@@ -109,10 +114,10 @@ $(TOP_DIR)/eco.sha: FORCE
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/eco.sha
 	input=route; \
 	for pass in 1 2 3 4 5; do \
-	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$pass $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco_$$pass.log \
+	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$pass $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco_$$pass.log \
 	    || exit 1; \
 	  if grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log; then break; fi; \
-	  EXTRACT_STAGE=eco_$$pass $(OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/extract_eco_$$pass.log 2>&1 \
+	  EXTRACT_STAGE=eco_$$pass $(TOP_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/extract_eco_$$pass.log 2>&1 \
 	    || exit 1; \
 	  input=eco_$$pass; \
 	done; \
@@ -126,13 +131,13 @@ $(TOP_DIR)/eco2.sha: FORCE
 	$(call stamp,$(TOP_DIR)/eco.sha flow/top/extract.tcl flow/top/eco2.tcl,$(TOP_ECO_VT_MARGIN))
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(TOP_DIR)/eco2.sha
-	$(OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
+	$(TOP_OPENROAD) flow/top/eco2.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
 
 $(TOP_DIR)/final.sha: FORCE
 	$(call stamp,$(TOP_DIR)/eco2.sha flow/top/final.tcl,$(TOP_FILL_CELLS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco2.odb $(TOP_DIR)/final.sha
-	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
+	$(TOP_OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS with the lanes' own GDS merged in
 $(TOP_DIR)/gds.sha: FORCE
@@ -156,7 +161,7 @@ top_view_macro_libs = $(if $(filter fast,$(1)),$(TOP_LANE_FAST_LIB),$(if $(filte
 $(TOP_DIR)/oleron_vpu.%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/views.sha
 	FLOW_CORNERS=$* VIEW_SDC=flow/top/oleron_vpu.views.sdc VIEW_CLOCK_PORTS="clk scan_clk" \
 	  VIEW_MACRO_LIBS="$(call top_view_macro_libs,$*)" \
-	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_DIR)/views_$*.log
+	  $(TOP_OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_DIR)/views_$*.log
 
 # the whole sign-off run on the top
 top-signoff: $(TOP_DIR)/final.gds

@@ -293,12 +293,10 @@ module top_smoke_tb;
     end
   endtask
 
-  // The flow and sign-off constraints declare false the path from the reset
-  // synchronizer's second stage through each lane's rst_n. It is false because
-  // in every cycle in which the synchronized reset has just risen, each lane's
-  // rst_n is still low (the lane's reset flop holds the 0 of the cycle before).
-  // +break_reset_path forces the lane reset flops high and +break_unit_reset the
-  // units' one, and the check must fail on each.
+  // Each lane and the units leave reset one edge after the synchronized reset
+  // rises, through their own reset registers. +break_reset_path forces the lane
+  // reset registers high and +break_unit_reset the units' one, and the check must
+  // fail on each.
   logic reset_n_sync_before = 1'b0;
   int   reset_rises = 0;
   initial begin
