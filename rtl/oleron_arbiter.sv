@@ -1,8 +1,10 @@
 // Bank arbiter and the lane command register
 // Each read channel and write source asks for one bank, so a grant is its request
-// masked by every higher-priority request to that bank. Chained reads go first in
-// order of release, then by age, and load words go first at the write ports. The
-// grants are registered straight into the command word for the lanes.
+// masked by every higher-priority request to another word of that bank. Reads of a
+// pipe's front group go before reads running ahead, and within each of the two,
+// chained reads go first in order of release, then by age. Load words go first at
+// the write ports unless a pipe needs a result slot to launch. The grants are
+// registered straight into the command word for the lanes.
 module oleron_arbiter
   import oleron_pkg::*;
 (
@@ -16,6 +18,7 @@ module oleron_arbiter
   input  logic [6:0]  read_chained,
   input  logic [6:0]  read_released,
   input  logic [20:0] read_rank,
+  input  logic [6:0]  read_front,
   input  logic [9:0]  read_slot,
   input  logic [3:0]  read_store_word,
   input  logic        read_extract_half,
@@ -26,6 +29,7 @@ module oleron_arbiter
   input  logic [8:0]  write_bank,
   input  logic [17:0] write_address,
   input  logic [5:0]  write_rank,
+  input  logic [1:0]  write_urgent,
   input  logic [1:0]  write_fma_slot,
   input  logic [4:0]  write_fma_cnt,
   input  logic [1:0]  write_int_slot,
@@ -114,7 +118,9 @@ module oleron_arbiter
     end
   end
 
-  // read priority, all from registered state
+  // Read priority, all from registered state. A chained read running ahead gives
+  // way to a front-group read, or it would take the bank in a launch cycle and the
+  // pipe would lose that cycle.
   logic [CHANNELS-1:0] read_before [CHANNELS];
 
   always_comb begin
@@ -125,6 +131,8 @@ module oleron_arbiter
                 || (read_rank[3*first +: 3] == read_rank[3*second +: 3] && first < second);
         if (first == second) begin
           read_before[first][second] = 1'b0;
+        end else if (read_front[first] != read_front[second]) begin
+          read_before[first][second] = read_front[first];
         end else if (read_chained[first] != read_chained[second]) begin
           read_before[first][second] = read_chained[first];
         end else if (read_chained[first] && release_age[first] != release_age[second]) begin
@@ -136,30 +144,66 @@ module oleron_arbiter
     end
   end
 
+  // A read gives way only to a higher-ranked read of another word in its bank. Reads
+  // of one word share the grant, because the lane captures the word into every
+  // channel granted in the same command word.
+  logic [CHANNELS-1:0] read_blocks [CHANNELS];
+
+  always_comb begin
+    for (int first = 0; first < CHANNELS; first++) begin
+      for (int second = 0; second < CHANNELS; second++) begin
+        read_blocks[first][second] = read_before[first][second]
+                                     && read_bank[3*first +: 3] == read_bank[3*second +: 3]
+                                     && read_address[6*first +: 6] != read_address[6*second +: 6];
+      end
+    end
+  end
+
   // read grants
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       read_grant[channel] = read_request[channel];
       for (int other = 0; other < CHANNELS; other++) begin
-        if (read_request[other] && read_before[other][channel]
-            && read_bank[3*other +: 3] == read_bank[3*channel +: 3]) begin
+        if (read_request[other] && read_blocks[other][channel]) begin
           read_grant[channel] = 1'b0;
         end
       end
     end
   end
 
-  // write grants: load first, then the older result
-  logic fma_older;
+  // A load word goes first at its write port, except that a result whose slot the
+  // pipe needs for a launch now goes before a load word that has not yet waited.
+  // The load word then goes first in the next cycle, so it waits one cycle at most.
+  logic load_waited;
 
-  assign fma_older = write_rank[2:0] < write_rank[5:3];
-  assign write_grant[2] = write_request[2];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_waited <= 1'b0;
+    end else begin
+      load_waited <= write_request[2] && !write_grant[2];
+    end
+  end
+
+  // write priority, all from registered state
+  logic load_before_fma;
+  logic load_before_int;
+  logic fma_before_int;
+
+  assign load_before_fma = load_waited || !write_urgent[0];
+  assign load_before_int = load_waited || !write_urgent[1];
+  assign fma_before_int = write_urgent[0] != write_urgent[1] ? write_urgent[0]
+                          : write_rank[2:0] < write_rank[5:3];
+
+  // write grants
+  assign write_grant[2] = write_request[2]
+                          && !(write_request[0] && write_bank[2:0] == write_bank[8:6] && !load_before_fma)
+                          && !(write_request[1] && write_bank[5:3] == write_bank[8:6] && !load_before_int);
   assign write_grant[0] = write_request[0]
-                          && !(write_request[2] && write_bank[8:6] == write_bank[2:0])
-                          && !(write_request[1] && write_bank[5:3] == write_bank[2:0] && !fma_older);
+                          && !(write_request[2] && write_bank[8:6] == write_bank[2:0] && load_before_fma)
+                          && !(write_request[1] && write_bank[5:3] == write_bank[2:0] && !fma_before_int);
   assign write_grant[1] = write_request[1]
-                          && !(write_request[2] && write_bank[8:6] == write_bank[5:3])
-                          && !(write_request[0] && write_bank[2:0] == write_bank[5:3] && fma_older);
+                          && !(write_request[2] && write_bank[8:6] == write_bank[5:3] && load_before_int)
+                          && !(write_request[0] && write_bank[2:0] == write_bank[5:3] && fma_before_int);
 
   // bank fields
   logic [7:0]  bank_ren;
@@ -246,21 +290,29 @@ module oleron_arbiter
     cmd_st_half <= store_half;
   end
 
-  // one read and one write per bank, never both on one word
+  // one read word and one write per bank, never both on one word
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      int reads;
       int writes;
-      reads = 0;
+      logic read_seen;
+      logic [5:0] read_word;
       writes = 0;
+      read_seen = 1'b0;
+      read_word = '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        reads += int'(read_grant[channel] && read_bank[3*channel +: 3] == 3'(bank));
+        if (read_grant[channel] && read_bank[3*channel +: 3] == 3'(bank)) begin
+          if (rst_n && read_seen) begin
+            assert (read_address[6*channel +: 6] == read_word);
+          end
+          read_seen = 1'b1;
+          read_word = read_address[6*channel +: 6];
+        end
       end
       for (int source = 0; source < 3; source++) begin
         writes += int'(write_grant[source] && write_bank[3*source +: 3] == 3'(bank));
       end
       if (rst_n) begin
-        assert (reads <= 1 && writes <= 1);
+        assert (writes <= 1);
       end
     end
   end

@@ -63,6 +63,7 @@ module oleron_sequencer
   output logic [6:0]   read_chained,
   output logic [6:0]   read_released,
   output logic [20:0]  read_rank,
+  output logic [6:0]   read_front,
   output logic [9:0]   read_slot,
   output logic [3:0]   read_store_word,
   output logic         read_extract_half,
@@ -71,6 +72,7 @@ module oleron_sequencer
   output logic [8:0]   write_bank,
   output logic [17:0]  write_address,
   output logic [5:0]   write_rank,
+  output logic [1:0]   write_urgent,
   output logic [1:0]   write_fma_slot,
   output logic [4:0]   write_fma_cnt,
   output logic [1:0]   write_int_slot,
@@ -351,9 +353,7 @@ module oleron_sequencer
   logic       slot_is_second [2];
   logic       slot_older [2];
   logic       role_base [2][ROLES];
-  logic       role_front_need [2][ROLES];
-  logic [2:0] role_bank [2][ROLES];
-  logic       role_request [2][ROLES];
+  logic       role_front [2][ROLES];
   logic       role_current [2][ROLES];
 
   always_comb begin
@@ -417,29 +417,7 @@ module oleron_sequencer
         channel_ok = (channel < 5) ? channel_fill[channel < 5 ? channel : 0] != 2'd3 : 1'b0;
         role_base[slot][role] = role_current[slot][role] && ahead_ok && channel_ok
                                 && sb_raw_ok[3*slot+role];
-        role_front_need[slot][role] = role_base[slot][role] && slot_is_front[slot]
-                                      && group == launch_group[pipe];
-        role_bank[slot][role] = group[2:0] + arith_src[slot][role][2:0];
-      end
-    end
-
-    // A read ahead of the front group gives way to a front-group read of its own
-    // pipe at the same bank. Otherwise a chained read running ahead wins that bank
-    // in every launch cycle and the pipe loses a cycle per group.
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int role = 0; role < ROLES; role++) begin
-        role_request[slot][role] = role_base[slot][role];
-        if (!role_front_need[slot][role]) begin
-          for (int other_slot = 0; other_slot < 2; other_slot++) begin
-            for (int other_role = 0; other_role < ROLES; other_role++) begin
-              if (role_front_need[other_slot][other_role]
-                  && arith_pipe[other_slot] == arith_pipe[slot]
-                  && role_bank[other_slot][other_role] == role_bank[slot][role]) begin
-                role_request[slot][role] = 1'b0;
-              end
-            end
-          end
-        end
+        role_front[slot][role] = slot_is_front[slot] && group == launch_group[pipe];
       end
     end
   end
@@ -459,6 +437,7 @@ module oleron_sequencer
   logic [4:0]  arith_read_chained;
   logic [4:0]  arith_read_released;
   logic [14:0] arith_read_rank;
+  logic [4:0]  arith_read_front;
 
   always_comb begin
     arith_read_request = '0;
@@ -467,6 +446,7 @@ module oleron_sequencer
     arith_read_chained = '0;
     arith_read_released = '0;
     arith_read_rank = '0;
+    arith_read_front = '0;
     read_slot = '0;
 
     // The loop runs over channels so that every index written below is a constant.
@@ -481,12 +461,13 @@ module oleron_sequencer
         group = role_count[slot][role][3:0];
         source = arith_src[slot][role];
         if (arith_pipe[slot] == (channel >= 3) && role_current[slot][role]) begin
-          arith_read_request[channel] = role_request[slot][role];
+          arith_read_request[channel] = role_base[slot][role];
           arith_read_bank[3*channel +: 3] = group[2:0] + source[2:0];
           arith_read_address[6*channel +: 6] = {source, group[3]};
           arith_read_chained[channel] = sb_chained[3*slot+role];
           arith_read_released[channel] = sb_chained[3*slot+role] && sb_raw_ok[3*slot+role];
           arith_read_rank[3*channel +: 3] = table_rank[arith_entry[slot]];
+          arith_read_front[channel] = role_front[slot][role];
         end
       end
     end
@@ -695,6 +676,9 @@ module oleron_sequencer
       result_write_bank[3*pipe +: 3] = result_bank[pipe][result_head[pipe]];
       result_write_address[6*pipe +: 6] = result_address[pipe][result_head[pipe]];
       result_write_rank[3*pipe +: 3] = table_rank[result_head_entry[pipe]];
+      // every slot is taken and the front group could launch now
+      write_urgent[pipe] = result_valid[pipe][result_tail[pipe]] && front_valid[pipe]
+                           && !launched_last[pipe];
     end
   end
 
@@ -971,6 +955,7 @@ module oleron_sequencer
   assign read_chained = {1'b0, sb_store_chained, arith_read_chained};
   assign read_released = {1'b0, sb_store_chained && sb_store_raw_ok, arith_read_released};
   assign read_rank = {table_rank[extract_entry], table_rank[store_entry], arith_read_rank};
+  assign read_front = {2'b00, arith_read_front};
   assign read_extract_half = extract_element[3];
   assign extract_lane = extract_element[2:0];
   assign extract_grant = read_grant[CH_EX];

@@ -238,6 +238,7 @@ module oleron_vpu
   logic [6:0]  read_chained;
   logic [6:0]  read_released;
   logic [20:0] read_rank;
+  logic [6:0]  read_front;
   logic [9:0]  read_slot;
   logic [3:0]  read_store_word;
   logic        read_extract_half;
@@ -246,6 +247,7 @@ module oleron_vpu
   logic [8:0]  write_bank;
   logic [17:0] write_address;
   logic [5:0]  write_rank;
+  logic [1:0]  write_urgent;
   logic [1:0]  write_fma_slot;
   logic [4:0]  write_fma_cnt;
   logic [1:0]  write_int_slot;
@@ -366,6 +368,7 @@ module oleron_vpu
     .read_chained         (read_chained),
     .read_released        (read_released),
     .read_rank            (read_rank),
+    .read_front           (read_front),
     .read_slot            (read_slot),
     .read_store_word      (read_store_word),
     .read_extract_half    (read_extract_half),
@@ -374,6 +377,7 @@ module oleron_vpu
     .write_bank           (write_bank),
     .write_address        (write_address),
     .write_rank           (write_rank),
+    .write_urgent         (write_urgent),
     .write_fma_slot       (write_fma_slot),
     .write_fma_cnt        (write_fma_cnt),
     .write_int_slot       (write_int_slot),
@@ -426,6 +430,7 @@ module oleron_vpu
     .read_chained      (read_chained),
     .read_released     (read_released),
     .read_rank         (read_rank),
+    .read_front        (read_front),
     .read_slot         (read_slot),
     .read_store_word   (read_store_word),
     .read_extract_half (read_extract_half),
@@ -434,6 +439,7 @@ module oleron_vpu
     .write_bank        (write_bank),
     .write_address     (write_address),
     .write_rank        (write_rank),
+    .write_urgent      (write_urgent),
     .write_fma_slot    (write_fma_slot),
     .write_fma_cnt     (write_fma_cnt),
     .write_int_slot    (write_int_slot),
