@@ -34,8 +34,11 @@ from a second review of the later changes to the architecture.
        of every 35 or more cycles (82% to 89%).
      - Slot freed when the last reads are granted, completions built from a retire
        list, two queued producers per register with WAW by group.
-     - Workload run on that loop with fixed and with random registers, chained rate
-       at least 95.
+     - Workload run with five registers drawn anew for each iteration, chained rate at
+       least 95 (100.00 at both depths). The loops case (``tests/rate/loops.sh``) runs
+       that loop on fixed registers (``vld v8``, ``vfmadd v30 = v8 * v16 + v30``,
+       ``vadd v1 = v30 + v11``, ``vst v1``) and five other fixed-register loops at
+       ``LSB_DEPTH`` 8 and 24, each at least 94.12, and gives 96.97 for that loop.
    * - R3
      - high
      - The same loop retires four instructions per 32 cycles, so a rate against one
@@ -151,4 +154,5 @@ from a second review of the later changes to the architecture.
        stays within four, and more than four chained readers of one bank in one window
        is a listed limit of the design.
      - Run ``+test=review`` holds the five-reader sequence, and the latency script
-       reports the worst group over it (3 cycles).
+       reports the worst group over it (1 cycle, with front-group reads first; the
+       worst over every run is 3).

@@ -263,6 +263,15 @@ case                                                 outcome
 read and write of one bank word at one edge          never issued; the macro model asserts on it
 two producers of one register in flight              each group is written in dispatch order
 read of a group behind a pending write (RAW)         returns the newer data
+reads of one bank word by several channels at once   one read, granted to all of them in one command
+                                                     word; their ``cmd_rd_valid`` bits name one
+                                                     ``cmd_rd_bank``
+reads of different words of one bank at once         front-group reads before reads running ahead,
+                                                     and within each chained reads by release, then
+                                                     the oldest (Oleron-VPU control, Bank arbiter)
+load word and result word at one write port          load word first, unless the result's pipe needs
+                                                     the slot to launch; a load word waits one cycle
+                                                     at most
 write of a group behind a pending read (WAR)         the read returns the older data
 configuration packet behind instructions in flight   no effect on them (taken at acceptance)
 full load buffer                                     no credit is outstanding, so no beat arrives
