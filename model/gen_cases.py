@@ -23,6 +23,7 @@ ABORT_COMPLETIONS = 4
 
 FLAG_JUNK_CREDITS = 1
 FLAG_RATE = 2
+FLAG_LOAD_TURNAROUND = 4
 
 ONE = 0x3F800000
 TWO = 0x40000000
@@ -327,6 +328,44 @@ def pair_case():
     segment = case.segment(0, QUIET, mode=1)
     segment.vst(2)
     segment.vst(21)
+    return case
+
+
+# Six loops on registers held for the whole loop, each in a rate segment of its own
+# with every link at its full rate: no dispatch gap, no completion stall, and the
+# load/store unit's one-cycle turn-around on both credits. The segment after each
+# loop stores what the loop wrote, so that the data is checked as well as the rate.
+# The rate segments carry no limit, because tests/rate/loops.sh applies it.
+LOOPS = [
+    [("vld", 8), ("vfmadd", 30, 8, 16, 30), ("vadd", 1, 30, 11), ("vst", 1)],
+    [("vld", 4), ("vfmadd", 8, 4, 2, 26), ("vadd", 18, 8, 8), ("vst", 18)],
+    [("vld", 20), ("vadd", 24, 20, 29), ("vfmadd", 6, 24, 24, 0), ("vst", 6)],
+    [("vadd", 15, 19, 4), ("vfmadd", 12, 15, 13, 29)],
+    [("vadd", 5, 24, 18), ("vfmadd", 10, 5, 21, 29)],
+    [("vadd", 24, 20, 29), ("vfmadd", 6, 24, 8, 0)],
+]
+LOOP_ITERATIONS = 60
+
+
+def loops_case():
+    case = Case("loops", 47)
+    segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
+    load_all(segment)
+
+    for loop in LOOPS:
+        segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | FLAG_LOAD_TURNAROUND)
+        for _ in range(LOOP_ITERATIONS):
+            for name, *registers in loop:
+                if name == "vld":
+                    segment.vld(*registers)
+                elif name == "vst":
+                    segment.vst(*registers)
+                else:
+                    segment.op(name, *registers)
+        segment = case.segment(0, QUIET, mode=1)
+        for name, destination, *_ in loop:
+            if name in ("vld", "vfmadd", "vadd"):
+                segment.vst(destination)
     return case
 
 
@@ -823,6 +862,7 @@ def main():
         reset_sweep_case(),
         reset_random_case(),
         pair_case(),
+        loops_case(),
     ]
     os.makedirs(arguments.out, exist_ok=True)
     for case in cases:

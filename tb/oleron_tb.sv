@@ -6,7 +6,7 @@ module oleron_tb;
   import oleron_pkg::*;
 
   localparam int DISP_MAX = 4096;
-  localparam int STORE_MAX = 4096;
+  localparam int STORE_MAX = 8192;
   localparam int SEGMENT_FIELDS = 16;
   localparam int SEGMENT_MAX = 128;
   localparam int RATE_MAX = 64;
@@ -243,6 +243,7 @@ module oleron_tb;
   logic [31:0] load_gap;
   longint load_start;
   bit junk_credits;
+  bit load_turnaround;
   int accepted_dispatches;
   int store_base_received;
   longint lsu_release_cycle;
@@ -446,6 +447,7 @@ module oleron_tb;
 
   always @(posedge clk) begin
     int credits;
+    int usable;
     bit hold;
     credits = load_credits;
     if (ld_credit && !ld_ready) begin
@@ -502,7 +504,13 @@ module oleron_tb;
     if (pause_state == 2) begin
       pause_wait--;
     end
-    if (running && ld_ready && credits > 0 && load_sent < load_total && !hold
+
+    // With the turn-around on, a credit captured at this edge is spent from the next.
+    usable = credits;
+    if (load_turnaround && ld_credit && ld_ready) begin
+      usable--;
+    end
+    if (running && ld_ready && usable > 0 && load_sent < load_total && !hold
         && cycle >= load_start) begin
       ld_valid <= 1'b1;
       ld_data <= load_beat(load_seed, load_mode, load_sent);
@@ -693,6 +701,7 @@ module oleron_tb;
     credit_delay = field[F_CREDIT_DELAY];
     junk_credits = field[F_FLAGS][0];
     rate_enable = field[F_FLAGS][1];
+    load_turnaround = field[F_FLAGS][2];
     for (int stream = 0; stream < 5; stream++) begin
       rate_count[stream] = 0;
     end
@@ -876,6 +885,7 @@ module oleron_tb;
       load_bubble = 0;
     end
     junk_credits = 1'b0;
+    load_turnaround = 1'b0;
     rate_enable = 1'b0;
     for (int stream = 0; stream < 5; stream++) begin
       rate_count[stream] = 0;

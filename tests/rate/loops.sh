@@ -1,0 +1,59 @@
+#!/bin/sh
+# Runs the six loops on fixed registers at LSB_DEPTH 24 and 8 and holds each to the
+# README's worst listed rate.
+set -e
+cd "$(dirname "$0")/../.."
+
+out=${LOOPS_OUT:-build/verif2/loops}
+limit=94.12
+loops="vld v8; vfmadd v30 = v8 * v16 + v30; vadd v1 = v30 + v11; vst v1
+vld v4; vfmadd v8 = v4 * v2 + v26; vadd v18 = v8 + v8; vst v18
+vld v20; vadd v24 = v20 + v29; vfmadd v6 = v24 * v24 + v0; vst v6
+vadd v15 = v19 + v4; vfmadd v12 = v15 * v13 + v29
+vadd v5 = v24 + v18; vfmadd v10 = v5 * v21 + v29
+vadd v24 = v20 + v29; vfmadd v6 = v24 * v8 + v0"
+count=$(echo "$loops" | wc -l)
+status=0
+
+echo "limit: every loop at least $limit pct of one instruction per 32 cycles"
+for depth in 24 8; do
+  build=$out/depth$depth
+  mkdir -p "$build"
+  sed "s/parameter int LSB_DEPTH = [0-9]*;/parameter int LSB_DEPTH = $depth;/" rtl/oleron_pkg.sv > "$build/oleron_pkg.sv"
+  grep -q "LSB_DEPTH = $depth;" "$build/oleron_pkg.sv"
+
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -Wno-ZERODLY --timescale 1ns/1ps -j 3 --top-module oleron_tb -Mdir "$build/obj" \
+    "$build/oleron_pkg.sv" $(ls rtl/*.sv | grep -v oleron_pkg) macros/fakeregfile_64x64.sv \
+    tests/top/icg_model.sv tb/oleron_tb.sv > "$build/build.log" 2>&1
+
+  log=$build/loops.log
+  "$build/obj/Voleron_tb" +test=loops +seed=12 > "$log" 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+
+  # the rate segments in case order, one busiest line each
+  awk '$1 == "rate" && $4 == "busiest" {print $5}' "$log" > "$build/rates.txt"
+  if [ "$(wc -l < "$build/rates.txt")" -ne "$count" ]; then
+    echo "LSB_DEPTH $depth: $(wc -l < "$build/rates.txt") rate figures in $log, expected $count"
+    status=1
+  fi
+  index=0
+  echo "$loops" | while IFS= read -r loop; do
+    index=$((index + 1))
+    rate=$(sed -n "${index}p" "$build/rates.txt")
+    if [ -z "$rate" ]; then
+      mark="missing"
+    elif awk -v rate="$rate" -v limit="$limit" 'BEGIN { exit !(rate >= limit) }'; then
+      mark="met"
+    else
+      mark="below"
+    fi
+    echo "LSB_DEPTH $depth loop $index: ${rate:-none} pct, $mark ($loop)"
+  done
+  if awk -v limit="$limit" '$1 < limit {low = 1} END {exit !low}' "$build/rates.txt"; then
+    status=1
+  fi
+  echo "LSB_DEPTH $depth: ${verdict:-no verdict}"
+  [ "$verdict" = "BENCH PASS" ] || status=1
+done
+exit $status
