@@ -46,6 +46,9 @@ EVENT_PRESET = 1
 EVENT_CLEAR = 2
 
 # stream classes of a completion, for the throughput figure
+# segment flag of a reset that keeps the registers
+FLAG_KEEP_REGISTERS = 8
+
 STREAM_NONE = 0
 STREAM_FMA = 1
 STREAM_INT = 2
@@ -179,14 +182,39 @@ class Machine:
 
     def __init__(self):
         self.registers = [[None] * ELEMENTS for _ in range(REGISTERS)]
+        self.alternatives = {}
         self.reset()
 
     def reset(self):
         self.vl = 256
         self.mask = 0xF
+        self.alternatives = {}
         for register in self.registers:
             for element in range(ELEMENTS):
                 register[element] = None
+        self.load_seed = 0
+        self.load_mode = 0
+        self.load_beats = 0
+
+    def reset_keeping(self, before):
+        """A reset that keeps the registers, after instructions that may have been open.
+
+        An element that differs from `before` was written by one of them, so it may
+        hold either value. Stores give both until another instruction runs, and from
+        then on such an element is unknown.
+        """
+        self.vl = 256
+        self.mask = 0xF
+        self.alternatives = {}
+        for number, register in enumerate(self.registers):
+            for element, value in enumerate(register):
+                old = before[number][element]
+                if value == old:
+                    continue
+                if value is None or old is None:
+                    register[element] = None
+                else:
+                    self.alternatives[(number, element)] = old
         self.load_seed = 0
         self.load_mode = 0
         self.load_beats = 0
@@ -208,6 +236,11 @@ class Machine:
         scalar = word & ((1 << 64) - 1)
         vl = self.vl
         mask = self.mask
+
+        if self.alternatives and opcode != 0x21:
+            for number, element in self.alternatives:
+                self.registers[number][element] = None
+            self.alternatives = {}
 
         if opcode in FMA_FORMS:
             return self.fma(opcode, vd, vs1, vs2, vs3, sc, tag, scalar, vl, mask), []
@@ -303,11 +336,19 @@ class Machine:
         return Completion(tag, stream=stream)
 
     def store(self, vs1, tag, vl):
+        """Beats are (known mask, elements), with (either mask, other elements) added
+        where an element may hold either of two values."""
         beats = []
         for beat in range(2 * groups(vl)):
             elements = self.registers[vs1][beat * 8:beat * 8 + 8]
             known = sum(1 << lane for lane in range(LANES) if elements[lane] is not None)
-            beats.append((known, [value or 0 for value in elements]))
+            others = [self.alternatives.get((vs1, beat * 8 + lane)) for lane in range(LANES)]
+            either = sum(1 << lane for lane in range(LANES) if others[lane] is not None)
+            if either:
+                beats.append((known, [value or 0 for value in elements], either,
+                              [value or 0 for value in others]))
+            else:
+                beats.append((known, [value or 0 for value in elements]))
         stream = STREAM_STORE | (FULL_LENGTH if vl == ELEMENTS else 0)
         return Completion(tag, stream=stream), beats
 
@@ -329,12 +370,16 @@ def replay(prefix):
     machine = Machine()
     records = []
     beats = []
+    before = None
     for base in range(0, len(segments), 16):
         field = segments[base:base + 16]
         if field[1] == MASK32:
             break
-        if field[7]:
+        if field[7] & 0xFFFF and field[15] & FLAG_KEEP_REGISTERS:
+            machine.reset_keeping(before)
+        elif field[7] & 0xFFFF:
             machine.reset()
+        before = [list(register) for register in machine.registers]
         machine.start_load_data(field[5], field[6])
         for word in words[field[0]:field[0] + field[1]]:
             completion, stored = machine.execute(word)
@@ -388,7 +433,7 @@ def main():
     for index, completion in enumerate(records):
         kind = f"counter {completion.kind - 1}" if completion.kind else "exact"
         print(f"completion {index} {completion.packet:016x} {kind}: {disassemble(words[index])}")
-    for index, (known, elements) in enumerate(beats):
+    for index, (known, elements, *others) in enumerate(beats):
         print(f"store {index} {known:02x} " + " ".join(f"{value:08x}" for value in reversed(elements)))
     if arguments.registers:
         for number, register in enumerate(machine.registers):

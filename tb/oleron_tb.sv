@@ -14,8 +14,14 @@ module oleron_tb;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
   localparam logic [31:0] MINIMUM_RESET = 32'h0000_FFFF;
   localparam logic [47:0] MASK48 = 48'hFFFF_FFFF_FFFF;
+  localparam string OUTPUT_NAMES [5] = '{"disp_ready", "cmpl_valid", "ld_ready", "ld_credit", "st_valid"};
 
-  // segment fields
+  // The synchronizer may take a fall of rst_n this close before an edge one edge
+  // late. A zero-delay simulation never does, so the window only widens the rule.
+  localparam real RESET_SETUP_NS = 0.05;
+
+  // segment fields, with the fall of rst_n before an edge (ps) in the upper half of
+  // F_RESET_LENGTH
   localparam int F_DISP_START = 0;
   localparam int F_DISP_COUNT = 1;
   localparam int F_STORE_START = 2;
@@ -87,9 +93,12 @@ module oleron_tb;
   );
 
   // case data
+  // A store line holds, from the top, the value that each element may hold instead
+  // after a reset cut an instruction and the mask of those elements, then the known
+  // mask and the data.
   logic [127:0] disp_mem [DISP_MAX];
   logic [127:0] cmpl_mem [DISP_MAX];
-  logic [263:0] store_mem [STORE_MAX];
+  logic [527:0] store_mem [STORE_MAX];
   logic [31:0] segment_mem [SEGMENT_MAX * SEGMENT_FIELDS];
 
   string test_name;
@@ -548,7 +557,9 @@ module oleron_tb;
       fail("st_valid while st_ready is low");
     end
     if (st_valid && st_ready) begin
-      logic [263:0] expected;
+      logic [527:0] expected;
+      int primary;
+      int other;
       store_received++;
       if (!ld_ready) begin
         fail("store beat sent while ld_ready is low");
@@ -561,12 +572,33 @@ module oleron_tb;
       if (store_next >= store_end) begin
         fail($sformatf("segment %0d: unexpected store beat %h", segment, st_data));
       end else begin
+        primary = 0;
+        other = 0;
         for (int lane = 0; lane < 8; lane++) begin
-          if (expected[256 + lane] && st_data[32 * lane +: 32] != expected[32 * lane +: 32]) begin
+          logic [31:0] seen;
+          logic [31:0] first;
+          logic [31:0] second;
+          seen = st_data[32 * lane +: 32];
+          first = expected[32 * lane +: 32];
+          second = expected[272 + 32 * lane +: 32];
+          if (expected[264 + lane]) begin
+            if (seen != first && seen != second) begin
+              fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h or %h, seen %h",
+                             segment, store_next - store_base, store_next, lane, first, second, seen));
+            end else if (first != second) begin
+              primary += (seen == first) ? 1 : 0;
+              other += (seen == second) ? 1 : 0;
+            end
+          end else if (expected[256 + lane] && seen != first) begin
             fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h, seen %h",
-                           segment, store_next - store_base, store_next, lane,
-                           expected[32 * lane +: 32], st_data[32 * lane +: 32]));
+                           segment, store_next - store_base, store_next, lane, first, seen));
           end
+        end
+
+        // one beat holds one element of every lane in one group
+        if (primary != 0 && other != 0) begin
+          fail($sformatf("segment %0d store beat %0d (beat %0d of the case): %0d lanes keep the value from before the open instruction and %0d hold its result",
+                         segment, store_next - store_base, store_next, other, primary));
         end
       end
       store_next++;
@@ -612,7 +644,7 @@ module oleron_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_previous <= rst_n;
-    if (!rst_previous) begin
+    if (!rst_previous && reset_edges >= quiet_edge) begin
       if (disp_ready || cmpl_valid || ld_ready || ld_credit || st_valid) begin
         fail($sformatf("an output is active in reset: disp_ready %b cmpl_valid %b ld_ready %b ld_credit %b st_valid %b",
                        disp_ready, cmpl_valid, ld_ready, ld_credit, st_valid));
@@ -677,6 +709,143 @@ module oleron_tb;
     end
   end
 
+  // reset timing at the lanes and their banks
+  // The lanes' resets and bank enables are reached by hierarchical reference, because
+  // the rule is about what each macro sees at its own clock edge.
+  `define LANE_BANKS(lane, pin) {dut.lane.u_bank7.pin, dut.lane.u_bank6.pin, dut.lane.u_bank5.pin, \
+    dut.lane.u_bank4.pin, dut.lane.u_bank3.pin, dut.lane.u_bank2.pin, dut.lane.u_bank1.pin, \
+    dut.lane.u_bank0.pin}
+
+  logic [7:0] lane_reset_n;
+  logic [63:0] bank_read_enable;
+  logic [63:0] bank_write_enable;
+  logic [4:0] port_outputs;
+
+  assign lane_reset_n = {dut.u_lane7.rst_n, dut.u_lane6.rst_n, dut.u_lane5.rst_n, dut.u_lane4.rst_n,
+                         dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n};
+  assign bank_read_enable = {`LANE_BANKS(u_lane7, read_enable), `LANE_BANKS(u_lane6, read_enable),
+                             `LANE_BANKS(u_lane5, read_enable), `LANE_BANKS(u_lane4, read_enable),
+                             `LANE_BANKS(u_lane3, read_enable), `LANE_BANKS(u_lane2, read_enable),
+                             `LANE_BANKS(u_lane1, read_enable), `LANE_BANKS(u_lane0, read_enable)};
+  assign bank_write_enable = {`LANE_BANKS(u_lane7, write_enable), `LANE_BANKS(u_lane6, write_enable),
+                              `LANE_BANKS(u_lane5, write_enable), `LANE_BANKS(u_lane4, write_enable),
+                              `LANE_BANKS(u_lane3, write_enable), `LANE_BANKS(u_lane2, write_enable),
+                              `LANE_BANKS(u_lane1, write_enable), `LANE_BANKS(u_lane0, write_enable)};
+  assign port_outputs = {st_valid, ld_credit, ld_ready, cmpl_valid, disp_ready};
+
+  // changes only at a rising edge of clk
+  realtime edge_time;
+  logic [4:0] outputs_before;
+  logic [63:0] read_enable_before;
+  logic [63:0] write_enable_before;
+  int writes_due;
+
+  function automatic string change_text(logic now);
+    return $sformatf("%s at %0.3f ns, %0.3f ns after the edge of clk", now ? "rose" : "fell",
+                     $realtime, $realtime - edge_time);
+  endfunction
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(port_outputs) begin
+    if ($realtime > 0.0 && $realtime != edge_time) begin
+      for (int index = 0; index < 5; index++) begin
+        if (port_outputs[index] != outputs_before[index]) begin
+          fail($sformatf("%s %s", OUTPUT_NAMES[index], change_text(port_outputs[index])));
+        end
+      end
+    end
+    outputs_before = port_outputs;
+  end
+
+  always @(bank_read_enable or bank_write_enable) begin
+    if ($realtime > 0.0 && $realtime != edge_time) begin
+      for (int index = 0; index < 64; index++) begin
+        if (bank_read_enable[index] != read_enable_before[index]) begin
+          fail($sformatf("u_lane%0d.u_bank%0d.read_enable %s", index / 8, index % 8,
+                         change_text(bank_read_enable[index])));
+        end
+        if (bank_write_enable[index] != write_enable_before[index]) begin
+          fail($sformatf("u_lane%0d.u_bank%0d.write_enable %s", index / 8, index % 8,
+                         change_text(bank_write_enable[index])));
+        end
+      end
+    end
+    if ($realtime == edge_time) begin
+      writes_due = $countones(bank_write_enable);
+    end
+    read_enable_before = bank_read_enable;
+    write_enable_before = bank_write_enable;
+  end
+
+  // Cycle rule. Edges are counted from the fall of rst_n, the first edge after it
+  // being 1. The outputs are seen low from edge 4, and the lanes enter reset exactly
+  // there, or at edge 5 when rst_n fell within the synchronizer's setup window.
+  // A fall at an edge races that edge's sampling in the simulator, so it is taken as
+  // falling inside the window before that edge, which then counts as edge 1.
+  realtime fall_time;
+  int reset_edges;
+  int quiet_edge;
+  bit fall_between;
+  int writes_at_fall;
+  bit lanes_up_at_fall;
+  bit lanes_entered;
+  bit lanes_known;
+  logic [7:0] lanes_sampled;
+
+  always @(negedge rst_n) begin
+    fall_time = $realtime;
+    fall_between = $realtime != edge_time;
+    writes_at_fall = writes_due;
+    reset_edges = fall_between ? 0 : 1;
+    quiet_edge = fall_between ? 4 : 5;
+    lanes_up_at_fall = lanes_known && lanes_sampled == 8'hFF;
+    lanes_entered = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_edges++;
+    if (reset_edges == 1 && $realtime - fall_time < RESET_SETUP_NS && $realtime > fall_time) begin
+      quiet_edge = 5;
+    end
+    if (reset_edges == 1 && fall_between) begin
+      $display("rst_n fell at %0.3f ns, %0.3f ns before the edge of cycle %0d, with %0d bank writes due at that edge",
+               fall_time, $realtime - fall_time, cycle, writes_at_fall);
+    end
+
+    // every lane in reset or none, once the first reset has acted
+    if (lane_reset_n == 8'h00) begin
+      lanes_known = 1'b1;
+    end
+    if (lanes_known && lane_reset_n != 8'h00 && lane_reset_n != 8'hFF) begin
+      fail($sformatf("lane resets differ at the edge of cycle %0d: %b", cycle, lane_reset_n));
+    end
+
+    if (lanes_up_at_fall && !lanes_entered && reset_edges <= quiet_edge) begin
+      if (lane_reset_n != 8'hFF) begin
+        lanes_entered = 1'b1;
+        if (reset_edges < 4) begin
+          fail($sformatf("the lanes entered reset at the edge of cycle %0d, edge %0d after rst_n fell at %0.3f ns, before edge 4",
+                         cycle, reset_edges, fall_time));
+        end
+      end else if (reset_edges == quiet_edge && !rst_previous) begin
+        lanes_entered = 1'b1;
+        fail($sformatf("the lanes are out of reset at the edge of cycle %0d, edge %0d after rst_n fell at %0.3f ns",
+                       cycle, reset_edges, fall_time));
+      end
+    end
+
+    // no port takes a transfer while the logic behind it is in reset
+    if (lanes_known && lane_reset_n != 8'hFF && port_outputs != 5'b0) begin
+      fail($sformatf("%s high at the edge of cycle %0d while the lanes are in reset",
+                     OUTPUT_NAMES[port_outputs[0] ? 0 : port_outputs[1] ? 1 : port_outputs[2] ? 2 : port_outputs[3] ? 3 : 4],
+                     cycle));
+    end
+    lanes_sampled = lane_reset_n;
+  end
+
   // sequencing of segments
   task automatic read_segment(int index);
     for (int item = 0; item < SEGMENT_FIELDS; item++) begin
@@ -714,20 +883,39 @@ module oleron_tb;
     disp_gap = field[F_DISP_GAP];
   endtask
 
-  task automatic apply_reset(int length);
-    rst_n <= 1'b0;
+  // A fall between edges comes offset_ps before the next edge, and the reset then
+  // lasts one edge longer, so that rst_n is low for at least length cycles.
+  task automatic apply_reset(int length, int offset_ps);
+    int edges;
+    int last;
+    running = 1'b0;
+    disp_enable = 1'b0;
+    edges = 0;
+    last = length;
+    if (offset_ps > 0) begin
+      #(period_ns - real'(offset_ps) / 1000.0);
+      rst_n = 1'b0;
+      @(posedge clk);
+      edges = 1;
+      last = length + 1;
+    end else begin
+      rst_n <= 1'b0;
+    end
     if (field[F_LSU_RESET] != 0) begin
       lsu_up = 1'b0;
       st_ready <= 1'b0;
     end
-    running = 1'b0;
-    disp_enable = 1'b0;
-    @(posedge clk);
-    @(posedge clk);
+
+    // new words only from the edge at which disp_ready must be seen low
+    while (edges < quiet_edge - 1) begin
+      @(posedge clk);
+      edges++;
+    end
     start_dispatch();
     disp_enable = 1'b1;
-    for (int count = 2; count < length; count++) begin
+    while (edges < last) begin
       @(posedge clk);
+      edges++;
     end
     rst_n <= 1'b1;
     lsu_release_cycle = cycle + longint'(field[F_LSU_RESET]) - 1;
@@ -903,6 +1091,17 @@ module oleron_tb;
     reset_base_pending = 1'b0;
     release_cycle = 0;
     release_pending = 1'b0;
+    edge_time = 0.0;
+    fall_time = 0.0;
+    fall_between = 1'b0;
+    writes_due = 0;
+    writes_at_fall = 0;
+    reset_edges = 0;
+    quiet_edge = 4;
+    lanes_up_at_fall = 1'b0;
+    lanes_entered = 1'b0;
+    lanes_known = 1'b0;
+    lanes_sampled = '0;
     outstanding = 0;
     links_up = 1'b0;
     segment_start = 0;
@@ -918,9 +1117,10 @@ module oleron_tb;
       if (field[F_DISP_COUNT] == END_MARK) begin
         break;
       end
-      length = (field[F_RESET_LENGTH] == MINIMUM_RESET) ? RESET_CYCLES : int'(field[F_RESET_LENGTH]);
+      length = (field[F_RESET_LENGTH][15:0] == MINIMUM_RESET[15:0]) ? RESET_CYCLES
+        : int'(field[F_RESET_LENGTH][15:0]);
       if (length > 0) begin
-        apply_reset(length);
+        apply_reset(length, int'(field[F_RESET_LENGTH][31:16]));
       end else begin
         if (aborted != 0) begin
           fail("segment after an abort has no reset");
