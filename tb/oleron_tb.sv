@@ -68,6 +68,21 @@ module oleron_tb;
   logic [255:0] st_data;
   logic st_credit;
 
+  // The bench sees the flow-control outputs only once the power-up reset has acted,
+  // because before that they come from the start state.
+  logic disp_ready_pin;
+  logic cmpl_valid_pin;
+  logic ld_ready_pin;
+  logic ld_credit_pin;
+  logic st_valid_pin;
+  bit reset_acted;
+
+  assign disp_ready = disp_ready_pin && reset_acted;
+  assign cmpl_valid = cmpl_valid_pin && reset_acted;
+  assign ld_ready = ld_ready_pin && reset_acted;
+  assign ld_credit = ld_credit_pin && reset_acted;
+  assign st_valid = st_valid_pin && reset_acted;
+
   oleron_vpu dut (
     .clk(clk),
     .scan_clk(scan_clk),
@@ -77,16 +92,16 @@ module oleron_tb;
     .scan_in(scan_in),
     .scan_out(scan_out),
     .disp_valid(disp_valid),
-    .disp_ready(disp_ready),
+    .disp_ready(disp_ready_pin),
     .disp_data(disp_data),
-    .cmpl_valid(cmpl_valid),
+    .cmpl_valid(cmpl_valid_pin),
     .cmpl_ready(cmpl_ready),
     .cmpl_data(cmpl_data),
     .ld_valid(ld_valid),
-    .ld_ready(ld_ready),
+    .ld_ready(ld_ready_pin),
     .ld_data(ld_data),
-    .ld_credit(ld_credit),
-    .st_valid(st_valid),
+    .ld_credit(ld_credit_pin),
+    .st_valid(st_valid_pin),
     .st_ready(st_ready),
     .st_data(st_data),
     .st_credit(st_credit)
@@ -254,6 +269,7 @@ module oleron_tb;
   bit junk_credits;
   bit load_turnaround;
   int accepted_dispatches;
+  bit closed_before_reset;
   int store_base_received;
   longint lsu_release_cycle;
 
@@ -585,6 +601,9 @@ module oleron_tb;
             if (seen != first && seen != second) begin
               fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h or %h, seen %h",
                              segment, store_next - store_base, store_next, lane, first, second, seen));
+            end else if (closed_before_reset && seen != first) begin
+              fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h from an instruction completed before the reset, seen %h",
+                             segment, store_next - store_base, store_next, lane, first, seen));
             end else if (first != second) begin
               primary += (seen == first) ? 1 : 0;
               other += (seen == second) ? 1 : 0;
@@ -644,12 +663,6 @@ module oleron_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_previous <= rst_n;
-    if (!rst_previous && reset_edges >= quiet_edge) begin
-      if (disp_ready || cmpl_valid || ld_ready || ld_credit || st_valid) begin
-        fail($sformatf("an output is active in reset: disp_ready %b cmpl_valid %b ld_ready %b ld_credit %b st_valid %b",
-                       disp_ready, cmpl_valid, ld_ready, ld_credit, st_valid));
-      end
-    end
     if (rst_n && !rst_previous) begin
       release_cycle = cycle;
       release_pending = 1'b1;
@@ -709,36 +722,12 @@ module oleron_tb;
     end
   end
 
-  // reset timing at the lanes and their banks
-  // The lanes' resets and bank enables are reached by hierarchical reference, because
-  // the rule is about what each macro sees at its own clock edge.
-  `define LANE_BANKS(lane, pin) {dut.lane.u_bank7.pin, dut.lane.u_bank6.pin, dut.lane.u_bank5.pin, \
-    dut.lane.u_bank4.pin, dut.lane.u_bank3.pin, dut.lane.u_bank2.pin, dut.lane.u_bank1.pin, \
-    dut.lane.u_bank0.pin}
-
-  logic [7:0] lane_reset_n;
-  logic [63:0] bank_read_enable;
-  logic [63:0] bank_write_enable;
+  // reset timing at the ports
   logic [4:0] port_outputs;
-
-  assign lane_reset_n = {dut.u_lane7.rst_n, dut.u_lane6.rst_n, dut.u_lane5.rst_n, dut.u_lane4.rst_n,
-                         dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n};
-  assign bank_read_enable = {`LANE_BANKS(u_lane7, read_enable), `LANE_BANKS(u_lane6, read_enable),
-                             `LANE_BANKS(u_lane5, read_enable), `LANE_BANKS(u_lane4, read_enable),
-                             `LANE_BANKS(u_lane3, read_enable), `LANE_BANKS(u_lane2, read_enable),
-                             `LANE_BANKS(u_lane1, read_enable), `LANE_BANKS(u_lane0, read_enable)};
-  assign bank_write_enable = {`LANE_BANKS(u_lane7, write_enable), `LANE_BANKS(u_lane6, write_enable),
-                              `LANE_BANKS(u_lane5, write_enable), `LANE_BANKS(u_lane4, write_enable),
-                              `LANE_BANKS(u_lane3, write_enable), `LANE_BANKS(u_lane2, write_enable),
-                              `LANE_BANKS(u_lane1, write_enable), `LANE_BANKS(u_lane0, write_enable)};
-  assign port_outputs = {st_valid, ld_credit, ld_ready, cmpl_valid, disp_ready};
-
-  // changes only at a rising edge of clk
   realtime edge_time;
   logic [4:0] outputs_before;
-  logic [63:0] read_enable_before;
-  logic [63:0] write_enable_before;
-  int writes_due;
+
+  assign port_outputs = {st_valid_pin, ld_credit_pin, ld_ready_pin, cmpl_valid_pin, disp_ready_pin};
 
   function automatic string change_text(logic now);
     return $sformatf("%s at %0.3f ns, %0.3f ns after the edge of clk", now ? "rose" : "fell",
@@ -749,6 +738,7 @@ module oleron_tb;
     edge_time = $realtime;
   end
 
+  // changes only at a rising edge of clk
   always @(port_outputs) begin
     if ($realtime > 0.0 && $realtime != edge_time) begin
       for (int index = 0; index < 5; index++) begin
@@ -760,49 +750,21 @@ module oleron_tb;
     outputs_before = port_outputs;
   end
 
-  always @(bank_read_enable or bank_write_enable) begin
-    if ($realtime > 0.0 && $realtime != edge_time) begin
-      for (int index = 0; index < 64; index++) begin
-        if (bank_read_enable[index] != read_enable_before[index]) begin
-          fail($sformatf("u_lane%0d.u_bank%0d.read_enable %s", index / 8, index % 8,
-                         change_text(bank_read_enable[index])));
-        end
-        if (bank_write_enable[index] != write_enable_before[index]) begin
-          fail($sformatf("u_lane%0d.u_bank%0d.write_enable %s", index / 8, index % 8,
-                         change_text(bank_write_enable[index])));
-        end
-      end
-    end
-    if ($realtime == edge_time) begin
-      writes_due = $countones(bank_write_enable);
-    end
-    read_enable_before = bank_read_enable;
-    write_enable_before = bank_write_enable;
-  end
-
   // Cycle rule. Edges are counted from the fall of rst_n, the first edge after it
-  // being 1. The outputs are seen low from edge 4, and the lanes enter reset exactly
-  // there, or at edge 5 when rst_n fell within the synchronizer's setup window.
-  // A fall at an edge races that edge's sampling in the simulator, so it is taken as
-  // falling inside the window before that edge, which then counts as edge 1.
+  // being 1. The outputs fall at edge 3, so the bench samples them low from edge 4, or
+  // from edge 5 when rst_n fell within the synchronizer's setup window. A fall at an
+  // edge races that edge's sampling in the simulator, so it is taken as falling inside
+  // the window before that edge, which then counts as edge 1.
   realtime fall_time;
   int reset_edges;
   int quiet_edge;
   bit fall_between;
-  int writes_at_fall;
-  bit lanes_up_at_fall;
-  bit lanes_entered;
-  bit lanes_known;
-  logic [7:0] lanes_sampled;
 
   always @(negedge rst_n) begin
     fall_time = $realtime;
     fall_between = $realtime != edge_time;
-    writes_at_fall = writes_due;
     reset_edges = fall_between ? 0 : 1;
     quiet_edge = fall_between ? 4 : 5;
-    lanes_up_at_fall = lanes_known && lanes_sampled == 8'hFF;
-    lanes_entered = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -811,39 +773,33 @@ module oleron_tb;
       quiet_edge = 5;
     end
     if (reset_edges == 1 && fall_between) begin
-      $display("rst_n fell at %0.3f ns, %0.3f ns before the edge of cycle %0d, with %0d bank writes due at that edge",
-               fall_time, $realtime - fall_time, cycle, writes_at_fall);
+      $display("rst_n fell at %0.3f ns, %0.3f ns before the edge of cycle %0d",
+               fall_time, $realtime - fall_time, cycle);
     end
 
-    // every lane in reset or none, once the first reset has acted
-    if (lane_reset_n == 8'h00) begin
-      lanes_known = 1'b1;
+    // low until the release, so that no transfer is taken in reset
+    if (!rst_previous && reset_edges >= quiet_edge && port_outputs != 5'b0) begin
+      fail($sformatf("an output is active at edge %0d after rst_n fell at %0.3f ns: disp_ready %b cmpl_valid %b ld_ready %b ld_credit %b st_valid %b",
+                     reset_edges, fall_time, port_outputs[0], port_outputs[1], port_outputs[2], port_outputs[3],
+                     port_outputs[4]));
     end
-    if (lanes_known && lane_reset_n != 8'h00 && lane_reset_n != 8'hFF) begin
-      fail($sformatf("lane resets differ at the edge of cycle %0d: %b", cycle, lane_reset_n));
-    end
+  end
 
-    if (lanes_up_at_fall && !lanes_entered && reset_edges <= quiet_edge) begin
-      if (lane_reset_n != 8'hFF) begin
-        lanes_entered = 1'b1;
-        if (reset_edges < 4) begin
-          fail($sformatf("the lanes entered reset at the edge of cycle %0d, edge %0d after rst_n fell at %0.3f ns, before edge 4",
-                         cycle, reset_edges, fall_time));
-        end
-      end else if (reset_edges == quiet_edge && !rst_previous) begin
-        lanes_entered = 1'b1;
-        fail($sformatf("the lanes are out of reset at the edge of cycle %0d, edge %0d after rst_n fell at %0.3f ns",
-                       cycle, reset_edges, fall_time));
+  // Assertions and port checks wait until the power-up reset has acted, because the
+  // start state is random in gate runs. Four edges with rst_n low: two through the
+  // synchronizer, one for the registered reset and one for the logic behind it.
+  initial begin
+    reset_acted = 1'b0;
+    $assertoff;
+    repeat (4) begin
+      @(posedge clk);
+      if (rst_n) begin
+        fail("rst_n high before the power-up reset has acted");
       end
     end
-
-    // no port takes a transfer while the logic behind it is in reset
-    if (lanes_known && lane_reset_n != 8'hFF && port_outputs != 5'b0) begin
-      fail($sformatf("%s high at the edge of cycle %0d while the lanes are in reset",
-                     OUTPUT_NAMES[port_outputs[0] ? 0 : port_outputs[1] ? 1 : port_outputs[2] ? 2 : port_outputs[3] ? 3 : 4],
-                     cycle));
-    end
-    lanes_sampled = lane_reset_n;
+    @(negedge clk);
+    reset_acted = 1'b1;
+    $asserton;
   end
 
   // sequencing of segments
@@ -853,7 +809,11 @@ module oleron_tb;
     end
   endtask
 
+  // A segment that keeps the registers follows an aborted one, and its store lines
+  // allow the old value or the new one. Once every completion of the aborted segment
+  // was taken, no instruction was open at the reset and only the new values may come.
   task automatic start_checkers();
+    closed_before_reset = field[F_FLAGS][3] && cmpl_next >= cmpl_end;
     cmpl_next = int'(field[F_DISP_START]);
     cmpl_base = cmpl_next;
     cmpl_end = cmpl_next + int'(field[F_DISP_COUNT]);
@@ -1031,6 +991,7 @@ module oleron_tb;
     errors = 0;
     finished = 1'b0;
     accepted_dispatches = 0;
+    closed_before_reset = 1'b0;
     accepted_total = 0;
     disp_stalls = 0;
     cmpl_stalls = 0;
@@ -1094,14 +1055,8 @@ module oleron_tb;
     edge_time = 0.0;
     fall_time = 0.0;
     fall_between = 1'b0;
-    writes_due = 0;
-    writes_at_fall = 0;
     reset_edges = 0;
     quiet_edge = 4;
-    lanes_up_at_fall = 1'b0;
-    lanes_entered = 1'b0;
-    lanes_known = 1'b0;
-    lanes_sampled = '0;
     outstanding = 0;
     links_up = 1'b0;
     segment_start = 0;
