@@ -14,8 +14,14 @@ module oleron_tb;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
   localparam logic [31:0] MINIMUM_RESET = 32'h0000_FFFF;
   localparam logic [47:0] MASK48 = 48'hFFFF_FFFF_FFFF;
+  localparam string OUTPUT_NAMES [5] = '{"disp_ready", "cmpl_valid", "ld_ready", "ld_credit", "st_valid"};
 
-  // segment fields
+  // The synchronizer may take a fall of rst_n this close before an edge one edge
+  // late. A zero-delay simulation never does, so the window only widens the rule.
+  localparam real RESET_SETUP_NS = 0.05;
+
+  // segment fields, with the fall of rst_n before an edge (ps) in the upper half of
+  // F_RESET_LENGTH
   localparam int F_DISP_START = 0;
   localparam int F_DISP_COUNT = 1;
   localparam int F_STORE_START = 2;
@@ -62,6 +68,21 @@ module oleron_tb;
   logic [255:0] st_data;
   logic st_credit;
 
+  // The bench sees the flow-control outputs only once the power-up reset has acted,
+  // because before that they come from the start state.
+  logic disp_ready_pin;
+  logic cmpl_valid_pin;
+  logic ld_ready_pin;
+  logic ld_credit_pin;
+  logic st_valid_pin;
+  bit reset_acted;
+
+  assign disp_ready = disp_ready_pin && reset_acted;
+  assign cmpl_valid = cmpl_valid_pin && reset_acted;
+  assign ld_ready = ld_ready_pin && reset_acted;
+  assign ld_credit = ld_credit_pin && reset_acted;
+  assign st_valid = st_valid_pin && reset_acted;
+
   oleron_vpu dut (
     .clk(clk),
     .scan_clk(scan_clk),
@@ -71,25 +92,28 @@ module oleron_tb;
     .scan_in(scan_in),
     .scan_out(scan_out),
     .disp_valid(disp_valid),
-    .disp_ready(disp_ready),
+    .disp_ready(disp_ready_pin),
     .disp_data(disp_data),
-    .cmpl_valid(cmpl_valid),
+    .cmpl_valid(cmpl_valid_pin),
     .cmpl_ready(cmpl_ready),
     .cmpl_data(cmpl_data),
     .ld_valid(ld_valid),
-    .ld_ready(ld_ready),
+    .ld_ready(ld_ready_pin),
     .ld_data(ld_data),
-    .ld_credit(ld_credit),
-    .st_valid(st_valid),
+    .ld_credit(ld_credit_pin),
+    .st_valid(st_valid_pin),
     .st_ready(st_ready),
     .st_data(st_data),
     .st_credit(st_credit)
   );
 
   // case data
+  // A store line holds, from the top, the value that each element may hold instead
+  // after a reset cut an instruction and the mask of those elements, then the known
+  // mask and the data.
   logic [127:0] disp_mem [DISP_MAX];
   logic [127:0] cmpl_mem [DISP_MAX];
-  logic [263:0] store_mem [STORE_MAX];
+  logic [527:0] store_mem [STORE_MAX];
   logic [31:0] segment_mem [SEGMENT_MAX * SEGMENT_FIELDS];
 
   string test_name;
@@ -245,6 +269,7 @@ module oleron_tb;
   bit junk_credits;
   bit load_turnaround;
   int accepted_dispatches;
+  bit closed_before_reset;
   int store_base_received;
   longint lsu_release_cycle;
 
@@ -548,7 +573,9 @@ module oleron_tb;
       fail("st_valid while st_ready is low");
     end
     if (st_valid && st_ready) begin
-      logic [263:0] expected;
+      logic [527:0] expected;
+      int primary;
+      int other;
       store_received++;
       if (!ld_ready) begin
         fail("store beat sent while ld_ready is low");
@@ -561,12 +588,36 @@ module oleron_tb;
       if (store_next >= store_end) begin
         fail($sformatf("segment %0d: unexpected store beat %h", segment, st_data));
       end else begin
+        primary = 0;
+        other = 0;
         for (int lane = 0; lane < 8; lane++) begin
-          if (expected[256 + lane] && st_data[32 * lane +: 32] != expected[32 * lane +: 32]) begin
+          logic [31:0] seen;
+          logic [31:0] first;
+          logic [31:0] second;
+          seen = st_data[32 * lane +: 32];
+          first = expected[32 * lane +: 32];
+          second = expected[272 + 32 * lane +: 32];
+          if (expected[264 + lane]) begin
+            if (seen != first && seen != second) begin
+              fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h or %h, seen %h",
+                             segment, store_next - store_base, store_next, lane, first, second, seen));
+            end else if (closed_before_reset && seen != first) begin
+              fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h from an instruction completed before the reset, seen %h",
+                             segment, store_next - store_base, store_next, lane, first, seen));
+            end else if (first != second) begin
+              primary += (seen == first) ? 1 : 0;
+              other += (seen == second) ? 1 : 0;
+            end
+          end else if (expected[256 + lane] && seen != first) begin
             fail($sformatf("segment %0d store beat %0d (beat %0d of the case) element %0d: expected %h, seen %h",
-                           segment, store_next - store_base, store_next, lane,
-                           expected[32 * lane +: 32], st_data[32 * lane +: 32]));
+                           segment, store_next - store_base, store_next, lane, first, seen));
           end
+        end
+
+        // one beat holds one element of every lane in one group
+        if (primary != 0 && other != 0) begin
+          fail($sformatf("segment %0d store beat %0d (beat %0d of the case): %0d lanes keep the value from before the open instruction and %0d hold its result",
+                         segment, store_next - store_base, store_next, other, primary));
         end
       end
       store_next++;
@@ -612,12 +663,6 @@ module oleron_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_previous <= rst_n;
-    if (!rst_previous) begin
-      if (disp_ready || cmpl_valid || ld_ready || ld_credit || st_valid) begin
-        fail($sformatf("an output is active in reset: disp_ready %b cmpl_valid %b ld_ready %b ld_credit %b st_valid %b",
-                       disp_ready, cmpl_valid, ld_ready, ld_credit, st_valid));
-      end
-    end
     if (rst_n && !rst_previous) begin
       release_cycle = cycle;
       release_pending = 1'b1;
@@ -677,6 +722,86 @@ module oleron_tb;
     end
   end
 
+  // reset timing at the ports
+  logic [4:0] port_outputs;
+  realtime edge_time;
+  logic [4:0] outputs_before;
+
+  assign port_outputs = {st_valid_pin, ld_credit_pin, ld_ready_pin, cmpl_valid_pin, disp_ready_pin};
+
+  function automatic string change_text(logic now);
+    return $sformatf("%s at %0.3f ns, %0.3f ns after the edge of clk", now ? "rose" : "fell",
+                     $realtime, $realtime - edge_time);
+  endfunction
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  // changes only at a rising edge of clk
+  always @(port_outputs) begin
+    if ($realtime > 0.0 && $realtime != edge_time) begin
+      for (int index = 0; index < 5; index++) begin
+        if (port_outputs[index] != outputs_before[index]) begin
+          fail($sformatf("%s %s", OUTPUT_NAMES[index], change_text(port_outputs[index])));
+        end
+      end
+    end
+    outputs_before = port_outputs;
+  end
+
+  // Cycle rule. Edges are counted from the fall of rst_n, the first edge after it
+  // being 1. The outputs fall at edge 3, so the bench samples them low from edge 4, or
+  // from edge 5 when rst_n fell within the synchronizer's setup window. A fall at an
+  // edge races that edge's sampling in the simulator, so it is taken as falling inside
+  // the window before that edge, which then counts as edge 1.
+  realtime fall_time;
+  int reset_edges;
+  int quiet_edge;
+  bit fall_between;
+
+  always @(negedge rst_n) begin
+    fall_time = $realtime;
+    fall_between = $realtime != edge_time;
+    reset_edges = fall_between ? 0 : 1;
+    quiet_edge = fall_between ? 4 : 5;
+  end
+
+  always @(posedge clk) begin
+    reset_edges++;
+    if (reset_edges == 1 && $realtime - fall_time < RESET_SETUP_NS && $realtime > fall_time) begin
+      quiet_edge = 5;
+    end
+    if (reset_edges == 1 && fall_between) begin
+      $display("rst_n fell at %0.3f ns, %0.3f ns before the edge of cycle %0d",
+               fall_time, $realtime - fall_time, cycle);
+    end
+
+    // low until the release, so that no transfer is taken in reset
+    if (!rst_previous && reset_edges >= quiet_edge && port_outputs != 5'b0) begin
+      fail($sformatf("an output is active at edge %0d after rst_n fell at %0.3f ns: disp_ready %b cmpl_valid %b ld_ready %b ld_credit %b st_valid %b",
+                     reset_edges, fall_time, port_outputs[0], port_outputs[1], port_outputs[2], port_outputs[3],
+                     port_outputs[4]));
+    end
+  end
+
+  // Assertions and port checks wait until the power-up reset has acted, because the
+  // start state is random in gate runs. Four edges with rst_n low: two through the
+  // synchronizer, one for the registered reset and one for the logic behind it.
+  initial begin
+    reset_acted = 1'b0;
+    $assertoff;
+    repeat (4) begin
+      @(posedge clk);
+      if (rst_n) begin
+        fail("rst_n high before the power-up reset has acted");
+      end
+    end
+    @(negedge clk);
+    reset_acted = 1'b1;
+    $asserton;
+  end
+
   // sequencing of segments
   task automatic read_segment(int index);
     for (int item = 0; item < SEGMENT_FIELDS; item++) begin
@@ -684,7 +809,11 @@ module oleron_tb;
     end
   endtask
 
+  // A segment that keeps the registers follows an aborted one, and its store lines
+  // allow the old value or the new one. Once every completion of the aborted segment
+  // was taken, no instruction was open at the reset and only the new values may come.
   task automatic start_checkers();
+    closed_before_reset = field[F_FLAGS][3] && cmpl_next >= cmpl_end;
     cmpl_next = int'(field[F_DISP_START]);
     cmpl_base = cmpl_next;
     cmpl_end = cmpl_next + int'(field[F_DISP_COUNT]);
@@ -714,20 +843,39 @@ module oleron_tb;
     disp_gap = field[F_DISP_GAP];
   endtask
 
-  task automatic apply_reset(int length);
-    rst_n <= 1'b0;
+  // A fall between edges comes offset_ps before the next edge, and the reset then
+  // lasts one edge longer, so that rst_n is low for at least length cycles.
+  task automatic apply_reset(int length, int offset_ps);
+    int edges;
+    int last;
+    running = 1'b0;
+    disp_enable = 1'b0;
+    edges = 0;
+    last = length;
+    if (offset_ps > 0) begin
+      #(period_ns - real'(offset_ps) / 1000.0);
+      rst_n = 1'b0;
+      @(posedge clk);
+      edges = 1;
+      last = length + 1;
+    end else begin
+      rst_n <= 1'b0;
+    end
     if (field[F_LSU_RESET] != 0) begin
       lsu_up = 1'b0;
       st_ready <= 1'b0;
     end
-    running = 1'b0;
-    disp_enable = 1'b0;
-    @(posedge clk);
-    @(posedge clk);
+
+    // new words only from the edge at which disp_ready must be seen low
+    while (edges < quiet_edge - 1) begin
+      @(posedge clk);
+      edges++;
+    end
     start_dispatch();
     disp_enable = 1'b1;
-    for (int count = 2; count < length; count++) begin
+    while (edges < last) begin
       @(posedge clk);
+      edges++;
     end
     rst_n <= 1'b1;
     lsu_release_cycle = cycle + longint'(field[F_LSU_RESET]) - 1;
@@ -843,6 +991,7 @@ module oleron_tb;
     errors = 0;
     finished = 1'b0;
     accepted_dispatches = 0;
+    closed_before_reset = 1'b0;
     accepted_total = 0;
     disp_stalls = 0;
     cmpl_stalls = 0;
@@ -903,6 +1052,11 @@ module oleron_tb;
     reset_base_pending = 1'b0;
     release_cycle = 0;
     release_pending = 1'b0;
+    edge_time = 0.0;
+    fall_time = 0.0;
+    fall_between = 1'b0;
+    reset_edges = 0;
+    quiet_edge = 4;
     outstanding = 0;
     links_up = 1'b0;
     segment_start = 0;
@@ -918,9 +1072,10 @@ module oleron_tb;
       if (field[F_DISP_COUNT] == END_MARK) begin
         break;
       end
-      length = (field[F_RESET_LENGTH] == MINIMUM_RESET) ? RESET_CYCLES : int'(field[F_RESET_LENGTH]);
+      length = (field[F_RESET_LENGTH][15:0] == MINIMUM_RESET[15:0]) ? RESET_CYCLES
+        : int'(field[F_RESET_LENGTH][15:0]);
       if (length > 0) begin
-        apply_reset(length);
+        apply_reset(length, int'(field[F_RESET_LENGTH][31:16]));
       end else begin
         if (aborted != 0) begin
           fail("segment after an abort has no reset");
