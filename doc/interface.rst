@@ -231,7 +231,9 @@ Reset
 ``rst_n`` must stay low for at least ``RESET_CYCLES`` cycles of ``clk``. A reset
 ends every instruction, empties both buffers and both links, and sets ``VL``, the
 mask and the counters as above. ``rst_n`` is taken by a two-stage synchronizer on
-``clk``, so a reset reaches every port and register at an edge of ``clk``.
+``clk``, so a reset reaches every port and register at an edge of ``clk``, and
+``clk`` must run while ``rst_n`` is low. At power-up the five outputs below are
+unknown until the third edge of ``clk`` with ``rst_n`` low.
 
 ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are
 low from the third edge of ``clk`` after ``rst_n`` falls, or from the fourth when
