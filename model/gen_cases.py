@@ -15,6 +15,11 @@ SEGMENT_FIELDS = 16
 END = 0xFFFFFFFF
 MINIMUM_RESET = 0xFFFF
 
+# the testbench's case memories
+DISPATCH_MAX = 4096
+STORE_MAX = 8192
+SEGMENT_MAX = 128
+
 ABORT_NONE = 0
 ABORT_CYCLES = 1
 ABORT_LOAD_BEATS = 2
@@ -188,6 +193,10 @@ class Case:
 
     def write(self, folder):
         self.segments[-1].close()
+        if len(self.words) > DISPATCH_MAX or len(self.beats) > STORE_MAX \
+                or len(self.segments) >= SEGMENT_MAX:
+            raise ValueError(f"{self.name}: {len(self.words)} instructions, {len(self.beats)} store "
+                             f"beats and {len(self.segments)} segments exceed the testbench's memories")
         prefix = os.path.join(folder, self.name)
         with open(prefix + ".seg.hex", "w") as handle:
             handle.write(HEADER)
@@ -476,6 +485,95 @@ def review_case():
         segment.op("vadd", 3, 5, 9)
         segment.op("vfmadd", 20, 3, 11, 11)
     segment.vst(20)
+    return case
+
+
+# A chained store read that waits at bank 1 behind the first-group reads of the two
+# younger arithmetic instructions, chained and not. All four registers share bank
+# phase 1 at VL = 32. The vst v17 after the second vmax is released by that vmax's
+# write of group 0 (bank 1, address 34) in the cycle in which the vfnmadd asks for its
+# first group there, and the vsub's first-group reads follow one cycle later.
+def chain_store_case():
+    case = Case("chain_store", 3)
+    segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
+    load_all(segment, (1, 9, 17, 25))
+
+    segment = case.segment(0, QUIET, mode=1)
+    segment.config(32)
+    segment.op("vfmsub", 17, 1, 25, 17)
+    segment.vst(1)
+    segment.vst(17)
+    segment.vst(17)
+    segment.vst(25)
+    segment.op("vadd", 25, 17, 9)
+    segment.vst(25)
+    segment.op("vfmsub", 25, 1, 25, 9)
+    segment.op("vmax", 9, 17, 1)
+    segment.vst(9)
+    segment.op("vmax", 17, 17, 9)
+    segment.vst(17)
+    segment.op("vfnmadd", 1, 25, 17, 1)
+    segment.op("vsub", 25, 9, 25)
+    segment.vst(25)
+    return case
+
+
+# Random chained traffic on the registers of one bank phase, so that the operand
+# streams meet at every group. The phase-2 registers join in one segment in four. A
+# source is one of the last three results half of the time, and two stores in three
+# read the latest result. VL stays at 48 or below to keep many groups in flight and the
+# store beats within the testbench's memory.
+STRESS_SEGMENTS = 16
+STRESS_LENGTH = 150
+STRESS_LENGTHS = (16, 24, 32, 40, 48)
+
+
+def chain_stress_case():
+    case = Case("chain_stress", 53)
+    generator = case.random
+    phase_one = [1, 9, 17, 25]
+    phase_two = [2, 10, 18, 26]
+    segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
+    load_all(segment, phase_one + phase_two)
+
+    for index in range(STRESS_SEGMENTS):
+        registers = phase_one + phase_two if index % 4 == 3 else phase_one
+        segment = case.segment(0, QUIET, mode=1)
+        segment.config(generator.choice(STRESS_LENGTHS))
+        recent = []
+
+        def sources(count):
+            chosen = []
+            while len(chosen) < count:
+                if recent and generator.randrange(2) == 0:
+                    register = generator.choice(recent)
+                else:
+                    register = generator.choice(registers)
+                if register not in chosen:
+                    chosen.append(register)
+            return chosen
+
+        for _ in range(STRESS_LENGTH):
+            if generator.randrange(12) == 0:
+                segment.config(generator.choice(STRESS_LENGTHS))
+            kind = generator.choices(["fma", "int", "store", "load"], [35, 30, 30, 5])[0]
+            destination = generator.choice(registers)
+            if kind == "fma":
+                name = generator.choice(["vfmadd", "vfmsub", "vfnmadd"])
+                segment.op(name, destination, *sources(3))
+            elif kind == "int":
+                name = generator.choice(["vadd", "vxor", "vsub", "vmax"])
+                segment.op(name, destination, *sources(2))
+            elif kind == "store":
+                if recent and generator.randrange(3) != 0:
+                    segment.vst(recent[-1])
+                else:
+                    segment.vst(*sources(1))
+                continue
+            else:
+                segment.vld(destination)
+            recent.append(destination)
+            del recent[:-3]
     return case
 
 
@@ -916,6 +1014,8 @@ def main():
         reset_random_case(),
         pair_case(),
         loops_case(),
+        chain_store_case(),
+        chain_stress_case(),
     ]
     os.makedirs(arguments.out, exist_ok=True)
     for case in cases:
