@@ -1,10 +1,11 @@
 // Bank arbiter and the lane command register
 // Each read channel and write source asks for one bank, so a grant is its request
-// masked by every higher-priority request to another word of that bank. Reads of a
-// pipe's front group go before reads running ahead, and within each of the two,
-// chained reads go first in order of release, then by age. Load words go first at
-// the write ports unless a pipe needs a result slot to launch. The grants are
-// registered straight into the command word for the lanes.
+// masked by every higher-priority request to another word of that bank. A chained
+// read that has waited a cycle since its release goes before every other read, in
+// order of release. Below those, reads of a pipe's front group go before reads running
+// ahead, then chained reads, then by age. Load words go first at the write ports
+// unless a pipe needs a result slot to launch. The grants are registered straight
+// into the command word for the lanes.
 module oleron_arbiter
   import oleron_pkg::*;
 (
@@ -105,22 +106,23 @@ module oleron_arbiter
   output logic        cmd_st_half
 );
 
-  // release age of each channel's current read, saturating
-  logic [2:0] release_age [CHANNELS];
+  // Cycles each channel's current read has waited since its release, as a thermometer
+  // code that saturates at three.
+  logic [2:0] release_wait [CHANNELS];
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (!rst_n || read_grant[channel] || !read_released[channel]) begin
-        release_age[channel] <= 3'd0;
-      end else if (release_age[channel] != 3'd7) begin
-        release_age[channel] <= release_age[channel] + 3'd1;
+        release_wait[channel] <= 3'b000;
+      end else begin
+        release_wait[channel] <= {release_wait[channel][1:0], 1'b1};
       end
     end
   end
 
-  // Read priority, all from registered state. A chained read running ahead gives
-  // way to a front-group read, or it would take the bank in a launch cycle and the
-  // pipe would lose that cycle.
+  // Read priority, all from registered state. A front-group read may take the bank
+  // from a chained read in the chained read's release cycle only, so the pipe keeps
+  // its launch cycle and the chained read still meets the write-to-read limit.
   logic [CHANNELS-1:0] read_before [CHANNELS];
 
   always_comb begin
@@ -131,12 +133,12 @@ module oleron_arbiter
                 || (read_rank[3*first +: 3] == read_rank[3*second +: 3] && first < second);
         if (first == second) begin
           read_before[first][second] = 1'b0;
+        end else if (release_wait[first] != release_wait[second]) begin
+          read_before[first][second] = |(release_wait[first] & ~release_wait[second]);
         end else if (read_front[first] != read_front[second]) begin
           read_before[first][second] = read_front[first];
         end else if (read_chained[first] != read_chained[second]) begin
           read_before[first][second] = read_chained[first];
-        end else if (read_chained[first] && release_age[first] != release_age[second]) begin
-          read_before[first][second] = release_age[first] > release_age[second];
         end else begin
           read_before[first][second] = older;
         end
