@@ -104,18 +104,22 @@ Bank arbiter
 
 In every cycle the arbiter grants each bank one read word and one write.
 
-At a read port the reads of each pipe's front group go first, then the reads that run
-ahead of their pipe's front group. Store and extract reads count as running ahead.
-Within each of the two classes the chained reads go first, in order of the cycle in
-which they were released (the earliest released first), then the other reads, oldest
-instruction first. Among reads released in the same cycle the older instruction goes
-first. A read released in cycle ``d`` is one whose RAW wait ended in cycle ``d``.
-Front-group reads go first because a pipe can launch only in a cycle in which the
-last word of its front group is granted, while a read running ahead has up to two
-groups of slack. In ``vadd v15 = v19 + v4; vfmadd v12 = v15 * v13 + v29``, for
-example, the next ``vadd``'s read of ``v4`` group 0 would otherwise lose bank 4 to
-three reads of the older ``vfmadd`` in turn, and the pair would take 35 cycles
-instead of 32.
+At a read port a chained read that has waited at least one cycle since its release
+goes first, the longest wait first (waits are counted up to three cycles). Below those,
+the reads of each pipe's front group go first, then the reads that run ahead of their
+pipe's front group. Store and extract reads count as running ahead. Within each of
+these classes the chained reads go first, in order of the cycle in which they were
+released (the earliest released first), then the other reads, oldest instruction
+first. Among reads released in the same cycle the older instruction goes first. A read
+released in cycle ``d`` is one whose RAW wait ended in cycle ``d``.
+
+A front-group read can therefore take a bank from a chained read only in the chained
+read's release cycle. Front-group reads go before reads running ahead because a pipe
+can launch only in a cycle in which the last word of its front group is granted, while
+a read running ahead has up to two groups of slack. In ``vadd v15 = v19 + v4; vfmadd
+v12 = v15 * v13 + v29``, for example, the next ``vadd``'s read of ``v4`` group 0 would
+otherwise lose bank 4 to three reads of the older ``vfmadd`` in turn, and the pair
+would take 35 cycles instead of 33.
 
 A read gives way only to a higher-ranked read of another word at its bank. Reads of
 one word by several channels in one cycle are granted together, and the lane captures
@@ -145,11 +149,7 @@ producer write to dependent read of a pair   4        macro write edge ``W`` of 
 The second latency is counted only for a chained read that waits on that write
 alone, that is, a read whose request would otherwise be made in the cycle after the
 producer's write grant (its other operands granted, its buffer slot free and its
-read-ahead window open). It is at least 1 (``W+1``). A chained read of its pipe's front group waits at its
-bank only for chained front-group reads released no later than itself, so it reaches
-the bank by ``W+n``, where ``n`` counts its own read and every such read at that bank
-that is released before it or in the same cycle and not yet granted. A chained read
-running ahead of its pipe also waits for the front-group reads at its bank, and
-``n`` then counts those as well. The directed cases of
-the testbench keep ``n`` at 4 or below, and a case with more chained readers of one
-bank at once is a listed limit of the design.
+read-ahead window open). It is at least 1 (``W+1``). The Oleron-VPU specification
+(Chaining latency) derives its bound from the order of the bank arbiter, and more
+chained readers of one bank at once than that bound allows is a listed limit of the
+design.

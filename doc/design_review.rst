@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work began,
 readers who had no part in it. Each finding below came with a failing case worked
 through the plan by hand, and the plan was fixed before the specification was written.
 No requirement was eased. Rows R1 to R12 come from the first review. Rows S1 to S3 come
-from a second review of the later changes to the architecture.
+from a second review of the later changes to the architecture, and rows T1 to T4 from a
+third review, of the changes to bank arbitration and to the reset.
 
 .. list-table::
    :header-rows: 1
@@ -154,5 +155,41 @@ from a second review of the later changes to the architecture.
        stays within four, and more than four chained readers of one bank in one window
        is a listed limit of the design.
      - Run ``+test=review`` holds the five-reader sequence, and the latency script
-       reports the worst group over it (1 cycle, with front-group reads first; the
-       worst over every run is 3).
+       reports the worst group over it (1 cycle; the worst over every case of the
+       script is 3).
+   * - T1
+     - high
+     - With every front-group read ranked before every read running ahead, a chained
+       store read of ``v17`` group 0 loses bank 1 in five cycles in a row to the front
+       groups of a ``vfnmadd`` and a ``vsub`` and reaches it at ``W+6``.
+     - A chained read that has waited a cycle since its release goes before every
+       read that has not. The bound becomes ``W+n``, or ``W+n+1`` when an unchained
+       front-group read takes the release cycle.
+     - Latency script, cases ``chain_store`` (that sequence, 2 cycles) and
+       ``chain_stress`` (seeded random, 3 cycles), limit 4.
+   * - T2
+     - medium
+     - Two channels reading one word are granted in two cycles when a read of another
+       word at that bank ranks between them (FB and ST on word 34, FC on word 2, in
+       ``chain_store``).
+     - None. Granting every read of the highest-ranked word doubles the depth of the
+       late request path (6 to 12 levels). It costs rate alone, and the integration
+       notes list it.
+     - The loops, pair and workload runs never meet it.
+   * - T3
+     - high
+     - The testbench still expected the five flow-control outputs low from the first
+       edge of a reset, so the reset runs failed and stopped at their tenth error,
+       before their mid-traffic cases.
+     - The testbench takes the interface's rule, low from the third edge after
+       ``rst_n`` falls, or the fourth.
+     - Runs ``+test=reset``, ``+test=reset_sweep`` and ``+test=reset_random``.
+   * - T4
+     - low
+     - At power-up the synchronizer has no reset, so the five outputs are unknown
+       until the third edge of ``clk`` with ``rst_n`` low, and the interface did not
+       say so.
+     - The interface (Reset) states that ``clk`` must run during a reset and that the
+       outputs are unknown until that edge.
+     - The testbench starts from random and all-ones states, with assertions off for
+       the first four edges.

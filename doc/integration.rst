@@ -372,18 +372,23 @@ The points below are not fixed in this release.
   on every edge at 100 MHz would draw at most an eighth of it, 0.15 mW, or 9.6 mW for
   the 64 macros, which is an estimate that no run has checked.
 * More than four chained reads released at one bank in one window would exceed the
-  four-cycle chaining latency. A chained read running ahead of its pipe also waits for
-  the front-group reads at its bank, and these count towards the four. This is a listed
-  limit of the design (Oleron-VPU specification, Chaining latency), and the testbench
-  keeps to four. The worst measured over every run is 3 cycles.
+  four-cycle chaining latency, and so would four when a front-group read of another
+  word takes the bank in the release cycle of the last of them. This is a listed limit
+  of the design (Oleron-VPU specification, Chaining latency). The worst measured over
+  every case of the latency script is 3 cycles.
 * The sustained rate is measured for the specified workload, with registers drawn
   anew for each iteration (``sh tests/rate/run.sh``), for six loops on fixed registers
   (``sh tests/rate/loops.sh``) and for one INT to FMA pair (``sh tests/rate/pair.sh``).
-  Other register choices are not measured, and no rate is proven as a bound. Three of
+  Other register choices are not measured, and no rate is proven as a bound. Four of
   the six loops take 33 cycles an iteration (96.97%). In ``vadd v15 = v19 + v4;
   vfmadd v12 = v15 * v13 + v29``, for example, the next ``vadd``'s first read meets the
   ``vfmadd``'s chained front-group read at one bank in every iteration, and the chained
   read goes first.
+* Reads of one bank word by two channels are granted together only when no read of
+  another word at that bank ranks between them. Otherwise the word is read twice, in
+  two cycles. This costs rate alone, and the loops, the pair and the workload never
+  meet it. Granting every read of the highest-ranked word would double the depth of
+  the arbiter's late request path.
 * The lane's timing view tables its input checks over the input slew alone, not over
   the clock pin's slew, so a change of the top's clock tree must be checked with flat
   timing too. The smallest flat margin is the hold at FF from lane 4's store data

@@ -270,7 +270,7 @@ reads of one bank word by several channels at once   one read, granted to all of
                                                      ``cmd_rd_bank``
 reads of different words of one bank at once         front-group reads before reads running ahead,
                                                      and within each chained reads by release, then
-                                                     the oldest (Oleron-VPU control, Bank arbiter)
+                                                     the oldest (Sequencing and arbitration, Bank arbiter)
 load word and result word at one write port          load word first, unless the result's pipe needs
                                                      the slot to launch; a load word waits one cycle
                                                      at most

@@ -74,7 +74,7 @@ buffer of three words and may read up to two groups ahead of its pipe. Colliding
 streams then settle one or two groups apart, and an FMA with three sources in one
 phase keeps one element per cycle. Chained behind the INT instruction that writes its
 first source, as in ``vadd v5 = v24 + v18; vfmadd v10 = v5 * v21 + v29``, it sustains
-99.4% to 99.6% of that rate (Sustained rate, loops on fixed registers). A lane assertion checks that no buffered word is
+96.97% to 99.33% of that rate (run records, Loops on fixed registers). A lane assertion checks that no buffered word is
 overwritten before both its elements are used.
 
 A read and a write of one word at the same edge return the old word. The top never
@@ -120,21 +120,22 @@ edge ``W = w + 3``. The scoreboard's counters are registered, so a dependent rea
 ``g`` can be granted from cycle ``w + 1`` and reaches its bank at ``W + 1`` at the
 earliest. The limit is four cycles from ``W`` to that read edge.
 
-At a read port the reads of each pipe's front group go first and the reads running
-ahead of their pipe follow. Within each class the chained reads go first, in the order
-in which their RAW wait ended, and the others follow, oldest first (Oleron-VPU control,
-Bank arbiter). A chained front-group read therefore waits only for chained front-group
-reads at its own bank that were released no later than itself. If ``n`` such reads, its
-own included, are released at that bank from its producer's write grant to its own
-grant, it reaches the bank by ``W + n``. A chained read running ahead of its pipe also
-waits for the front-group reads at its bank, and ``n`` counts those too. With no
-contention the read reaches the bank at ``W + 1``.
+At a read port a chained read that has waited a cycle since its release goes before
+every read that has not, and the reads of each pipe's front group go before the reads
+running ahead (Sequencing and arbitration, Bank arbiter). A chained read released in
+cycle ``r`` (at the earliest ``w + 1``) can therefore lose its bank in cycle ``r`` to
+a front-group read of another word. From cycle ``r + 1`` on, only chained reads at its
+bank that were released no later than itself go before it. If ``n`` such reads, its
+own included, are granted from cycle ``r`` up to its own grant, the read reaches its
+bank by ``W + n``, and by ``W + n + 1`` when an unchained front-group read takes its
+release cycle. With no contention it reaches the bank at ``W + 1``.
 
-The limit holds for ``n`` up to 4. In the worst case found so far, five chained reads
-meet at one bank, but they are released over several cycles and no read has more than
-four in its own window. More than four chained readers of one bank in one window would
-exceed the limit, and that case is a listed limit of the design. The directed cases of
-the testbench keep ``n`` at 4 or below.
+The limit therefore holds for ``n`` up to 4, or up to 3 when a front-group read takes
+the release cycle. More chained readers of one bank in one window would exceed the
+limit, and that case is a listed limit of the design. The latency script measures the
+worst over every group of its cases, among them a directed case in which front-group
+reads of two instructions meet a chained store read at one bank (``chain_store``) and
+a seeded random case on registers of one bank phase (``chain_stress``).
 
 Load and store streams
 ----------------------
@@ -169,7 +170,7 @@ sent one cycle before the high half. Each credit is therefore out for six cycles
 from the send of one beat to the send of the next on the same credit. We add two cycles
 for a ready load word that waits for its write grant, which gives 8. The write port
 passes over a ready load word at most once, for a result word that a launch needs
-(Oleron-VPU control, Bank arbiter), so one of the two cycles can go to that. This fits
+(Sequencing and arbitration, Bank arbiter), so one of the two cycles can go to that. This fits
 ``LSB_DEPTH`` = 8 exactly, with no margin. One cycle more anywhere in the loop would
 cost a ninth of the load rate at depth 8 (8 beats in 9 cycles). At the planned depth of
 16 there are 8 spare cycles, and at 24 there are 16.

@@ -59,21 +59,41 @@ word share one grant. At a write port a result word whose pipe has all four slot
 taken and may launch now goes before a load word that has not yet been passed over,
 and a passed-over load word goes first in the next cycle.
 
+Latency repair
+--------------
+
+A review of the new order worked a directed sequence through it: a chained store read
+of ``v17`` group 0 lost bank 1 in five cycles in a row to the front groups of a
+``vfnmadd`` and a ``vsub`` and reached the bank at ``W+6``, against the limit of 4.
+The latency script printed::
+
+  LATENCY write_to_dependent_read 6 at edge 213: channel 5 bank 1 address 34, written at edge 207
+
+That sequence is now the ``chain_store`` case of ``tests/latency/run.sh``, beside a
+seeded random case on registers of one bank phase (``chain_stress``, 5 cycles on the
+first order), and the script fails above 4. The arbiter (b9ff015) now puts a chained
+read that has waited a cycle since its release before every read that has not, so a
+front-group read can take a bank from a chained read only in that read's release
+cycle. ``chain_store`` then measures 2 and ``chain_stress`` 3. Reads of one word are
+still granted in two cycles when a read of another word ranks between them, because
+the exact mend doubled the depth of the late request path.
+
 Results
 -------
 
-``sh tests/rate/loops.sh`` on the merged RTL (e2ff4ec) met at both depths:
+``sh tests/rate/loops.sh`` met at both depths, on the first order (e2ff4ec) and after
+the latency repair (6b01fea):
 
-=====  ========  =======
-loop   depth 24  depth 8
-=====  ========  =======
-1      96.97     96.97
-2      96.97     96.97
-3      100.00    100.00
-4      96.97     96.97
-5      99.58     99.58
-6      99.41     99.41
-=====  ========  =======
+=====  ===============  ===============
+loop   e2ff4ec, 24 / 8  6b01fea, 24 / 8
+=====  ===============  ===============
+1      96.97 / 96.97    96.97 / 96.97
+2      96.97 / 96.97    96.97 / 96.97
+3      100.00 / 100.00  100.00 / 100.00
+4      96.97 / 96.97    96.97 / 96.97
+5      99.58 / 99.58    96.97 / 96.97
+6      99.41 / 99.41    99.33 / 99.33
+=====  ===============  ===============
 
 ================================================  ===============  ===============
 measurement                                       b2f4bae          e2ff4ec
