@@ -95,16 +95,22 @@ loop   e2ff4ec, 24 / 8  6b01fea, 24 / 8
 6      99.41 / 99.41    99.33 / 99.33
 =====  ===============  ===============
 
-================================================  ===============  ===============
-measurement                                       b2f4bae          e2ff4ec
-================================================  ===============  ===============
-workload, ``LSB_DEPTH`` 8 and 24                  98.20, 97.99     100.00, 100.00
-review loop at depth 8, plain, drained, one more  100, 98.68,      100, 98.68,
-                                                  98.25            98.25
-INT to FMA pair (``tests/rate/pair.sh``)          94.12            100.00
-issue to operands                                 4 (model 4)      4 (model 4)
-producer write to dependent read                  3 (model 4)      3 (model 4)
-================================================  ===============  ===============
+================================================  =============  =============  =============
+measurement                                       b2f4bae        e2ff4ec        6b01fea
+================================================  =============  =============  =============
+workload, ``LSB_DEPTH`` 8 and 24                  98.20, 97.99   100.00,        99.57, 99.57
+                                                                 100.00
+review loop at depth 8, plain, drained, one more  100, 98.68,    100, 98.68,    100, 98.68,
+                                                  98.25          98.25          98.25
+INT to FMA pair (``tests/rate/pair.sh``)          94.12          100.00         100.00
+issue to operands                                 4 (model 4)    4 (model 4)    4 (model 4)
+producer write to dependent read                  3 (model 4)    3 (model 4)    3 (model 4)
+``chain_store``, write to dependent read          2              6              2
+================================================  =============  =============  =============
+
+The 6b01fea figures come from ``sh tests/rate/run.sh``, ``sh tests/rate/pair.sh``,
+``sh tests/latency/run.sh`` and ``sh tests/rate/loops.sh`` on that commit. The cause of
+loop 5's fall from 99.58 to 96.97 under the repaired order was not traced.
 
 The arbiter's own synthesis (Yosys, generic gates) shows the new terms one or two
 levels deeper on the registered inputs of the grant, and no deeper from the late

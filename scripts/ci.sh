@@ -74,6 +74,7 @@ signoff_step top-early signoff/oleron_vpu.toml --early build/flowtop/top/synth.v
 # the project's own measurements and unit tests
 step latency sh tests/latency/run.sh
 step rate sh tests/rate/run.sh
+step loops sh tests/rate/loops.sh
 step fma-unit sh tests/fma/run.sh
 step lane-unit sh tests/lane/run.sh
 step top-unit sh tests/top/run.sh

@@ -41,6 +41,7 @@ signoff_level() {
 # RTL simulations beside the lane's build, 3 threads each
 step latency sh tests/latency/run.sh &
 step rate sh tests/rate/run.sh &
+step loops sh tests/rate/loops.sh &
 step four-state sh tests/top/run.sh &
 step lane-build make lane-gds lane-views
 wait
@@ -62,7 +63,7 @@ step top-signoff signoff_level signoff/oleron_vpu.toml $out/top-signoff 8 -D top
 } &
 wait
 
-steps=(latency rate four-state lane-build lane-signoff scan-lane top-build top-signoff flat-timing
+steps=(latency rate loops four-state lane-build lane-signoff scan-lane top-build top-signoff flat-timing
   scan-top figures handoff)
 passed=0
 failures=()
