@@ -62,7 +62,9 @@
       "+test=reset +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=workload +seed=10"
+      "+test=workload +seed=10",
+      "+test=loops +seed=12",
+      "+test=loops_random +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

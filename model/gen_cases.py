@@ -370,7 +370,7 @@ def pair_case():
 # with every link at its full rate: no dispatch gap, no completion stall, and the
 # load/store unit's one-cycle turn-around on both credits. The segment after each
 # loop stores what the loop wrote, so that the data is checked as well as the rate.
-# The rate segments carry no limit, because tests/rate/loops.sh applies it.
+# Every rate segment is held to the specification's chained rate of 95%.
 LOOPS = [
     [("vld", 8), ("vfmadd", 30, 8, 16, 30), ("vadd", 1, 30, 11), ("vst", 1)],
     [("vld", 4), ("vfmadd", 8, 4, 2, 26), ("vadd", 18, 8, 8), ("vst", 18)],
@@ -380,6 +380,7 @@ LOOPS = [
     [("vadd", 24, 20, 29), ("vfmadd", 6, 24, 8, 0)],
 ]
 LOOP_ITERATIONS = 60
+LOOP_RATE_LIMIT = 95
 
 
 def loops_case():
@@ -388,7 +389,8 @@ def loops_case():
     load_all(segment)
 
     for loop in LOOPS:
-        segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | FLAG_LOAD_TURNAROUND)
+        segment = case.segment(0, QUIET, mode=1,
+                               flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (LOOP_RATE_LIMIT << 8))
         for _ in range(LOOP_ITERATIONS):
             for name, *registers in loop:
                 if name == "vld":
@@ -401,6 +403,41 @@ def loops_case():
         for name, destination, *_ in loop:
             if name in ("vld", "vfmadd", "vadd"):
                 segment.vst(destination)
+    return case
+
+
+# Forty more loops on fixed registers, drawn at random from three shapes, under the
+# same links and limit as the loops case. Each runs 24 times and is then stored.
+RANDOM_LOOPS = 40
+RANDOM_LOOP_ITERATIONS = 24
+
+
+def random_loops_case():
+    case = Case("loops_random", 59)
+    generator = case.random
+    segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
+    load_all(segment)
+
+    for _ in range(RANDOM_LOOPS):
+        shape = generator.randrange(3)
+        a, b, c, d, e, f = generator.sample(range(32), 6)
+        if shape == 0:
+            loop = [("vadd", a, b, c), ("vfmadd", d, a, e, f)]
+        elif shape == 1:
+            loop = [("vld", a), ("vfmadd", b, a, c, b), ("vadd", d, b, e)]
+        else:
+            loop = [("vfmadd", a, b, c, d), ("vxor", e, a, f)]
+        segment = case.segment(0, QUIET, mode=1,
+                               flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (LOOP_RATE_LIMIT << 8))
+        for _ in range(RANDOM_LOOP_ITERATIONS):
+            for name, *registers in loop:
+                if name == "vld":
+                    segment.vld(*registers)
+                else:
+                    segment.op(name, *registers)
+        segment = case.segment(0, QUIET, mode=1)
+        for _, destination, *_ in loop:
+            segment.vst(destination)
     return case
 
 
@@ -1014,6 +1051,7 @@ def main():
         reset_random_case(),
         pair_case(),
         loops_case(),
+        random_loops_case(),
         chain_store_case(),
         chain_stress_case(),
     ]

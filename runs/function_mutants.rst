@@ -105,3 +105,105 @@ top's smoke test (``tests/top``) kills it: its reset path check fails with
 ``+break_unit_reset``, which forces the flop high, and the test runs that case on every
 landing. The bench itself has no check for it, so it stays listed. Top 93 and 112 are
 as above.
+
+Draw after the arbiter's release-wait order
+-------------------------------------------
+
+The arbiter's new read order (a chained read that has waited a cycle goes first) and
+its write-port exception moved the top's default draw. The function check of b9ff015's
+RTL met both bars (30 of 30 of all, 16 of 20 of control) and left four control
+mutants, all in ``oleron_arbiter``:
+
+======  ================================================================================
+number  change
+======  ================================================================================
+94      ``rst_n`` stuck at 1 in the reset of ``cmd_st_pop``
+100     ``load_before_fma`` stuck at 1, so an urgent FMA result never goes before a load
+        word
+102     ``!read_released[channel]`` inverted in the update of ``release_wait``
+106     ``|(release_wait[first] & ~release_wait[second])`` stuck at 1 in ``read_before``
+======  ================================================================================
+
+Mutants 100, 102 and 106 change only when a read or write is granted, never a value,
+so no data check can see them. The bench had no rate floor on the loops on fixed
+registers, and that is where they show. We made each mutant by hand in a copy of the
+RTL outside the repository and ran the bench's runs on it.
+
+Mutant 100 costs loop 1 of the loops case (``vld v8; vfmadd v30 = v8 * v16 + v30;
+vadd v1 = v30 + v11; vst v1``) one cycle in most iterations. The loops case is now a
+bench run (``+test=loops +seed=12``), and each of its rate segments carries the
+specification's chained rate of 95% as its floor. On the mutant::
+
+  rate segment 1 busiest 94.27 pct
+  ERROR cycle 3114: segment 1: busiest stream at 94.27 pct of one instruction per 32 cycles, below 95
+  BENCH FAIL (1 errors)
+
+The true RTL gives 96.97 there and passes. ``tests/rate/loops.sh`` now holds every
+loop to the same 95% instead of 94.12%.
+
+Mutants 102 and 106 each act on one instance of a loop over the channels, and the
+draw's text does not say which. We therefore built a copy in which a plusarg puts the
+change on any one channel (102) or any one ordered pair of channels (106) and ran all
+twelve runs on each. A second new run, ``loops_random``, holds forty more loops on
+fixed registers, drawn from three shapes (INT to FMA, load to FMA to INT, FMA to
+XOR), to the same floor.
+
+======================  ===========================  ===========================
+mutant                  caught by the ten old runs   caught with the two new runs
+======================  ===========================  ===========================
+102, one channel        0 of 7                       5 of 7 (FA, FB, FC, IA, IB)
+106, one ordered pair   11 of 42                     13 of 42
+======================  ===========================  ===========================
+
+On the channels FA to IA, mutant 102 takes one or more of loops 3, 5 and 6 down to
+between 88.89% and 94.12%, and on IB it takes one loop of ``loops_random`` under
+95%. Under 106 the pairs (FC, FB) and (ST, FA) now fail the loops run.
+
+The function check with the twelve runs (``--only lock,design,bench,coverage,mutants``)
+gave:
+
+================  ==================================================
+item              result
+================  ==================================================
+bench             16 of 16 items
+coverage          3 of 3 items
+mutants, all      30 of 30
+mutants, control  18 of 20 (2 equivalent), survivors 94 and 106
+================  ==================================================
+
+It reports 100 and 102 caught by ``test=loops,seed=12``, so the drawn 102 sits on one
+of FA to IA. The instances that no run catches are listed below, and the drawn 106 is
+one of them.
+
+* 102 on EX. The extract channel's release flag is tied low, so its wait now counts
+  up whenever it is not granted, idle cycles included. A ``vext`` read never meets
+  another request, so the order never decides its grant.
+* 102 on ST. The store channel's wait now counts while no chained read is released,
+  idle cycles included, so a store read that is not chained goes before every read
+  that has not waited, and a chained store read loses the waiting priority. Over the twelve runs
+  and 120 more probe loops no rate fell below 95% (the workload went from 99.57 to
+  99.46). What it can lengthen is the write-to-dependent
+  read latency of a chained store read, which is seen only inside the top. The
+  latency script was not run on this mutant.
+* 106 on a pair that contains EX (12 pairs), for the same reason as 102 on EX.
+* 106 on the other 17 pairs: (FA, FB), (FA, FC), (FA, IA), (FA, IB), (FA, ST),
+  (FB, FC), (FB, IB), (FC, IB), (IA, FB), (IA, FC), (IA, IB), (IA, ST), (IB, FB),
+  (ST, FB), (ST, FC), (ST, IA), (ST, IB). When the second read has waited longer, both
+  reads now block each other while their waits differ, which costs a few cycles
+  (``chain_stress`` takes up to 12,846 cycles against 12,791) and no rate under
+  95% in any run. The lost cycles also raise the chaining latency, which the ports do
+  not show.
+
+Mutant 94 is not visible either. Without its reset, ``cmd_st_pop`` takes the
+sequencer's ``store_pop`` at the first edge of a reset, from the state before it, and
+can be high for that one cycle. The lanes' reset registers fall at the same edge as
+the units' register, so every lane clears ``pop_e1`` at the next edge and never
+acts on that pop. From the second edge ``store_pop`` is low because ``word_ready`` is
+cleared. A lane's pop only loads its store data register, and ``st_valid`` comes from
+the sequencer's own reset stages, so no beat can leave because of it.
+
+We also tried random loops from three other generator seeds. On the true RTL one loop
+in each stayed at 94.12%, all INT to FMA chains with the FMA's sources in one bank
+phase (for example ``vadd v18 = v20 + v31; vfmadd v26 = v18 * v24 + v2``). The
+specification sets its 95% for the workload, so these were not added as cases, and
+they are a known weakness of the read order.

@@ -1,11 +1,11 @@
 #!/bin/sh
 # Runs the six loops on fixed registers at LSB_DEPTH 24 and 8 and holds each to the
-# README's worst listed rate.
+# specification's chained rate.
 set -e
 cd "$(dirname "$0")/../.."
 
 out=${LOOPS_OUT:-build/verif2/loops}
-limit=94.12
+limit=95
 loops="vld v8; vfmadd v30 = v8 * v16 + v30; vadd v1 = v30 + v11; vst v1
 vld v4; vfmadd v8 = v4 * v2 + v26; vadd v18 = v8 + v8; vst v18
 vld v20; vadd v24 = v20 + v29; vfmadd v6 = v24 * v24 + v0; vst v6
