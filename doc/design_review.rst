@@ -39,7 +39,8 @@ third review, of the changes to bank arbitration and to the reset.
        least 95 (100.00 at both depths). The loops case (``tests/rate/loops.sh``) runs
        that loop on fixed registers (``vld v8``, ``vfmadd v30 = v8 * v16 + v30``,
        ``vadd v1 = v30 + v11``, ``vst v1``) and five other fixed-register loops at
-       ``LSB_DEPTH`` 8 and 24, each at least 94.12, and gives 96.97 for that loop.
+       ``LSB_DEPTH`` 8 and 24, each at least 95, and gives 96.97 for that loop. Other
+       fixed choices can run at 94.12 (integration notes, Known weaknesses).
    * - R3
      - high
      - The same loop retires four instructions per 32 cycles, so a rate against one

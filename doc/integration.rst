@@ -379,8 +379,11 @@ The points below are not fixed in this release.
 * The sustained rate is measured for the specified workload, with registers drawn
   anew for each iteration (``sh tests/rate/run.sh``), for six loops on fixed registers
   (``sh tests/rate/loops.sh``) and for one INT to FMA pair (``sh tests/rate/pair.sh``).
-  Other register choices are not measured, and no rate is proven as a bound. Four of
-  the six loops take 33 cycles an iteration (96.97%). In ``vadd v15 = v19 + v4;
+  No rate is proven as a bound. Four of the six loops take 33 cycles an iteration
+  (96.97%), and the bench's forty random loops on fixed registers are held to 94%.
+  Some other fixed choices run at 94.12% (32 cycles of work in 34), all INT to FMA
+  chains with the FMA's sources in one bank phase, such as ``vadd v18 = v20 + v31;
+  vfmadd v26 = v18 * v24 + v2``. In ``vadd v15 = v19 + v4;
   vfmadd v12 = v15 * v13 + v29``, for example, the next ``vadd``'s first read meets the
   ``vfmadd``'s chained front-group read at one bank in every iteration, and the chained
   read goes first.

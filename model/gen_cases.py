@@ -407,9 +407,12 @@ def loops_case():
 
 
 # Forty more loops on fixed registers, drawn at random from three shapes, under the
-# same links and limit as the loops case. Each runs 24 times and is then stored.
+# same links as the loops case. Each runs 24 times and is then stored. Some register
+# choices of the INT to FMA shape run at 94.12% (32 cycles of work in 34), so these
+# loops are held to 94, the whole percent below that.
 RANDOM_LOOPS = 40
 RANDOM_LOOP_ITERATIONS = 24
+RANDOM_LOOP_RATE_LIMIT = 94
 
 
 def random_loops_case():
@@ -428,7 +431,7 @@ def random_loops_case():
         else:
             loop = [("vfmadd", a, b, c, d), ("vxor", e, a, f)]
         segment = case.segment(0, QUIET, mode=1,
-                               flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (LOOP_RATE_LIMIT << 8))
+                               flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (RANDOM_LOOP_RATE_LIMIT << 8))
         for _ in range(RANDOM_LOOP_ITERATIONS):
             for name, *registers in loop:
                 if name == "vld":

@@ -146,7 +146,9 @@ draw's text does not say which. We therefore built a copy in which a plusarg put
 change on any one channel (102) or any one ordered pair of channels (106) and ran all
 twelve runs on each. A second new run, ``loops_random``, holds forty more loops on
 fixed registers, drawn from three shapes (INT to FMA, load to FMA to INT, FMA to
-XOR), to the same floor.
+XOR). It first had the same floor of 95. It now has 94, because some fixed choices
+run at 94.12% (see the end of this section); the figures in this section were taken
+with the floor at 95.
 
 ======================  ===========================  ===========================
 mutant                  caught by the ten old runs   caught with the two new runs
@@ -205,5 +207,8 @@ the sequencer's own reset stages, so no beat can leave because of it.
 We also tried random loops from three other generator seeds. On the true RTL one loop
 in each stayed at 94.12%, all INT to FMA chains with the FMA's sources in one bank
 phase (for example ``vadd v18 = v20 + v31; vfmadd v26 = v18 * v24 + v2``). The
-specification sets its 95% for the workload, so these were not added as cases, and
-they are a known weakness of the read order.
+specification sets its 95% for the workload, drawn anew for each iteration, so they
+are a known weakness of the read order. ``loops_random`` is therefore held to 94, the
+whole percent below 94.12, so that its floor does not rest on the seed that was drawn.
+Mutant 102 on IB, which took one of its loops under 95, may now pass it. The drawn 102
+is caught by the loops run, whose six loops keep the floor of 95.

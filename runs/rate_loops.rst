@@ -7,7 +7,8 @@ worse. We wrote the loops case (``model/gen_cases.py``, ``loops_case``) with six
 them, each repeated 60 times in a rate segment of its own after a reset and a load of
 every register, at VL 256, with ``cmpl_ready`` high, no dispatch gap and the LSU's
 one-cycle turn-around on both credits. ``sh tests/rate/loops.sh`` builds the top-level
-testbench at ``LSB_DEPTH`` 24 and 8 and holds every loop to 94.12%. On the RTL of
+testbench at ``LSB_DEPTH`` 24 and 8 and held every loop to 94.12%, the worst figure
+that release 1.0 listed (it now holds them to the specification's 95%). On the RTL of
 release 1.0 (b2f4bae) it failed at both depths:
 
 =====  =====================================================================  ========  =======
