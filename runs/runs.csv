@@ -24,3 +24,4 @@ lane_final_vt_swap_eco,d399d31,final (ECO: 9 Vt swaps for hold; nothing routed a
 lane_signoff_vt_swap_eco,d399d31,sign-off (SIGNOFF PASS),142.8,0.0,7.6,0,0,5904.7
 lane_final clean run,99c93a7,final (make signoff from empty folders; views equal to the first clean attempt's),142.8,0.0,8.2,,0,5904.7
 lane_signoff clean run,99c93a7,sign-off (SIGNOFF PASS; --release SIGNOFF PASS),142.8,0.0,7.6,,0,5904.7
+lane_signoff mend,1aa50d8,sign-off (SIGNOFF PASS; lane rebuilt from empty folders; bench on the new arbiter),142.8,0.0,7.6,,0,5904.7

@@ -74,3 +74,4 @@ top_eco_2 clean run,99c93a7,eco pass 2 (extracted; 82 nets routed again in 33.5 
 top_eco_3 clean run,99c93a7,eco pass 3 (extracted; 21 nets routed again in 33.2 min; no slew net; pass 4 found nothing to repair),0.3,0.0,9.9,,0,
 top_final clean run,99c93a7,final (after the threshold-voltage round; final.odb equal to the check of 893c908),5.5,0.0,9.9,,0,
 top_signoff clean run,99c93a7,sign-off in make signoff (SIGNOFF PASS; 12 of 12 steps in 25023 s),5.5,0.0,9.9,,0,
+top_cts_before_repair mend,1aa50d8,clock tree before repair (new arbiter and reset; 10 flow threads),-68.0,-34948.5,-118.6,,,

@@ -1,6 +1,6 @@
 name,figure,value
-oleron_lane,bench_chain_rate_pct,97.99
-oleron_lane,bench_cycles,2694
+oleron_lane,bench_chain_rate_pct,99.57
+oleron_lane,bench_cycles,2679
 oleron_lane,cell_area_um2,3953.24
 oleron_lane,core_area_um2,9452.96
 oleron_lane,die_area_um2,9885.46
@@ -8,7 +8,7 @@ oleron_lane,excepted_endpoints,0
 oleron_lane,exceptions,2
 oleron_lane,hold_slack_ns,0.007593
 oleron_lane,period_ns,1.25
-oleron_lane,power_mw,52.9069
+oleron_lane,power_mw,52.9387
 oleron_lane,setup_slack_ns,0.142781
 oleron_lane,synth_cells,19244
 oleron_lane,timed_endpoints,19370
