@@ -8,10 +8,13 @@ facing the load and store pins. It has one functional clock, ``clk`` at 800 MHz,
 the load and store streams run on that clock, so no link crosses a clock boundary. The
 block routes signals on M1 to M7 and uses M8 and M9 for power only.
 
-The figures below come from the clean run of 99c93a7, the build that the hand-off holds:
-one ``make signoff`` of that commit in a new checkout with empty build folders. Each
-table or paragraph names the step of that run, or the read-only session on its
-databases, that gave its figures.
+The layout figures below come from the clean run of 99c93a7, the build of release 1.0
+and of its hand-off: one ``make signoff`` of that commit in a new checkout with empty
+build folders. Each table or paragraph names the step of that run, or the read-only
+session on its databases, that gave its figures. The RTL since then changes the top's
+bank arbiter and its reset, and the top has not yet been laid out with them, so its
+figures can move when it is. The rules (ports, budgets, reset, LSU side, scan modes)
+are those of the present RTL.
 
 Ports and budgets
 -----------------

@@ -49,7 +49,7 @@ README was written ([Sign-off after the arbiter and reset changes](runs/signoff_
 | producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 1aa50d8 |
 | sustained chained workload | at least 95% | 99.57% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 1aa50d8 |
 | loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (six loops) | met | `tests/rate/loops.sh`, 1aa50d8; [Loops on fixed registers](runs/rate_loops.rst) |
-| testbench on RTL | every run passes | 12 of 12 runs | met | function check (`--only lock,design,bench,coverage,mutants`), 1aa50d8 |
+| testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | function check (`--only lock,design,bench,coverage,mutants`), 1aa50d8 |
 | testbench on netlists | every run passes | not run on this RTL (passed at 99c93a7) | open | clean run, 99c93a7 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | function checks, 1aa50d8 |
 | mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | function checks, 1aa50d8; [Mutants](runs/function_mutants.rst) |
