@@ -44,8 +44,10 @@ folder stopped at the repair stage's constraint check::
   Error: resize.tcl, 16 check_setup reports unconstrained or unclocked logic
 
 The old first stage's ``rst_n`` pin was an asynchronous clear. ``rst_n`` now gets a zero
-input delay under its 1,000 ps bound in every mode, which gives the bound a start. The
-placement then passed, with ``place: 11 reset registers moved into the strip``, and
+input delay on the ideal clock under its 1,000 ps bound in every mode, which gives the
+bound a start. (A first version counted it from the mean arrival's reference pin, which
+put the clock latency into the bound; the top's global route showed it, see Sign-off
+after the arbiter and reset changes.) The placement then passed, with ``place: 11 reset registers moved into the strip``, and
 ``signoff run signoff/oleron_vpu.toml --early`` on the new netlist passed its
 ``constrained``, ``exceptions`` and ``sdc`` checks.
 

@@ -47,8 +47,33 @@ stage reported::
   cts_before_repair: setup WNS -68.0 ps, TNS -34948.5 ps, hold WNS -118.6 ps, TNS -34004.4 ps, cell area 83850.8 um2, utilization 66.3%
 
 The seventh build of release 1.0 read -60.5 ps and -12,576.2 ps there (Top clock
-tree), so the new arbiter gives the repair more to do.
+tree), so the new arbiter gives the repair more to do. The stage ended at 16:55 with::
 
-The run is not finished, so the top's sign-off, flat timing, the top's scan simulation
+  cts: setup WNS 9.9 ps, TNS 0.0 ps, hold WNS 7.3 ps, TNS 0.0 ps, cell area 83991.0 um2, utilization 66.4%
+
+after 644 hold buffers, against +21.2 ps and +6.8 ps in the clean run of 99c93a7. The
+placement had raised 1,165 cells from below the strip (1,255 in the clean run).
+
+Global route followed at 17:02::
+
+  global route: 198 of 1632 column nets leave their column
+  global_route: setup WNS -103.0 ps, TNS -49893.3 ps, hold WNS -9.7 ps, TNS -203.8 ps, cell area 83991.0 um2, utilization 66.4%
+  global_route: 161 pins over their slew or capacitance limit
+
+with a wire overflow of 224 (257 in the clean run, whose routed estimate read -51.7 ps
+and -11,247.5 ps). The worst paths end in the sequencer and the scoreboard (the first,
+from ``u_scoreboard.slot_read[1][8]`` to ``u_sequencer.launch_group[1][0]``, starts
+with a 456 ps slew on the flop's output). The path group of ``rst_n`` failed too::
+
+  u_reset_sync.stage1$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  983.52 1005.04  -21.52 (VIOLATED)
+
+Its zero input delay was counted from the mean clock arrival's reference pin, so the
+launch stood at 906.6 ps and the bound of 1,000 ps covered the clock latency as well
+as the 98 ps of wire. Each mode's SDC now gives that input delay on the ideal clock.
+Because the flow SDC changed, the run was stopped in detailed route, and a second run
+started again from the floorplan at 17:14 (synthesis was kept, since its stamp does
+not hold the SDC).
+
+The top is not finished, so the top's sign-off, flat timing, the top's scan simulation
 and the hand-off were not run on this RTL, and no figure of the top's layout in the
-README comes from it.
+README comes from these runs.

@@ -79,8 +79,9 @@ set_false_path -from [get_ports scan_mode]
 # reset
 # rst_n is asynchronous and enters only the D pin of the synchronizer's first
 # stage, so we bound its wire instead of giving it a budget. The zero input
-# delay only gives the bound a start. That stage may go metastable at either
-# edge of rst_n, so no hold check from rst_n applies.
-set_input_delay {*}$fast 0 [get_ports rst_n]
+# delay on the ideal clock only gives the bound a start. Counted from a
+# reference pin, it would add that pin's clock latency to the wire. That stage
+# may go metastable at either edge of rst_n, so no hold check from rst_n applies.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
