@@ -77,3 +77,5 @@ top_signoff clean run,99c93a7,sign-off in make signoff (SIGNOFF PASS; 12 of 12 s
 top_cts_before_repair mend,1aa50d8,clock tree before repair (new arbiter and reset; 10 flow threads),-68.0,-34948.5,-118.6,,,
 top_cts mend,079ab9e,cts (placement estimate; 644 hold buffers; 1165 cells raised into the strip; new arbiter and reset),9.9,0.0,7.3,,,
 top_gr mend first run,079ab9e,global route (CUGR; routed estimate; 198 of 1632 column nets leave their column; run stopped to mend the rst_n bound),-103.0,-49893.3,-9.7,224,,
+top_cts mend,4567074,cts (placement estimate; 644 hold buffers; rst_n on the ideal clock),22.7,0.0,7.3,,,
+top_gr mend,4567074,global route (CUGR; routed estimate; no repair; 199 of 1632 column nets leave their column; 177 pins over a slew or capacitance limit),-85.9,-47593.8,-6.9,216,,

@@ -74,6 +74,33 @@ Because the flow SDC changed, the run was stopped in detailed route, and a secon
 started again from the floorplan at 17:14 (synthesis was kept, since its stamp does
 not hold the SDC).
 
+The second run (4567074) reached the clock tree at 17:30 and global route at 18:06::
+
+  cts: setup WNS 22.7 ps, TNS 0.0 ps, hold WNS 7.3 ps, TNS 0.0 ps, cell area 83990.9 um2, utilization 66.4%
+  global route: 199 of 1632 column nets leave their column
+  global_route: setup WNS -85.9 ps, TNS -47593.8 ps, hold WNS -6.9 ps, TNS -44.2 ps, cell area 83990.9 um2, utilization 66.4%
+  global_route: 177 pins over their slew or capacitance limit
+
+with a wire overflow of 216. The bound on ``rst_n`` is now met with 831.3 ps to spare
+(151.9 ps of wire against 983.2 ps). Detailed route started at 18:13 and was still
+running when these records were written.
+
+=====================  ==================  ==================  ==================
+figure                 clean run, 99c93a7  first run, 079ab9e  second run, 4567074
+=====================  ==================  ==================  ==================
+tree, setup and hold   +21.2, +6.8 ps      +9.9, +7.3 ps       +22.7, +7.3 ps
+routed estimate setup  -51.7 ps            -103.0 ps           -85.9 ps
+routed estimate TNS    -11,247.5 ps        -49,893.3 ps        -47,593.8 ps
+routed estimate hold   -20.2 ps            -9.7 ps             -6.9 ps
+wire overflow          257                 224                 216
+=====================  ==================  ==================  ==================
+
+The routed estimate is 34 ps worse than the clean run's and its total is four times
+larger, with the worst paths in the sequencer's launch and pipe order registers and the
+scoreboard. In the clean run detailed route took the estimate from -51.7 ps to -14.5 ps
+and the ECO stage to +5.5 ps, so whether this top closes without more work on those
+paths is open until its detailed route and ECO stage have run.
+
 The top is not finished, so the top's sign-off, flat timing, the top's scan simulation
 and the hand-off were not run on this RTL, and no figure of the top's layout in the
 README comes from these runs.
