@@ -74,7 +74,7 @@ top_eco_2 clean run,99c93a7,eco pass 2 (extracted; 82 nets routed again in 33.5 
 top_eco_3 clean run,99c93a7,eco pass 3 (extracted; 21 nets routed again in 33.2 min; no slew net; pass 4 found nothing to repair),0.3,0.0,9.9,,0,
 top_final clean run,99c93a7,final (after the threshold-voltage round; final.odb equal to the check of 893c908),5.5,0.0,9.9,,0,
 top_signoff clean run,99c93a7,sign-off in make signoff (SIGNOFF PASS; 12 of 12 steps in 25023 s),5.5,0.0,9.9,,0,
-top_cts_before_repair mend,1aa50d8,clock tree before repair (new arbiter and reset; 10 flow threads),-68.0,-34948.5,-118.6,,,
+top_cts_before_repair mend,1aa50d8,clock tree before repair (new arbiter and reset; 8 flow threads),-68.0,-34948.5,-118.6,,,
 top_cts mend,079ab9e,cts (placement estimate; 644 hold buffers; 1165 cells raised into the strip; new arbiter and reset),9.9,0.0,7.3,,,
 top_gr mend first run,079ab9e,global route (CUGR; routed estimate; 198 of 1632 column nets leave their column; run stopped to mend the rst_n bound),-103.0,-49893.3,-9.7,224,,
 top_cts mend,4567074,cts (placement estimate; 644 hold buffers; rst_n on the ideal clock),22.7,0.0,7.3,,,

@@ -37,7 +37,7 @@ figures only, all from the bench, whose workload now runs on the new arbiter:
 Top
 ---
 
-``make top-gds top-views TOP_FLOW_THREADS=10`` started at 16:00. Synthesis gave a top
+``make top-gds top-views`` started at 16:00 (8 flow threads). Synthesis gave a top
 of 49,664 um2 of its own cells (2.59% sequential). The floorplan swapped 4,410 flops
 to scan flops and put the synchronizer's two back, the placement moved the synchronizer
 and the nine reset registers into the strip (``place: 11 reset registers moved into the

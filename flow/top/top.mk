@@ -2,10 +2,10 @@
 
 include flow/top/config.mk
 
-# The top's stages take 10 threads, so that the lane's sign-off and scan run
-# fit beside them. Results repeat only at a fixed count.
-TOP_FLOW_THREADS ?= 10
-TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_FLOW_THREADS) -exit
+# The top's stages take FLOW_THREADS (8), as the lane's do: the scripts set
+# their thread count from it (flow/common/setup.tcl). Results repeat only at a
+# fixed count.
+TOP_OPENROAD = $(OPENROAD)
 
 $(TOP_DIR)/%: export DESIGN := $(TOP_DESIGN)
 $(TOP_DIR)/%: export STAGE_DIR := $(TOP_DIR)

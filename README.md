@@ -30,7 +30,7 @@ RTL, constraints and flow are unchanged. The function rows below were measured a
 1aa50d8, whose RTL and testbench this commit keeps. The top has not yet been laid out
 and signed off with this RTL, so its layout rows are open and give the last signed-off
 layout, the clean run of 99c93a7, for reference. The top's new layout (`make top-gds
-top-views` at 10 flow threads, from empty folders, at 4567074) reached global route
+top-views` at 8 flow threads, from empty folders, at 4567074) reached global route
 with a routed estimate of -85.9 ps setup and -6.9 ps hold, and was in detailed route
 when this README was written ([Sign-off after the arbiter and reset
 changes](runs/signoff_mend.rst)).
@@ -147,7 +147,7 @@ placed lane and on the top's netlist, and runs the latency, rate, loops and unit
 
 | target | work |
 |---|---|
-| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads on the lane and 10 on the top |
+| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads at each level |
 | `make lane-gds lane-views` | the lane to GDS and its timing views |
 | `make top-gds top-views` | the top to GDS, with the lanes merged in, and its views |
 | `make handoff` | the hand-off in build/handoff (see Release 1.0) |
