@@ -79,3 +79,4 @@ top_cts mend,079ab9e,cts (placement estimate; 644 hold buffers; 1165 cells raise
 top_gr mend first run,079ab9e,global route (CUGR; routed estimate; 198 of 1632 column nets leave their column; run stopped to mend the rst_n bound),-103.0,-49893.3,-9.7,224,,
 top_cts mend,4567074,cts (placement estimate; 644 hold buffers; rst_n on the ideal clock),22.7,0.0,7.3,,,
 top_gr mend,4567074,global route (CUGR; routed estimate; no repair; 199 of 1632 column nets leave their column; 177 pins over a slew or capacitance limit),-85.9,-47593.8,-6.9,216,,
+top_route mend,4567074,detailed route (extracted; before the ECO stage; 67 min at 8 threads),-26.0,-414.6,-28.9,,0,

@@ -82,8 +82,19 @@ The second run (4567074) reached the clock tree at 17:30 and global route at 18:
   global_route: 177 pins over their slew or capacitance limit
 
 with a wire overflow of 216. The bound on ``rst_n`` is now met with 831.3 ps to spare
-(151.9 ps of wire against 983.2 ps). Detailed route started at 18:13 and was still
-running when these records were written.
+(151.9 ps of wire against 983.2 ps). Detailed route started at 18:13 and was stopped
+with the session that ran it; it was started again from ``global_route.odb`` at 18:36
+(the stages are stamped by content, so the saved stages were kept). It took 67 min at
+8 threads and ended with no violation (``route_drc.rpt`` empty). On its extraction the
+ECO stage's first pass read::
+
+  eco_1_before: setup WNS -26.0 ps, TNS -414.6 ps, hold WNS -28.9 ps, TNS -265.6 ps, cell area 83990.9 um2, utilization 66.4%
+  eco: 24 nets over the slew limit, 3 of them column nets
+
+against -14.5 ps, -270.6 ps and -40.5 ps in the clean run. The three worst setup paths
+start at ``u_sequencer.table_head[0]`` and end at ``launch_group[1][0]`` (-26.0 ps),
+``arith_valid[0]`` (-25.7 ps) and ``pipe_order_head[1][0]`` (-18.2 ps); the worst hold
+path runs from ``ld_valid`` to ``u_arbiter.cmd_ld_push`` (-18.5 ps).
 
 =====================  ==================  ==================  ==================
 figure                 clean run, 99c93a7  first run, 079ab9e  second run, 4567074
@@ -93,13 +104,15 @@ routed estimate setup  -51.7 ps            -103.0 ps           -85.9 ps
 routed estimate TNS    -11,247.5 ps        -49,893.3 ps        -47,593.8 ps
 routed estimate hold   -20.2 ps            -9.7 ps             -6.9 ps
 wire overflow          257                 224                 216
+extracted route setup  -14.5 ps            (stopped)           -26.0 ps
+extracted route TNS    -270.6 ps           (stopped)           -414.6 ps
+extracted route hold   -40.5 ps            (stopped)           -28.9 ps
 =====================  ==================  ==================  ==================
 
-The routed estimate is 34 ps worse than the clean run's and its total is four times
+The routed estimate was 34 ps worse than the clean run's and its total four times
 larger, with the worst paths in the sequencer's launch and pipe order registers and the
-scoreboard. In the clean run detailed route took the estimate from -51.7 ps to -14.5 ps
-and the ECO stage to +5.5 ps, so whether this top closes without more work on those
-paths is open until its detailed route and ECO stage have run.
+scoreboard. On the extraction of the detailed route the gap is 11.5 ps and the total
+1.5 times the clean run's, which the ECO stage's passes are made for.
 
 The top is not finished, so the top's sign-off, flat timing, the top's scan simulation
 and the hand-off were not run on this RTL, and no figure of the top's layout in the

@@ -34,9 +34,9 @@ signoff_level() {
   grep -q "^SIGNOFF PASS" "$log.full"
 }
 
-# The machine has 15 cores. The lane's flow runs at 8 threads and the top's at
-# 10 (results repeat only at a fixed count), and the steps beside them take the
-# rest.
+# The machine has 15 cores. Both levels' flows run at 8 threads, and the top's
+# ECO passes at 14, by which time the lane's sign-off and scan have ended
+# (results repeat only at a fixed count); the steps beside them take the rest.
 
 # RTL simulations beside the lane's build, 3 threads each
 step latency sh tests/latency/run.sh &

@@ -31,8 +31,9 @@ RTL, constraints and flow are unchanged. The function rows below were measured a
 and signed off with this RTL, so its layout rows are open and give the last signed-off
 layout, the clean run of 99c93a7, for reference. The top's new layout (`make top-gds
 top-views` at 8 flow threads, from empty folders, at 4567074) reached global route
-with a routed estimate of -85.9 ps setup and -6.9 ps hold, and was in detailed route
-when this README was written ([Sign-off after the arbiter and reset
+with a routed estimate of -85.9 ps setup and -6.9 ps hold, and detailed route with no
+violation and -26.0 ps setup and -28.9 ps hold on its extraction; its ECO stage was
+running when this README was written ([Sign-off after the arbiter and reset
 changes](runs/signoff_mend.rst)).
 
 | target | limit | measured | status | record |
@@ -42,7 +43,7 @@ changes](runs/signoff_mend.rst)).
 | project scripts in `make signoff` | every one passes | not run on this commit as a whole (12 of 12 at 99c93a7) | open | clean run, 99c93a7 |
 | lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane rebuilt from empty folders and signed off at 1aa50d8 |
 | lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane rebuilt from empty folders and signed off at 1aa50d8 |
-| top setup at SS, both modes | no negative slack at 1.25 ns | -85.9 ps on the routed estimate before detailed route (+5.5 ps signed off at 99c93a7) | open | second layout run, 4567074; clean run, 99c93a7 |
+| top setup at SS, both modes | no negative slack at 1.25 ns | -26.0 ps on the detailed route's extraction, before the ECO stage (+5.5 ps signed off at 99c93a7) | open | second layout run, 4567074; clean run, 99c93a7 |
 | top hold at SS, TT and FF | no negative slack | not routed yet (+9.9 ps at FF at 99c93a7) | open | clean run, 99c93a7 |
 | flat timing, every lane's own netlist and SPEF | no negative slack | not run on this RTL (setup +5.5 ps, hold +2.7 ps at 99c93a7) | open | clean run, 99c93a7 |
 | slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | not run on this RTL; each met at 99c93a7 ([Clean sign-off runs](runs/signoff_clean.rst)) | open | clean run, 99c93a7 |
@@ -69,10 +70,9 @@ design signed off at both levels.
 Open:
 
 - The top's layout, its sign-off run, flat timing, the scan simulation of the final
-  netlists and the hand-off, at this RTL. The layout run reached detailed route. Its
-  routed estimate is 34 ps worse than the clean run's, with the worst paths in the
-  sequencer and the scoreboard, so closure may need more than the present ECO stage
-  ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
+  netlists and the hand-off, at this RTL. The layout run reached the ECO stage. On
+  the detailed route's extraction it is 11.5 ps worse than the clean run's, with the
+  worst paths in the sequencer ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
 - `make signoff` took 6 h 57 min at 99c93a7, over the 5 hours aimed at, mostly because
   the top's ECO stage needs three repairing passes of 25 to 35 minutes of detailed route
   each ([Clean sign-off runs](runs/signoff_clean.rst)).
@@ -147,7 +147,7 @@ placed lane and on the top's netlist, and runs the latency, rate, loops and unit
 
 | target | work |
 |---|---|
-| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads at each level |
+| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads at each level (14 in the top's ECO passes) |
 | `make lane-gds lane-views` | the lane to GDS and its timing views |
 | `make top-gds top-views` | the top to GDS, with the lanes merged in, and its views |
 | `make handoff` | the hand-off in build/handoff (see Release 1.0) |
