@@ -41,8 +41,10 @@ set header "# $design, $mode mode at the $corner corner (ps, fF)
 # Written by make handoff (scripts/handoff_sdc.tcl) from
 # $mode_sdc on the routed database and its SPEF. Each
 # port budget counts from the clock pin of the register nearest the mean
-# clock arrival at this corner, which is named as its reference pin. The
-# reasons for the exceptions are given in the source SDC.
+# clock arrival at this corner, which is named as its reference pin. rst_n
+# has no budget: its zero input delay is on the ideal clock, under the
+# set_max_delay bound below. The reasons for the exceptions are given in the
+# source SDC.
 set_units -time ps -capacitance fF
 "
 set file [open $output w]
@@ -65,7 +67,10 @@ set sdc_commands {
   set_wire_load_mode set_wire_load_model set_wire_load_selection_group
 }
 set references 0
+set ideal 0
 foreach line [split [string map [list "\\\n" " "] "$header$text"] "\n"] {
+  set command_line $line
+
   # names in braces may hold brackets and dollar signs
   regsub -all {\{[^{}]*\}} $line {{}} line
   if {[regexp {^\s*(#|$)} $line]} {
@@ -79,13 +84,21 @@ foreach line [split [string map [list "\\\n" " "] "$header$text"] "\n"] {
       error "$output: '$command' is no SDC command"
     }
   }
-  # every port budget counts from a register's clock pin
+  # every port budget counts from a register's clock pin, and only rst_n's
+  # delay stands on the ideal clock
   if {[regexp {^\s*set_(input|output)_delay} $line]} {
-    if {![regexp -- {-reference_pin} $line]} {
-      error "$output: port budget without a reference pin in '$line'"
+    if {[regexp -- {-reference_pin} $line]} {
+      incr references
+    } elseif {[regexp {^\s*set_input_delay 0(\.0+)? -clock \[get_clocks \{(clk|scan_clk)\}\] -add_delay \[get_ports \{rst_n\}\]\s*$} \
+                 $command_line]} {
+      incr ideal
+    } else {
+      error "$output: port budget without a reference pin in '$command_line'"
     }
-    incr references
   }
+}
+if {$design eq "oleron_vpu" && $ideal != 1} {
+  error "$output: $ideal zero input delays on rst_n, against one"
 }
 if {$references == 0} {
   error "$output: no port budget"
