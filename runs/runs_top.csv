@@ -80,3 +80,7 @@ top_gr mend first run,079ab9e,global route (CUGR; routed estimate; 198 of 1632 c
 top_cts mend,4567074,cts (placement estimate; 644 hold buffers; rst_n on the ideal clock),22.7,0.0,7.3,,,
 top_gr mend,4567074,global route (CUGR; routed estimate; no repair; 199 of 1632 column nets leave their column; 177 pins over a slew or capacitance limit),-85.9,-47593.8,-6.9,216,,
 top_route mend,4567074,detailed route (extracted; before the ECO stage; 67 min at 8 threads),-26.0,-414.6,-28.9,,0,
+top_eco_1 mend,35d7ee6,eco pass 1 (extracted; 515 cells new or resized; 1055 nets routed again in 48.4 min at 14 threads; 4 slew nets left),0.7,0.0,-3.7,,0,
+top_eco_2 mend,35d7ee6,eco pass 2 (extracted; 94 nets routed again in 47.6 min; no slew net; pass 3 found nothing to repair),0.8,0.0,10.0,,0,
+top_eco2 mend,35d7ee6,threshold-voltage round (extracted; 2 cells swapped to SLVT; nothing routed again),8.7,0.0,10.0,,,
+top_final mend,35d7ee6,final (extracted; after the threshold-voltage round),8.7,0.0,10.0,,0,

@@ -4,8 +4,8 @@ Sign-off after the arbiter and reset changes
 The arbiter's new order and the reset at a clock edge change the top's RTL, its
 constraints and its floorplan and placement stages, so the top must be laid out again.
 The lane's RTL, constraints and flow are unchanged. Both levels were built from empty
-folders on a new machine, with the build folder under /var/cache, at 8 flow threads on
-the lane and 10 on the top.
+folders on a new machine, with the build folder under /var/cache, at 8 flow threads
+(the top's ECO passes at 14).
 
 Lane
 ----
@@ -114,6 +114,31 @@ larger, with the worst paths in the sequencer's launch and pipe order registers 
 scoreboard. On the extraction of the detailed route the gap is 11.5 ps and the total
 1.5 times the clean run's, which the ECO stage's passes are made for.
 
-The top is not finished, so the top's sign-off, flat timing, the top's scan simulation
-and the hand-off were not run on this RTL, and no figure of the top's layout in the
-README comes from these runs.
+ECO stage
+~~~~~~~~~
+
+The ECO stage ran at 14 threads (35d7ee6), since each pass's detailed route covers the
+whole top however few nets it changes, and nothing else of the build runs beside it.
+The stage started at 19:49 and its third pass found nothing to repair at 21:56:
+
+====  =====================================================  ========================
+pass  repair on the extraction before it                     detailed route
+====  =====================================================  ========================
+1     -26.0 ps setup, -28.9 ps hold; 24 slew nets (3 column  1,055 nets, 48.4 min;
+      nets), 14 drivers and 4 inverters sized, 10 nets       no violation
+      split; 515 cells new or resized
+2     +0.7 ps, -3.7 ps; 4 slew nets, 3 drivers sized, 1 net  94 nets, 47.6 min;
+      split; 47 cells new or resized                         no violation
+3     +0.8 ps, +10.0 ps; no slew net: nothing to repair      (none)
+====  =====================================================  ========================
+
+Setup repair on the worst endpoints took the first pass's extraction from -26.0 ps to
++4.1 ps before its route, which settled at +0.7 ps. The threshold-voltage round then
+swapped two cells to SLVT (``_35455_`` to ``AO21x2``, ``place8056`` to ``BUFx3``),
+on the paths to ``entry_value[7]`` and ``launch_group[1][0]``, and the final stage read::
+
+  eco2_repaired: setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps, cell area 84042.4 um2, utilization 66.4%
+  final: setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps, cell area 84042.4 um2, utilization 66.4%
+
+against +5.5 ps and +9.9 ps in the clean run, whose ECO stage needed three repairing
+passes. The GDS and the three views followed by 22:10.
