@@ -13,6 +13,7 @@ include flow/common/stamp.mk
 include flow/lane/config.mk
 -include flow/top/top.mk
 include scripts/flat_timing.mk
+include scripts/clock_table.mk
 include tests/scan/scan.mk
 include scripts/figures.mk
 

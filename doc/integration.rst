@@ -13,8 +13,9 @@ and of its hand-off: one ``make signoff`` of that commit in a new checkout with 
 build folders. Each table or paragraph names the step of that run, or the read-only
 session on its databases, that gave its figures. The RTL since then changes the top's
 bank arbiter and its reset, and the top has not yet been laid out with them, so its
-figures can move when it is. The rules (ports, budgets, reset, LSU side, scan modes)
-are those of the present RTL.
+figures can move when it is. The Clock section is the exception, because its figures
+come from the top's new layout with that RTL. The rules (ports, budgets, reset, LSU
+side, scan modes) are those of the present RTL.
 
 Ports and budgets
 -----------------
@@ -142,41 +143,48 @@ they stand a set lead after the lane clock pins (Oleron-VPU specification, Floor
 The lanes' registers then sit behind each lane's own tree.
 
 The table gives the insertion delay from the ``clk`` pin in functional mode, as the
-latest rise arrival without the 5% OCV derate. The top's figures come from a read-only
-OpenSTA session (``openroad``) on ``build/flowtop/top/final.odb`` with the lane's Liberty
-views, the top's sign-off SPEF of each corner and ``flow/top/oleron_vpu.func.sdc``, the
-derates set back to 1, reading ``arrival_max_rise`` at the clock pins of
-``all_registers -edge_triggered``. The lane's figures come from the same kind of session on
-``build/flow/lane/final.odb`` with the lane's sign-off SPEF and
-``flow/lane/oleron_lane.func.sdc``, from the lane's ``clk`` pin. Both sessions ran on
-the databases of the clean run of 99c93a7, through ``make top-tcl`` and ``make lane-tcl``
-with the session's script as ``SCRIPT``.
+latest rise arrival without the 5% OCV derate. It was read by ``make clock-table``
+(``scripts/clock_table.tcl``), a read-only OpenSTA session in ``openroad`` for one level
+and one corner, with only that corner's Liberty views loaded. The top's session reads
+the top's final database, the lane's Liberty views, the top's sign-off SPEF of the
+corner and ``flow/top/oleron_vpu.func.sdc``. It sets the derates back to 1 and reads
+``arrival_max_rise`` at the clock pins of ``all_registers -edge_triggered``, without the
+lane clock pins, which the lane's view also makes register clock pins. The lane's
+session reads the lane's final database with the lane's sign-off SPEF and
+``flow/lane/oleron_lane.func.sdc``, from the lane's ``clk`` pin. Both ran on the top's
+final database of the layout at commit 35d7ee6 and on the lane's final database and
+the sign-off SPEFs of both levels in the same build. For example, the top at SS is
+read by ``make clock-table CLOCK_LEVEL=top CLOCK_CORNER=SS``.
 
 ===================================  ===============  ===============  ===============
 arrival                              SS               TT               FF
 ===================================  ===============  ===============  ===============
-top registers, mean                  799.1 ps         600.5 ps         489.0 ps
-top registers, range                 752.7 to 842.7   565.5 to 639.3   460.2 to 524.6
-lane clock pins, mean                510.9 ps         385.4 ps         314.2 ps
-lane clock pins, range               500.9 to 522.5   378.3 to 394.0   308.9 to 320.8
+top registers, mean                  795.9 ps         598.7 ps         488.1 ps
+top registers, range                 765.6 to 836.3   574.4 to 630.9   466.9 to 516.0
+lane clock pins, mean                510.3 ps         385.1 ps         314.2 ps
+lane clock pins, range               496.6 to 524.3   375.2 to 395.7   306.6 to 322.3
 lane pin to lane registers, mean     282.7 ps         208.2 ps         166.2 ps
 lane pin to lane registers, range    247.8 to 338.9   182.3 to 256.0   144.9 to 209.6
-lead over the lane clock pins, mean  288.2 ps         215.1 ps         174.8 ps
+lead over the lane clock pins, mean  285.6 ps         213.5 ps         173.9 ps
 ===================================  ===============  ===============  ===============
 
-The top has 4,409 register clock pins and eight lane clock pins. In the lane the 4,203
+The top has 4,410 register clock pins and eight lane clock pins. In the lane the 4,203
 flops and the read clocks of the eight macros make 4,211 clock pins. A range runs from
 the earliest to the latest pin, and the lead is the top's register mean less the lane
-clock pins' mean.
+clock pins' mean. The lane's RTL, constraints and flow have not changed since the clean
+run of 99c93a7, and its figures equal that run's to the 0.1 ps.
 
-Adding the two levels, a lane's registers are clocked 793.6 ps after ``clk`` at SS on
-the mean, 593.6 ps at TT and 480.4 ps at FF, close to the top's own. The clock tree
+Adding the two levels, a lane's registers are clocked 793.0 ps after ``clk`` at SS on
+the mean, 593.3 ps at TT and 480.4 ps at FF, close to the top's own. The clock tree
 stage sets the lead on early arrivals at FF against a target of 150 ps, and on the
-final database the same session gives 170.2 ps at FF. The port budgets count from the
-mean over the port registers alone, which the top's sign-off run in the clean run
-gives as 788.7 ps at SS, 593.3 ps at TT and 483.5 ps at FF. Clock slew at the register pins is at most 35.5 ps
-at TT in the top (the session above) and 26.7 ps in the lane (lane's sign-off run in
-the clean run of 99c93a7), against 60 ps.
+final database the same session gives 169.1 ps at FF. The port budgets count from the
+mean over the port registers alone, which the top's sign-off run measures by its own
+method. It gave 788.7 ps at SS, 593.3 ps at TT and 483.5 ps at FF in the clean run, and
+the new layout's figures are not given here. Over the 899 port registers the
+session gives a mean latest arrival of 793.2 ps at SS, 598.0 ps at TT and 488.5 ps at
+FF. Clock slew at the register pins is at most 28.0 ps at TT in the top and 26.7 ps at
+the lane's flops, against 60 ps. The macros' read clock pins in the lane see more,
+44.2 ps at TT and 58.1 ps at SS.
 
 Reset
 -----
