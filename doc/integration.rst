@@ -8,14 +8,10 @@ facing the load and store pins. It has one functional clock, ``clk`` at 800 MHz,
 the load and store streams run on that clock, so no link crosses a clock boundary. The
 block routes signals on M1 to M7 and uses M8 and M9 for power only.
 
-The layout figures below come from the clean run of 99c93a7, the build of release 1.0
-and of its hand-off: one ``make signoff`` of that commit in a new checkout with empty
-build folders. Each table or paragraph names the step of that run, or the read-only
-session on its databases, that gave its figures. The RTL since then changes the top's
-bank arbiter and its reset, and the top has not yet been laid out with them, so its
-figures can move when it is. The Clock section is the exception, because its figures
-come from the top's new layout with that RTL. The rules (ports, budgets, reset, LSU
-side, scan modes) are those of the present RTL.
+The layout figures below come from the top's layout with the present RTL (Sign-off
+after the arbiter and reset changes, in the run records) and from the lane's clean
+run of 99c93a7, whose RTL, constraints and flow the lane keeps. Each table or
+paragraph names the step or the read-only session that gave its figures.
 
 Ports and budgets
 -----------------
@@ -59,9 +55,9 @@ slew at every pin               the cells' 320 ps, and the lane      the cells' 
                                 view's limit at lane input pins      view's limit at lane input pins
 ==============================  ===================================  ===================================
 
-In the top's sign-off run in the clean run (``signoff run signoff/oleron_vpu.toml``)
-the 899 port registers stand within 42.7 ps of their mean clock arrival at SS, 38.1 ps
-at TT and 35.0 ps at FF, against 62.5 ps. The five flow-control outputs
+In the top's sign-off run (``signoff run signoff/oleron_vpu.toml``) the 899 port
+registers stand within 40.1 ps of their mean clock arrival at SS, 32.1 ps at TT and
+27.7 ps at FF, against 62.5 ps. The five flow-control outputs
 ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are a
 register ANDed with the units' registered reset, so that they fall at an edge of
 ``clk``, one edge before the logic behind them enters reset.
@@ -107,7 +103,10 @@ Within a slot the ``ld_data`` bits come first, in ascending order from west to e
 followed by the ``st_data`` bits in ascending order. The pin placement script reads
 the order from ``flow/top/pins.tsv``, which holds every pin with its edge, group and
 place in the order. The positions below were read from the top's final database of the
-clean run of 99c93a7 in a read-only OpenROAD session.
+clean run of 99c93a7 in a read-only OpenROAD session. The pin order, the pin placement
+script and the outline have not changed since, and in the new layout's final DEF
+``clk``, ``ld_data[0]``, ``disp_valid``, ``st_data[255]`` and ``scan_out[15]`` stand
+where the table and the text below put them. The other pins were not read again.
 
 ====  ===================================================================  ================  ============
  no.  pins, west to east                                                   x (µm)            lane below
@@ -178,11 +177,10 @@ Adding the two levels, a lane's registers are clocked 793.0 ps after ``clk`` at 
 the mean, 593.3 ps at TT and 480.4 ps at FF, close to the top's own. The clock tree
 stage sets the lead on early arrivals at FF against a target of 150 ps, and on the
 final database the same session gives 169.1 ps at FF. The port budgets count from the
-mean over the port registers alone, which the top's sign-off run measures by its own
-method. It gave 788.7 ps at SS, 593.3 ps at TT and 483.5 ps at FF in the clean run, and
-the new layout's figures are not given here. Over the 899 port registers the
-session gives a mean latest arrival of 793.2 ps at SS, 598.0 ps at TT and 488.5 ps at
-FF. Clock slew at the register pins is at most 28.0 ps at TT in the top and 26.7 ps at
+mean over the port registers alone, which the top's sign-off run gives as 785.4 ps at
+SS, 591.5 ps at TT and 482.5 ps at FF. The session above, which reads the latest
+arrival without the derate, gives 793.2, 598.0 and 488.5 ps over the same 899
+registers. Clock slew at the register pins is at most 28.0 ps at TT in the top and 26.7 ps at
 the lane's flops, against 60 ps. The macros' read clock pins in the lane see more,
 44.2 ps at TT and 58.1 ps at SS.
 
@@ -243,9 +241,8 @@ lane, then through chain ``k mod 2`` of lane ``k div 2``, and back out. A lockup
 (``scan_lockup0`` to ``scan_lockup15``, a ``DLL`` cell open while the clock is low)
 stands at each lane's ``scan_in`` pin and is clocked from the top's register tree, so it
 holds the top's last bit for half a cycle before the lane's first flop takes it. The
-chains below were traced from the final netlists by ``make scan-top`` in the clean run
-of 99c93a7, which shifted a pattern through every chain and got it back after exactly
-the traced length.
+chains below were traced from the final netlists by ``make scan-top``, which shifted a
+pattern through every chain and got it back after exactly the traced length.
 
 ===================  ==================  ======  =======  ===========
 chains               lane chain          flops   lockup   at
@@ -254,14 +251,12 @@ chains               lane chain          flops   lockup   at
 0, 2, 4 ... 14       chain 0 of lane     2,376   1        as shifted
                      ``k div 2`` (2,101
                      flops)
-1                    chain 1 of lane 0   2,377   1        inverted
-                     (2,102 flops)
-3, 5, 7 ... 15       chain 1 of lane     2,378   1        as shifted
+1, 3, 5 ... 15       chain 1 of lane     2,378   1        as shifted
                      ``k div 2`` (2,102
                      flops)
 ===================  ==================  ======  =======  ===========
 
-The chains hold all 38,031 scan flops. The two stages of the reset synchronizer are
+The chains hold all 38,032 scan flops. The two stages of the reset synchronizer are
 plain ``DFFHQN`` flops on no chain, so that the first stage feeds only the second. A full load of
 the longest chain takes 2,378 shift cycles, or 23.8 µs at 100 MHz.
 
@@ -311,12 +306,13 @@ level        power     current  VDD drop          VSS drop          limit  large
                        rail                                                current
 ===========  ========  =======  ================  ================  =====  =============
 lane         52.9 mW   75.6 mA  0.34% (2.35 mV)   0.29% (2.03 mV)   0.5%   0.51 mA
-top          436.8 mW  624 mA   1.16% (8.13 mV)   1.38% (9.68 mV)   2.0%   6.31 mA VDD,
+top          437.1 mW  624 mA   1.16% (8.13 mV)   1.38% (9.69 mV)   2.0%   6.31 mA VDD,
                                                                            5.41 mA VSS
-both levels                     1.50% (10.48 mV)  1.67% (11.71 mV)  2.5%
+both levels                     1.50% (10.48 mV)  1.67% (11.72 mV)  2.5%
 ===========  ========  =======  ================  ================  =====  =============
 
-Both rows come from the sign-off runs in the clean run of 99c93a7. The top's power includes its eight lanes, and the
+The lane's row comes from its sign-off run (the same figures as in the clean run of
+99c93a7) and the top's from the top's sign-off run of its new layout. The top's power includes its eight lanes, and the
 last row adds the drops of the two levels. The lane's worst drop is
 at the pins of ``u_bank0.u_macro`` and the top's in the macro band of lane 6 in the
 lower row (327.9, 41.9 µm). The top counts each lane with the 52.9 mW of the lane's own
@@ -340,10 +336,10 @@ for example, needs 260.8 ps of setup at a 5 ps slew and 324.6 ps at 320 ps. Each
 pin also carries a ``max_transition``: the cells' 320 ps less what the lane's own wire
 adds at that slew (``clk`` 304.1 ps, the data pins 305.2 to 319.9 ps at SS). The clock
 pin's own slew is not an index of the tables, so the top must keep it near the
-values that its clock tree gives in the clean run of 99c93a7 (35.5 ps at TT at most).
+values that its clock tree gives (28.0 ps at TT at most, the Clock section).
 Flat timing (``make flat-timing``, the top with every lane's own netlist and
-parasitics) stays the cross-check. In the clean run of 99c93a7 it passed in both modes at every corner, with
-functional setup +5.5 ps at SS and hold +2.7 ps at FF (``make flat-timing``).
+parasitics) stays the cross-check. On the new layout it passed in both modes at every
+corner, with functional setup +8.7 ps at SS and hold +3.5 ps at FF.
 
 What rests on the register-file model
 -------------------------------------
@@ -361,10 +357,9 @@ E2 to E3 read cycle    about 500 ps of the 1,250 ps cycle for the macro read and
 lane setup at SS       +142.8 ps on the worst path, which ends at
                        ``u_bank0.u_macro/wdata_in[51]`` (lane's sign-off run, clean
                        run of 99c93a7)
-top timing             setup +5.5 ps at SS and hold +9.9 ps at FF through the lane's
-                       views, which hold the macros' arcs (top's sign-off run, clean
-                       run of 99c93a7)
-power                  lane 52.9 mW, top 436.8 mW (the Power table)
+top timing             setup +8.7 ps at SS and hold +10.0 ps at FF through the lane's
+                       views, which hold the macros' arcs (top's sign-off run)
+power                  lane 52.9 mW, top 437.1 mW (the Power table)
 static drop            every figure of the Power table
 =====================  ===================================================================
 
@@ -405,12 +400,12 @@ The points below are not fixed in this release.
   the arbiter's late request path.
 * The lane's timing view tables its input checks over the input slew alone, not over
   the clock pin's slew, so a change of the top's clock tree must be checked with flat
-  timing too. The smallest flat margin is the hold at FF from lane 4's store data
-  register into the top's ``st_data[151]`` register, +2.7 ps (``make flat-timing`` in
-  the clean run of 99c93a7).
-* The top's ECO stage needs three repairing passes, each with 33 to 35 minutes of
-  detailed route in the clean run, so a rebuild from empty folders takes about 6.5
-  hours (Clean sign-off runs).
+  timing too. The smallest flat margin is the hold at FF from lane 7's store data
+  register ``u_store.st_data[21]`` into the top's ``st_data[245]`` register, +3.5 ps
+  (``make flat-timing``).
+* Each repairing pass of the top's ECO stage routes the whole top again, however few
+  nets it changes. The new layout needed two, of 48 minutes each at 14 threads on the
+  machine of its run, and a rebuild from empty folders takes over 6 hours there.
 
 Hand-off views
 --------------
@@ -431,7 +426,9 @@ top-views`` must have run first (``make signoff`` runs it last).
   Each is written by ``write_sdc`` in a timing session of the routed database and its
   SPEF at that corner, after the mode SDC. It is plain SDC, and counts every port
   budget from the clock pin of the register nearest the mean clock arrival at that
-  corner (``-reference_pin``), so the SDC of the corner being timed must be used. Read
+  corner (``-reference_pin``), so the SDC of the corner being timed must be used. The
+one port delay without a reference pin is ``rst_n``'s zero input delay, on the ideal
+clock, under its 1,000 ps bound. Read
   back in fresh sessions, the twelve SDCs of the clean run of 99c93a7 give the same
   worst setup and hold slack as the mode SDCs in its ``make handoff``, within 0.01 ps.
   In the lane's shift mode the reference register differs from the one that the

@@ -84,3 +84,5 @@ top_eco_1 mend,35d7ee6,eco pass 1 (extracted; 515 cells new or resized; 1055 net
 top_eco_2 mend,35d7ee6,eco pass 2 (extracted; 94 nets routed again in 47.6 min; no slew net; pass 3 found nothing to repair),0.8,0.0,10.0,,0,
 top_eco2 mend,35d7ee6,threshold-voltage round (extracted; 2 cells swapped to SLVT; nothing routed again),8.7,0.0,10.0,,,
 top_final mend,35d7ee6,final (extracted; after the threshold-voltage round),8.7,0.0,10.0,,0,
+top_signoff mend,35d7ee6,sign-off (SIGNOFF PASS; 30 passed; port skew 40.1 ps; IR 1.16% and 1.38%; no slew pin),8.7,0.0,10.0,,0,
+top_flat mend,35d7ee6,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF; passes),8.7,0.0,3.5,,,

@@ -142,3 +142,59 @@ on the paths to ``entry_value[7]`` and ``launch_group[1][0]``, and the final sta
 
 against +5.5 ps and +9.9 ps in the clean run, whose ECO stage needed three repairing
 passes. The GDS and the three views followed by 22:10.
+
+Sign-off and the project's checks
+---------------------------------
+
+The steps of ``make signoff`` (``scripts/signoff.sh``) were run one by one on this
+build, with the same commands, rather than as one run from empty folders. The lane's
+build was the one signed off at 1aa50d8, which its stamps kept. The latency, rate,
+loops and four-state scripts passed at 35d7ee6, and the lane's sign-off, at 2 cores
+beside the top's ECO stage, gave again::
+
+  SIGNOFF PASS oleron_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every figure of ``runs/signoff.csv`` unchanged. From 22:10 the rest ran at
+35d7ee6::
+
+  pass  scan-lane (35 s)
+  pass  top-build (0 s)
+  pass  flat-timing (613 s)
+  pass  scan-top (287 s)
+  pass  figures (20 s)
+  FAIL  handoff (265 s)
+  pass  top-signoff (6045 s)
+
+  SIGNOFF PASS oleron_vpu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The hand-off stopped at the top's first SDC::
+
+  port budget without a reference pin in 'set_input_delay 0.0000 -clock [get_clocks {}] -add_delay [get_ports {}]'
+
+Its check wants every port delay to count from a register's clock pin, and the new
+SDC gives ``rst_n``'s zero input delay on the ideal clock on purpose. The check now
+allows that one delay on ``rst_n``, and exactly one at the top (f9e6b44). A copy of
+the func SDC with a second such delay, on ``cmpl_ready``, still stops it.
+``make handoff`` then passed, with the top's func SDC at SS giving setup +8.74 ps
+and hold +26.50 ps, as the mode SDC does.
+
+==============================  ==================  ==================
+figure                          clean run, 99c93a7  this layout
+==============================  ==================  ==================
+top setup at SS                 +5.5 ps             +8.7 ps
+top hold at FF                  +9.9 ps             +10.0 ps
+flat setup at SS, func          +5.5 ps             +8.7 ps
+flat hold at FF, func           +2.7 ps             +3.5 ps
+port skew at SS                 42.7 ps             40.1 ps
+IR drop, VDD and VSS            1.16%, 1.38%        1.16%, 1.38%
+top power at TT                 436.8 mW            437.1 mW
+SLVT, whole design              6.8%                6.7%
+scan flops                      38,031              38,032
+==============================  ==================  ==================
+
+The worst setup path at SS now runs from ``u_sequencer.result_head[1][1]`` to
+``pipe_order_head[1][0]`` and the worst hold path at FF between two
+``u_sequencer.entry_value`` registers on the scan path. Every slew and capacitance
+limit is met with no pin over. The smallest flat margin is the hold at FF from
+``u_lane7/u_store.st_data[21]`` into the top's ``st_data[245]`` register. Chain 1 now
+holds 2,378 flops and does not invert (2,377 flops, inverted, in the clean run).
