@@ -8,8 +8,7 @@ element-group granularity, and streams loads and stores on credited 256-bit link
 implemented on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C). Each lane partition
 (`oleron_lane`, 120.042 x 82.350 um) holds its slice of the register file in eight
 two-port `fakeregfile_64x64` macros and is hardened once and placed eight times under
-the top (`oleron_vpu`, 523.962 x 249.750 um), 64 macros and 231,490 cells in all in
-the layout of release 1.0.
+the top (`oleron_vpu`, 523.962 x 249.750 um), 64 macros and 231,470 cells in all.
 
 ![Routed top](runs/top_final.png)
 
@@ -17,7 +16,7 @@ The routed top. The lanes are light blue with their register files outlined in d
 blue, the top's own cells grey and its M7 signal wires red. The north strip holds the
 top's cells and the load/store pins, and the red columns over the upper lanes carry the
 lower lanes' nets to their repeaters in the strip. `make top-picture` drew it from the
-final DEFs of the clean run (99c93a7), the layout of release 1.0.
+final DEFs of the top's present layout (ECO stage at 35d7ee6).
 
 ## Targets and results
 
@@ -26,56 +25,53 @@ arbiter's order, which lifts loops on fixed registers from as low as 72.73% to 9
 or more while the chaining latency stays within four cycles ([Loops on fixed
 registers](runs/rate_loops.rst)), and a reset that reaches the ports and the macro
 enables at an edge of `clk` ([Reset at a clock edge](runs/reset_edge.rst)). The lane's
-RTL, constraints and flow are unchanged. The function rows below were measured at
-1aa50d8, whose RTL and testbench this commit keeps. The top has not yet been laid out
-and signed off with this RTL, so its layout rows are open and give the last signed-off
-layout, the clean run of 99c93a7, for reference. The top's new layout (`make top-gds
-top-views` at 8 flow threads, from empty folders, at 4567074) reached global route
-with a routed estimate of -85.9 ps setup and -6.9 ps hold, and detailed route with no
-violation and -26.0 ps setup and -28.9 ps hold on its extraction; its ECO stage was
-running when this README was written ([Sign-off after the arbiter and reset
-changes](runs/signoff_mend.rst)).
+RTL, constraints and flow are unchanged, and its layout is the clean run's. The function
+rows below were measured at 1aa50d8, whose RTL and testbench this commit keeps. The top
+was laid out again from empty folders with `make top-gds top-views` (stages to detailed
+route with the flow of 4567074, the ECO stage and after with that of 35d7ee6) and signed
+off at 35d7ee6 ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
+The steps of `make signoff` were run one by one on that build, not as one run from empty
+folders.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | lane rebuilt from empty folders and signed off at 1aa50d8 |
-| verdict, `oleron_vpu` | SIGNOFF PASS | not run on this RTL (SIGNOFF PASS, 30 checks, at 99c93a7) | open | clean run, 99c93a7 |
-| project scripts in `make signoff` | every one passes | not run on this commit as a whole (12 of 12 at 99c93a7) | open | clean run, 99c93a7 |
-| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane rebuilt from empty folders and signed off at 1aa50d8 |
-| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane rebuilt from empty folders and signed off at 1aa50d8 |
-| top setup at SS, both modes | no negative slack at 1.25 ns | -26.0 ps on the detailed route's extraction, before the ECO stage (+5.5 ps signed off at 99c93a7) | open | second layout run, 4567074; clean run, 99c93a7 |
-| top hold at SS, TT and FF | no negative slack | not routed yet (+9.9 ps at FF at 99c93a7) | open | clean run, 99c93a7 |
-| flat timing, every lane's own netlist and SPEF | no negative slack | not run on this RTL (setup +5.5 ps, hold +2.7 ps at 99c93a7) | open | clean run, 99c93a7 |
-| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | not run on this RTL; each met at 99c93a7 ([Clean sign-off runs](runs/signoff_clean.rst)) | open | clean run, 99c93a7 |
+| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with `--release`) | met | lane sign-off at 35d7ee6 |
+| verdict, `oleron_vpu` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met | top sign-off at 35d7ee6 |
+| project scripts in `make signoff` | every one passes | 13 of 13, run one by one; `handoff` failed at 35d7ee6 on `rst_n`'s delay and passed at f9e6b44 | met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
+| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane sign-off at 35d7ee6 |
+| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 35d7ee6 |
+| top setup at SS, both modes | no negative slack at 1.25 ns | +8.7 ps | met | top sign-off at 35d7ee6 |
+| top hold at SS, TT and FF | no negative slack | +10.0 ps at FF | met | top sign-off at 35d7ee6 |
+| flat timing, every lane's own netlist and SPEF | no negative slack | setup +8.7 ps at SS, hold +3.5 ps at FF | met | `make flat-timing`, 35d7ee6 |
+| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | each met; port skew 40.1 ps at SS, IR drop 1.16% VDD and 1.38% VSS in the top, SLVT 6.7% of the whole design | met | top sign-off and `make figures`, 35d7ee6 |
 | outlines | top about 2:1, channels at most 12 um; lanes at 54% | 523.962 x 249.750 um, 2.10:1, channels 11.718 and 11.880 um; lane 53.91% at the floorplan | met (fixed settings, unchanged) | floorplan checks on the clean run's placed databases, 99c93a7 |
 | issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 1aa50d8 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 1aa50d8 |
 | sustained chained workload | at least 95% | 99.57% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 1aa50d8 |
 | loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (six loops) | met | `tests/rate/loops.sh`, 1aa50d8; [Loops on fixed registers](runs/rate_loops.rst) |
 | testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | function check (`--only lock,design,bench,coverage,mutants`), 1aa50d8 |
-| testbench on netlists | every run passes | not run on this RTL (passed at 99c93a7) | open | clean run, 99c93a7 |
+| testbench on netlists | every run passes | 24 of 24 gate-level runs in the top's sign-off | met | top sign-off at 35d7ee6 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | function checks, 1aa50d8 |
 | mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | function checks, 1aa50d8; [Mutants](runs/function_mutants.rst) |
 | four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh`, 1aa50d8 |
-| scan shift, 16 chains | pattern back after the traced length | not run on this RTL (pass at 99c93a7) | open | clean run, 99c93a7 |
-| power at TT, functional workload | none set | not run on this RTL (top 436.8 mW at 99c93a7) | estimate | clean run, 99c93a7 |
-| `make signoff` wall-clock | about 5 hours aimed at | not run on this commit (6 h 57 min at 99c93a7) | not met at 99c93a7 | clean run, 99c93a7 |
+| scan shift, 16 chains | pattern back after the traced length | pass, 16 chains of 2,376 and 2,378 flops; lane 2 chains | met | `make scan-top scan-lane`, 35d7ee6 |
+| power at TT, functional workload | none set | top 437.1 mW, lane 52.9 mW | estimate | sign-off runs at 35d7ee6 |
+| `make signoff` wall-clock | about 5 hours aimed at | not run as one at this commit; on the machine of this run the lane's build took 3 h 15 min and the top's stages 4 h 26 min (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
 
 ## Signed off and open
 
-Not signed off at this commit: the top must be laid out again with the new arbiter and
-reset, and `make signoff` run from empty folders. Release 1.0 (99c93a7) stays the last
-design signed off at both levels.
+Both levels are signed off with this RTL and these constraints: `SIGNOFF PASS
+oleron_lane: 28 passed` and `SIGNOFF PASS oleron_vpu: 30 passed`, with flat timing, the
+scan simulations of the final netlists and the hand-off passing on the same build. The
+lane's layout is the clean run's, since nothing of the lane changed.
 
 Open:
 
-- The top's layout, its sign-off run, flat timing, the scan simulation of the final
-  netlists and the hand-off, at this RTL. The layout run reached the ECO stage. On
-  the detailed route's extraction it is 11.5 ps worse than the clean run's, with the
-  worst paths in the sequencer ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
-- `make signoff` took 6 h 57 min at 99c93a7, over the 5 hours aimed at, mostly because
-  the top's ECO stage needs three repairing passes of 25 to 35 minutes of detailed route
-  each ([Clean sign-off runs](runs/signoff_clean.rst)).
+- `make signoff` has not been run as one from empty folders at this commit, so its
+  wall-clock time is not measured. It would exceed the 5 hours aimed at: each repairing
+  pass of the top's ECO stage routes the whole top again, and the two passes here took
+  48 minutes each at 14 threads ([Sign-off after the arbiter and reset
+  changes](runs/signoff_mend.rst)).
 - About one in nine lower-row repeater nets still leaves its column under an M7 strap in
   global route, and the ECO stage straightens those that miss the slew limit ([Top
   seventh build](runs/top_seventh_pass.rst), section Column nets).
@@ -93,17 +89,20 @@ Open:
   register-file model).
 - Further weaknesses of the flow are kept in [Top closure](runs/top_closure.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `1.0` (b2f4bae). Its RTL, constraints, flow and
-sign-off configuration are those of 99c93a7, the commit of the clean run. On the clean
-run's build, `signoff run signoff/oleron_lane.toml --release` gave `SIGNOFF PASS
-oleron_lane: 29 passed` and `signoff run signoff/oleron_vpu.toml --release -D
-top_dir=build/flowtop/top` gave `SIGNOFF PASS oleron_vpu: 31 passed; not applicable:
-frozen, antenna, faults`, each with its figures within the record's 2% of
-runs/signoff.csv ([Clean sign-off runs](runs/signoff_clean.rst), section Release
-runs). The commits after it change the arbiter and the reset, and a release from them
-waits for the new layout's sign-off.
+Against release 1.0 this commit changes the bank arbiter's order and the reset, and the
+top's layout that follows from them (Targets and results). On the build signed off
+above, `signoff run signoff/oleron_lane.toml --release` gave `SIGNOFF PASS
+oleron_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The
+top's release run (`signoff run signoff/oleron_vpu.toml --release -D
+top_dir=build/flowtop/top`, in a folder of its own) had passed every check up to its
+DRC, which was still running when this README was written, so no release has been
+tagged from these commits yet.
+
+Release 1.0 is the commit tagged `1.0` (b2f4bae), with the RTL, constraints, flow and
+sign-off configuration of 99c93a7, whose clean run passed both release runs ([Clean
+sign-off runs](runs/signoff_clean.rst), section Release runs).
 
 `make handoff`, the last step of `make signoff`, writes build/handoff from the signed-off
 databases. For `oleron_lane` and for `oleron_vpu` it holds the GDS (the top's with its
@@ -150,7 +149,7 @@ placed lane and on the top's netlist, and runs the latency, rate, loops and unit
 | `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads at each level (14 in the top's ECO passes) |
 | `make lane-gds lane-views` | the lane to GDS and its timing views |
 | `make top-gds top-views` | the top to GDS, with the lanes merged in, and its views |
-| `make handoff` | the hand-off in build/handoff (see Release 1.0) |
+| `make handoff` | the hand-off in build/handoff (see Releases) |
 | `make flat-timing` | the top with every lane's own netlist and parasitics, each mode and corner |
 | `make scan-lane scan-top` | shift simulation through every chain of the final netlists |
 | `make figures` | SLVT share of each level and of the whole design |
