@@ -198,3 +198,16 @@ The worst setup path at SS now runs from ``u_sequencer.result_head[1][1]`` to
 limit is met with no pin over. The smallest flat margin is the hold at FF from
 ``u_lane7/u_store.st_data[21]`` into the top's ``st_data[245]`` register. Chain 1 now
 holds 2,378 flops and does not invert (2,377 flops, inverted, in the clean run).
+
+Release runs
+~~~~~~~~~~~~
+
+Beside the sign-off runs, each level also ran ``--release`` in a folder of its own
+(``-j 2`` for the lane and ``-j 4`` for the top, from 22:11)::
+
+  signoff run signoff/oleron_lane.toml --release -j 2 --out build/signoff_release/oleron_lane
+  SIGNOFF PASS oleron_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's (``signoff run signoff/oleron_vpu.toml --release -j 4 -D
+top_dir=build/flowtop/top --out build/signoff_release/oleron_vpu``) had passed every
+check up to its DRC, and was in its DRC, when this record was written.

@@ -153,6 +153,7 @@ placed lane and on the top's netlist, and runs the latency, rate, loops and unit
 | `make flat-timing` | the top with every lane's own netlist and parasitics, each mode and corner |
 | `make scan-lane scan-top` | shift simulation through every chain of the final netlists |
 | `make figures` | SLVT share of each level and of the whole design |
+| `make clock-table CLOCK_LEVEL=top CLOCK_CORNER=SS` | the clock insertion figures of the integration notes, one level and corner a session |
 | `make top-picture` | the picture above |
 
 The stages are described in [Implementation flow](flow/README.rst).
