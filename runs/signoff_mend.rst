@@ -208,6 +208,9 @@ Beside the sign-off runs, each level also ran ``--release`` in a folder of its o
   signoff run signoff/oleron_lane.toml --release -j 2 --out build/signoff_release/oleron_lane
   SIGNOFF PASS oleron_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's (``signoff run signoff/oleron_vpu.toml --release -j 4 -D
-top_dir=build/flowtop/top --out build/signoff_release/oleron_vpu``) had passed every
-check up to its DRC, and was in its DRC, when this record was written.
+The top's ended at 00:41, its 265 DRC windows having taken most of its 6,675 s past
+routing, with its record check comparing 17 figures to ``runs/signoff.csv``::
+
+  signoff run signoff/oleron_vpu.toml --release -j 4 -D top_dir=build/flowtop/top --out build/signoff_release/oleron_vpu
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS oleron_vpu: 31 passed; not applicable: frozen, antenna, faults

@@ -91,14 +91,15 @@ Open:
 
 ## Releases
 
-Against release 1.0 this commit changes the bank arbiter's order and the reset, and the
-top's layout that follows from them (Targets and results). On the build signed off
-above, `signoff run signoff/oleron_lane.toml --release` gave `SIGNOFF PASS
-oleron_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The
-top's release run (`signoff run signoff/oleron_vpu.toml --release -D
-top_dir=build/flowtop/top`, in a folder of its own) had passed every check up to its
-DRC, which was still running when this README was written, so no release has been
-tagged from these commits yet.
+Release 1.1 is the commit tagged `1.1`. Against release 1.0 it changes the bank
+arbiter's order and the reset, and the top's layout that follows from them (Targets and
+results). On the build signed off above, `signoff run signoff/oleron_lane.toml
+--release` gave `SIGNOFF PASS oleron_lane: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` and `signoff run signoff/oleron_vpu.toml --release -D
+top_dir=build/flowtop/top` gave `SIGNOFF PASS oleron_vpu: 31 passed; not applicable:
+frozen, antenna, faults`, each in a folder of its own, with every figure within the
+record's 2% of runs/signoff.csv ([Sign-off after the arbiter and reset
+changes](runs/signoff_mend.rst), section Release runs).
 
 Release 1.0 is the commit tagged `1.0` (b2f4bae), with the RTL, constraints, flow and
 sign-off configuration of 99c93a7, whose clean run passed both release runs ([Clean
