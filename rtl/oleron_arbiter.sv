@@ -2,8 +2,9 @@
 // Each read channel and write source asks for one bank, so a grant is its request
 // masked by every higher-priority request to another word of that bank. A chained
 // read that has waited a cycle since its release goes before every other read, in
-// order of release. Below those, reads of a pipe's front group go before reads running
-// ahead, then chained reads, then by age. Load words go first at the write ports
+// order of release. Below those come the reads of an instruction's first group at the
+// front of its pipe, then the other front-group reads, then reads running ahead, each
+// class chained reads first and then by age. Load words go first at the write ports
 // unless a pipe needs a result slot to launch. The grants are registered straight
 // into the command word for the lanes.
 module oleron_arbiter
@@ -20,6 +21,7 @@ module oleron_arbiter
   input  logic [6:0]  read_released,
   input  logic [20:0] read_rank,
   input  logic [6:0]  read_front,
+  input  logic [6:0]  read_issue,
   input  logic [9:0]  read_slot,
   input  logic [3:0]  read_store_word,
   input  logic        read_extract_half,
@@ -122,7 +124,9 @@ module oleron_arbiter
 
   // Read priority, all from registered state. A front-group read may take the bank
   // from a chained read in the chained read's release cycle only, so the pipe keeps
-  // its launch cycle and the chained read still meets the write-to-read limit.
+  // its launch cycle and the chained read still meets the write-to-read limit. First
+  // groups go before the other front groups because their last read cannot be made
+  // ahead of the launch, so a pipe that loses it waits for its whole first group.
   logic [CHANNELS-1:0] read_before [CHANNELS];
 
   always_comb begin
@@ -135,6 +139,8 @@ module oleron_arbiter
           read_before[first][second] = 1'b0;
         end else if (release_wait[first] != release_wait[second]) begin
           read_before[first][second] = |(release_wait[first] & ~release_wait[second]);
+        end else if (read_issue[first] != read_issue[second]) begin
+          read_before[first][second] = read_issue[first];
         end else if (read_front[first] != read_front[second]) begin
           read_before[first][second] = read_front[first];
         end else if (read_chained[first] != read_chained[second]) begin

@@ -3,7 +3,7 @@
 // stream, into a slot. We raise one bank request per read role and write source,
 // launch a pipe's front group once its operands are granted, and queue its result
 // words for writing. The oldest entry retires with its completion packet once its
-// last write, flags, store beat or extracted element is in.
+// last write, flags, taken store beat or extracted element is in.
 module oleron_sequencer
   import oleron_pkg::*;
 (
@@ -64,6 +64,7 @@ module oleron_sequencer
   output logic [6:0]   read_released,
   output logic [20:0]  read_rank,
   output logic [6:0]   read_front,
+  output logic [6:0]   read_issue,
   output logic [9:0]   read_slot,
   output logic [3:0]   read_store_word,
   output logic         read_extract_half,
@@ -167,6 +168,7 @@ module oleron_sequencer
   logic [3:0]  entry_flags [TABLE_DEPTH];
   logic        entry_write_done [TABLE_DEPTH];
   logic        entry_other_done [TABLE_DEPTH];
+  logic        entry_beat_lost [TABLE_DEPTH];
 
   logic [2:0] table_head;
   logic [2:0] table_tail;
@@ -438,6 +440,7 @@ module oleron_sequencer
   logic [4:0]  arith_read_released;
   logic [14:0] arith_read_rank;
   logic [4:0]  arith_read_front;
+  logic [4:0]  arith_read_issue;
 
   always_comb begin
     arith_read_request = '0;
@@ -447,6 +450,7 @@ module oleron_sequencer
     arith_read_released = '0;
     arith_read_rank = '0;
     arith_read_front = '0;
+    arith_read_issue = '0;
     read_slot = '0;
 
     // The loop runs over channels so that every index written below is a constant.
@@ -468,6 +472,7 @@ module oleron_sequencer
           arith_read_released[channel] = sb_chained[3*slot+role] && sb_raw_ok[3*slot+role];
           arith_read_rank[3*channel +: 3] = table_rank[arith_entry[slot]];
           arith_read_front[channel] = role_front[slot][role];
+          arith_read_issue[channel] = role_front[slot][role] && role_count[slot][role] == 5'd0;
         end
       end
     end
@@ -878,8 +883,8 @@ module oleron_sequencer
   assign read_store_word = 4'(fill_word);
   assign sb_store_read_grant = store_read_grant;
 
-  // st_ready is a link state, so every beat sent is taken and a word is free once
-  // its high half is popped.
+  // A word is free once its high half is popped, whether or not the LSU takes the
+  // beats, because a beat is lost only in the edges before a reset reaches the ports.
   assign store_pop = word_ready[pop_word] && (store_credits != 6'd0 || st_credit_q) && st_ready_q;
   assign store_word = 4'(pop_word);
   assign store_half = pop_half;
@@ -942,6 +947,26 @@ module oleron_sequencer
 
   assign st_valid_q = store_stage_valid[STORE_STAGES-1];
 
+  // A beat is sent at the edge at which st_valid_q is high, and st_ready_q shows one
+  // edge later whether the LSU took it. st_ready can fall in the edges before a reset
+  // reaches the ports, so a store completes only if every one of its beats was taken.
+  logic       store_sent_valid;
+  logic       store_sent_end;
+  logic [2:0] store_sent_entry;
+  logic       store_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_sent_valid <= 1'b0;
+    end else begin
+      store_sent_valid <= st_valid_q;
+    end
+    store_sent_end <= store_stage_end[STORE_STAGES-1];
+    store_sent_entry <= store_stage_entry[STORE_STAGES-1];
+  end
+
+  assign store_taken = store_sent_valid && st_ready_q;
+
   // extract
 
   logic [3:0] extract_group;
@@ -956,6 +981,7 @@ module oleron_sequencer
   assign read_released = {1'b0, sb_store_chained && sb_store_raw_ok, arith_read_released};
   assign read_rank = {table_rank[extract_entry], table_rank[store_entry], arith_read_rank};
   assign read_front = {2'b00, arith_read_front};
+  assign read_issue = {2'b00, arith_read_issue};
   assign read_extract_half = extract_element[3];
   assign extract_lane = extract_element[2:0];
   assign extract_grant = read_grant[CH_EX];
@@ -1120,8 +1146,11 @@ module oleron_sequencer
         entry_other_done[flag_stage_entry[FLAG_STAGES-1]] <= 1'b1;
       end
     end
-    if (store_stage_valid[STORE_STAGES-1] && store_stage_end[STORE_STAGES-1]) begin
-      entry_other_done[store_stage_entry[STORE_STAGES-1]] <= 1'b1;
+    if (store_sent_valid && !st_ready_q) begin
+      entry_beat_lost[store_sent_entry] <= 1'b1;
+    end
+    if (store_taken && store_sent_end && !entry_beat_lost[store_sent_entry]) begin
+      entry_other_done[store_sent_entry] <= 1'b1;
     end
     if (extract_stage_valid[EXTRACT_STAGES-1]) begin
       entry_value[extract_entry] <= {16'd0, extract_q};
@@ -1142,6 +1171,7 @@ module oleron_sequencer
       entry_int_op[table_tail] <= head_opcode[3:0];
       entry_config[table_tail] <= head_scalar[14:13];
       entry_flags[table_tail] <= 4'd0;
+      entry_beat_lost[table_tail] <= 1'b0;
       entry_value[table_tail] <= head_kind == KIND_CONFIG ? head_scalar[63:16] : head_scalar[47:0];
       entry_write_done[table_tail] <= !head_writer;
       entry_other_done[table_tail] <= !(head_kind == KIND_FMA || head_kind == KIND_STORE

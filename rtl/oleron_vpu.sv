@@ -239,6 +239,7 @@ module oleron_vpu
   logic [6:0]  read_released;
   logic [20:0] read_rank;
   logic [6:0]  read_front;
+  logic [6:0]  read_issue;
   logic [9:0]  read_slot;
   logic [3:0]  read_store_word;
   logic        read_extract_half;
@@ -369,6 +370,7 @@ module oleron_vpu
     .read_released        (read_released),
     .read_rank            (read_rank),
     .read_front           (read_front),
+    .read_issue           (read_issue),
     .read_slot            (read_slot),
     .read_store_word      (read_store_word),
     .read_extract_half    (read_extract_half),
@@ -431,6 +433,7 @@ module oleron_vpu
     .read_released     (read_released),
     .read_rank         (read_rank),
     .read_front        (read_front),
+    .read_issue        (read_issue),
     .read_slot         (read_slot),
     .read_store_word   (read_store_word),
     .read_extract_half (read_extract_half),
