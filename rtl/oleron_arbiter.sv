@@ -1,12 +1,12 @@
 // Bank arbiter and the lane command register
 // Each read channel and write source asks for one bank, so a grant is its request
 // masked by every higher-priority request to another word of that bank. A chained
-// read that has waited a cycle since its release goes before every other read, in
-// order of release. Below those come the reads of an instruction's first group at the
-// front of its pipe, then the other front-group reads, then reads running ahead, each
-// class chained reads first and then by age. Load words go first at the write ports
-// unless a pipe needs a result slot to launch. The grants are registered straight
-// into the command word for the lanes.
+// read that has asked for its bank for a cycle since its release goes before every
+// other read, the longest wait first. Below those come the reads of an instruction's
+// first group at the front of its pipe, then the other front-group reads, then reads
+// running ahead, each class chained reads first and then by age. Load words go first
+// at the write ports unless a pipe needs a result slot to launch. The grants are
+// registered straight into the command word for the lanes.
 module oleron_arbiter
   import oleron_pkg::*;
 (
@@ -108,13 +108,15 @@ module oleron_arbiter
   output logic        cmd_st_half
 );
 
-  // Cycles each channel's current read has waited since its release, as a thermometer
-  // code that saturates at three.
+  // Cycles that each channel's released read has asked for its bank without a grant,
+  // as a thermometer code that saturates at three. A released read that cannot ask
+  // yet, with its buffer slot taken or its read-ahead window closed, does not wait,
+  // so it cannot jump ahead of a first group when it asks at last.
   logic [2:0] release_wait [CHANNELS];
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (!rst_n || read_grant[channel] || !read_released[channel]) begin
+      if (!rst_n || read_grant[channel] || !read_released[channel] || !read_request[channel]) begin
         release_wait[channel] <= 3'b000;
       end else begin
         release_wait[channel] <= {release_wait[channel][1:0], 1'b1};
