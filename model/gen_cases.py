@@ -16,9 +16,9 @@ END = 0xFFFFFFFF
 MINIMUM_RESET = 0xFFFF
 
 # the testbench's case memories
-DISPATCH_MAX = 4096
-STORE_MAX = 8192
-SEGMENT_MAX = 128
+DISPATCH_MAX = 8192
+STORE_MAX = 32768
+SEGMENT_MAX = 256
 
 ABORT_NONE = 0
 ABORT_CYCLES = 1
@@ -30,6 +30,8 @@ FLAG_JUNK_CREDITS = 1
 FLAG_RATE = 2
 # the LSU sends a load beat one cycle after it captures the credit, not on that edge
 FLAG_LOAD_TURNAROUND = 4
+# with a fall of rst_n between edges, the LSU enters its reset in that same cycle
+FLAG_LSU_AT_FALL = 16
 
 ONE = 0x3F800000
 TWO = 0x40000000
@@ -99,6 +101,9 @@ class Segment:
         case.words.append(word)
         case.records.append(completion)
         case.beats.extend(beats)
+        # the testbench checks every beat of a store against its completion
+        if opcode == OPCODES["vst"]:
+            completion.aux = (len(beats) << 16) | (len(case.beats) - 1)
         if opcode in model.FMA_FORMS or 0x10 <= opcode <= 0x1E or opcode == 0x20:
             self.written.append((word >> 70) & 31)
         self.load_beats = case.machine.load_beats
@@ -175,6 +180,8 @@ class Case:
             raise ValueError(f"{self.name}: a segment after an abort needs a reset")
         if reset_offset and not reset_length:
             raise ValueError(f"{self.name}: an offset needs a reset")
+        if flags & FLAG_LSU_AT_FALL and not lsu_reset:
+            raise ValueError(f"{self.name}: the load/store unit's fall needs its reset")
         if flags & FLAG_KEEP_REGISTERS:
             if not reset_length or not self.segments[-1].abort:
                 raise ValueError(f"{self.name}: registers are kept only across the reset of an abort")
@@ -366,7 +373,7 @@ def pair_case():
     return case
 
 
-# Six loops on registers held for the whole loop, each in a rate segment of its own
+# Loops on registers held for the whole loop, each in a rate segment of its own
 # with every link at its full rate: no dispatch gap, no completion stall, and the
 # load/store unit's one-cycle turn-around on both credits. The segment after each
 # loop stores what the loop wrote, so that the data is checked as well as the rate.
@@ -378,6 +385,11 @@ LOOPS = [
     [("vadd", 15, 19, 4), ("vfmadd", 12, 15, 13, 29)],
     [("vadd", 5, 24, 18), ("vfmadd", 10, 5, 21, 29)],
     [("vadd", 24, 20, 29), ("vfmadd", 6, 24, 8, 0)],
+    [("vld", 26), ("vadd", 10, 26, 7), ("vfmadd", 30, 10, 16, 17), ("vst", 30)],
+    [("vld", 8), ("vadd", 1, 8, 22), ("vfmadd", 21, 1, 27, 16), ("vst", 21)],
+    [("vld", 25), ("vfmadd", 15, 25, 20, 11), ("vadd", 31, 15, 23), ("vst", 31)],
+    [("vadd", 30, 27, 3), ("vfmadd", 6, 30, 22, 6)],
+    [("vadd", 1, 22, 30), ("vfmadd", 25, 1, 25, 17)],
 ]
 LOOP_ITERATIONS = 60
 LOOP_RATE_LIMIT = 95
@@ -414,6 +426,31 @@ RANDOM_LOOPS = 40
 RANDOM_LOOP_ITERATIONS = 24
 RANDOM_LOOP_RATE_LIMIT = 94
 
+# Then forty INT and FMA chains, behind a load and ahead of a store or alone, with
+# the FMA's first source the INT result or the INT's first source the FMA result.
+# The FMA's three sources share one bank phase and the INT's two sources another, and
+# each register is drawn with repeats from the four of its phase, so that an FMA may
+# accumulate or read one register twice. A generator of their own keeps the forty
+# above as they were.
+PHASE_LOOPS = 40
+
+
+def loop_segments(case, loop):
+    segment = case.segment(0, QUIET, mode=1,
+                           flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (RANDOM_LOOP_RATE_LIMIT << 8))
+    for _ in range(RANDOM_LOOP_ITERATIONS):
+        for name, *registers in loop:
+            if name == "vld":
+                segment.vld(*registers)
+            elif name == "vst":
+                segment.vst(*registers)
+            else:
+                segment.op(name, *registers)
+    segment = case.segment(0, QUIET, mode=1)
+    for name, destination, *_ in loop:
+        if name != "vst":
+            segment.vst(destination)
+
 
 def random_loops_case():
     case = Case("loops_random", 59)
@@ -430,17 +467,31 @@ def random_loops_case():
             loop = [("vld", a), ("vfmadd", b, a, c, b), ("vadd", d, b, e)]
         else:
             loop = [("vfmadd", a, b, c, d), ("vxor", e, a, f)]
-        segment = case.segment(0, QUIET, mode=1,
-                               flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (RANDOM_LOOP_RATE_LIMIT << 8))
-        for _ in range(RANDOM_LOOP_ITERATIONS):
-            for name, *registers in loop:
-                if name == "vld":
-                    segment.vld(*registers)
-                else:
-                    segment.op(name, *registers)
-        segment = case.segment(0, QUIET, mode=1)
-        for _, destination, *_ in loop:
-            segment.vst(destination)
+        loop_segments(case, loop)
+
+    phased = random.Random(67)
+
+    def register(phase):
+        return phase + 8 * phased.randrange(4)
+
+    for _ in range(PHASE_LOOPS):
+        shape = phased.randrange(3)
+        int_phase = phased.randrange(8)
+        fma_phase = phased.randrange(8)
+        other = register(phased.randrange(8))
+        if shape == 0:
+            a, c = register(int_phase), register(int_phase)
+            b, e, f = register(fma_phase), register(fma_phase), register(fma_phase)
+            loop = [("vld", a), ("vadd", b, a, c), ("vfmadd", other, b, e, f), ("vst", other)]
+        elif shape == 1:
+            a, c, d = register(fma_phase), register(fma_phase), register(fma_phase)
+            b, f = register(int_phase), register(int_phase)
+            loop = [("vld", a), ("vfmadd", b, a, c, d), ("vadd", other, b, f), ("vst", other)]
+        else:
+            b, c = register(int_phase), register(int_phase)
+            a, e, f = register(fma_phase), register(fma_phase), register(fma_phase)
+            loop = [("vadd", a, b, c), ("vfmadd", other, a, e, f)]
+        loop_segments(case, loop)
     return case
 
 
@@ -931,6 +982,57 @@ def reset_sweep_case():
     return case
 
 
+# Resets in which rst_n falls 50 ps after an edge and the LSU enters its own reset
+# later in that cycle, so that a store beat offered at the next edge is not taken.
+# The cut is swept over a two-beat store at VL = 16 and set at a few points of a
+# 32-beat one, each store alone behind a load of its register. The short store's
+# beats leave at edges 11 and 12 of its segment at both depths and the long store's
+# at edges 11 to 42, so the cuts reach a few cycles either side. Resets in random
+# traffic rich in short stores follow, cut in the same way. Their falls stay clear of
+# the 50 ps that the testbench gives the synchronizer's setup window.
+STORE_CUT_OFFSET = 1200
+SHORT_STORE_CUTS = range(4, 19)
+LONG_STORE_CUTS = (10, 11, 12, 26, 39, 40, 41, 42, 43, 44, 45, 46)
+STORE_CUT_RESETS = 40
+STORE_CUT_LENGTHS = (16, 17, 32, 48)
+STORE_WEIGHTS = dict(BASE_WEIGHTS, fma=12, int=12, load=15, store=50, config=0, cntrd=2,
+                     vext=1, illegal=1)
+
+
+def reset_store_case():
+    case = Case("reset_store", 31)
+    generator = case.random
+    for vl, cuts in ((16, SHORT_STORE_CUTS), (256, LONG_STORE_CUTS)):
+        for cycle in cuts:
+            segment = case.segment(MINIMUM_RESET, QUIET, mode=1, lsu_reset=1,
+                                   flags=FLAG_LSU_AT_FALL, reset_offset=STORE_CUT_OFFSET)
+            segment.vld(1)
+            segment = case.segment(0, QUIET, mode=1, abort=ABORT_CYCLES, abort_value=cycle)
+            segment.config(vl)
+            segment.vst(1)
+
+    offsets = random.Random(37)
+    for _ in range(STORE_CUT_RESETS):
+        profile = generator.choice([QUIET, LIGHT])
+        offset = offsets.choice([STORE_CUT_OFFSET, 625, offsets.randrange(60, 1250)])
+        segment = case.segment(MINIMUM_RESET, profile, mode=2, abort=ABORT_CYCLES,
+                               abort_value=generator.randrange(10, 120),
+                               flags=FLAG_JUNK_CREDITS | FLAG_LSU_AT_FALL,
+                               lsu_reset=generator.choice([1, 1, 4]), reset_offset=offset)
+        segment.config(generator.choice(STORE_CUT_LENGTHS))
+        load_all(segment, generator.sample(range(32), 3))
+        random_stream(segment, generator, 20, STORE_WEIGHTS)
+
+    segment = case.segment(MINIMUM_RESET, LIGHT, mode=1, lsu_reset=1, flags=FLAG_LSU_AT_FALL,
+                           reset_offset=STORE_CUT_OFFSET)
+    load_all(segment, (1, 2))
+    segment.config(16)
+    segment.vst(1)
+    segment.config(256)
+    segment.vst(2)
+    return case
+
+
 # The offsets come from a generator of their own, so that the instruction stream
 # stays as it was before resets fell between edges.
 def reset_random_case():
@@ -1052,6 +1154,7 @@ def main():
         reset_case(),
         reset_sweep_case(),
         reset_random_case(),
+        reset_store_case(),
         pair_case(),
         loops_case(),
         random_loops_case(),

@@ -5,10 +5,10 @@
 module oleron_tb;
   import oleron_pkg::*;
 
-  localparam int DISP_MAX = 4096;
-  localparam int STORE_MAX = 8192;
+  localparam int DISP_MAX = 8192;
+  localparam int STORE_MAX = 32768;
   localparam int SEGMENT_FIELDS = 16;
-  localparam int SEGMENT_MAX = 128;
+  localparam int SEGMENT_MAX = 256;
   localparam int RATE_MAX = 64;
   localparam int STALL_LIMIT = 3000;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
@@ -44,6 +44,8 @@ module oleron_tb;
   localparam int ABORT_LOAD_BEATS = 2;
   localparam int ABORT_STORE_BEATS = 3;
   localparam int ABORT_COMPLETIONS = 4;
+
+  localparam logic [2:0] STREAM_STORE = 3'd4;
 
   // ports
   logic clk;
@@ -242,6 +244,7 @@ module oleron_tb;
 
   // segment state
   int segment;
+  int checked_segment;
   logic [31:0] field [SEGMENT_FIELDS];
   bit running;
   longint segment_start;
@@ -260,6 +263,7 @@ module oleron_tb;
   int store_next;
   int store_end;
   int store_base;
+  int store_taken;
   int load_sent;
   int load_total;
   logic [31:0] load_seed;
@@ -427,6 +431,24 @@ module oleron_tb;
                            segment, position, cmpl_next, expected[63:48], cmpl_data[63:48]));
           end
           check_counter(kind - 1, cmpl_data[47:0], cmpl_next);
+        end
+
+        // A store's completion line gives the index of its last beat in bits 79:64
+        // and its beat count in bits 95:80. Beats taken at this same edge do not count.
+        if (stream[2:0] == STREAM_STORE) begin
+          int last_beat;
+          int beats;
+          int taken;
+          last_beat = int'(expected[79:64]);
+          beats = int'(expected[95:80]);
+          if (store_taken <= last_beat) begin
+            taken = store_taken - (last_beat + 1 - beats);
+            if (taken < 0) begin
+              taken = 0;
+            end
+            fail($sformatf("segment %0d completion %0d (dispatch word %0d): store completion taken with %0d of its %0d beats taken by the load/store unit (last beat %0d of the case)",
+                           checked_segment, position, cmpl_next, taken, beats, last_beat));
+          end
         end
 
         // presets and clears act at the edge that first offered the packet
@@ -630,6 +652,7 @@ module oleron_tb;
     if (store_held > LSB_DEPTH) begin
       fail($sformatf("Oleron holds %0d store credits", store_held));
     end
+    store_taken <= store_next;
 
     // link reset: drop the credits in flight, then return the whole buffer's
     if (!ld_ready || !st_ready) begin
@@ -814,6 +837,7 @@ module oleron_tb;
   // was taken, no instruction was open at the reset and only the new values may come.
   task automatic start_checkers();
     closed_before_reset = field[F_FLAGS][3] && cmpl_next >= cmpl_end;
+    checked_segment = segment;
     cmpl_next = int'(field[F_DISP_START]);
     cmpl_base = cmpl_next;
     cmpl_end = cmpl_next + int'(field[F_DISP_COUNT]);
@@ -844,24 +868,33 @@ module oleron_tb;
   endtask
 
   // A fall between edges comes offset_ps before the next edge, and the reset then
-  // lasts one edge longer, so that rst_n is low for at least length cycles.
+  // lasts one edge longer, so that rst_n is low for at least length cycles. The
+  // load/store unit enters its reset with a fall at an edge, and after a fall between
+  // edges at the next edge, or half way to it with flag bit 4.
   task automatic apply_reset(int length, int offset_ps);
     int edges;
     int last;
+    bit lsu_at_fall;
     running = 1'b0;
     disp_enable = 1'b0;
     edges = 0;
     last = length;
+    lsu_at_fall = field[F_LSU_RESET] != 0 && field[F_FLAGS][4] && offset_ps > 0;
     if (offset_ps > 0) begin
       #(period_ns - real'(offset_ps) / 1000.0);
       rst_n = 1'b0;
+      if (lsu_at_fall) begin
+        #(real'(offset_ps) / 2000.0);
+        lsu_up = 1'b0;
+        st_ready = 1'b0;
+      end
       @(posedge clk);
       edges = 1;
       last = length + 1;
     end else begin
       rst_n <= 1'b0;
     end
-    if (field[F_LSU_RESET] != 0) begin
+    if (field[F_LSU_RESET] != 0 && !lsu_at_fall) begin
       lsu_up = 1'b0;
       st_ready <= 1'b0;
     end
@@ -990,6 +1023,7 @@ module oleron_tb;
     // every bench variable starts known, because gate runs fill the rest at random
     errors = 0;
     finished = 1'b0;
+    checked_segment = 0;
     accepted_dispatches = 0;
     closed_before_reset = 1'b0;
     accepted_total = 0;
@@ -1009,6 +1043,7 @@ module oleron_tb;
     store_base = 0;
     store_base_received = 0;
     store_received = 0;
+    store_taken = 0;
     store_held = 0;
     credit_delay = 0;
     credit_due = 1'b0;
@@ -1125,6 +1160,10 @@ module oleron_tb;
         $display("segment %0d done at cycle %0d: %0d completions, %0d store beats, %0d load beats",
                  segment, cycle, cmpl_end - cmpl_base, store_end - store_base, load_total);
       end
+    end
+
+    if (segment_mem[F_DISP_COUNT] == END_MARK) begin
+      fail($sformatf("no segment in tests/cases/%s.seg.hex", test_name));
     end
 
     // nothing more may come out

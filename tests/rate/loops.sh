@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs the six loops on fixed registers at LSB_DEPTH 24 and 8 and holds each to the
+# Runs the loops on fixed registers at LSB_DEPTH 24 and 8 and holds each to the
 # specification's chained rate.
 set -e
 cd "$(dirname "$0")/../.."
@@ -11,7 +11,12 @@ vld v4; vfmadd v8 = v4 * v2 + v26; vadd v18 = v8 + v8; vst v18
 vld v20; vadd v24 = v20 + v29; vfmadd v6 = v24 * v24 + v0; vst v6
 vadd v15 = v19 + v4; vfmadd v12 = v15 * v13 + v29
 vadd v5 = v24 + v18; vfmadd v10 = v5 * v21 + v29
-vadd v24 = v20 + v29; vfmadd v6 = v24 * v8 + v0"
+vadd v24 = v20 + v29; vfmadd v6 = v24 * v8 + v0
+vld v26; vadd v10 = v26 + v7; vfmadd v30 = v10 * v16 + v17; vst v30
+vld v8; vadd v1 = v8 + v22; vfmadd v21 = v1 * v27 + v16; vst v21
+vld v25; vfmadd v15 = v25 * v20 + v11; vadd v31 = v15 + v23; vst v31
+vadd v30 = v27 + v3; vfmadd v6 = v30 * v22 + v6
+vadd v1 = v22 + v30; vfmadd v25 = v1 * v25 + v17"
 count=$(echo "$loops" | wc -l)
 status=0
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Smoke test of oleron_vpu with its lanes under Verilator
+# Smoke, four-state and store reset tests of oleron_vpu with its lanes
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -32,3 +32,25 @@ iverilog -g2012 -gsupported-assertions -o "$build/xcheck.vvp" -I"$root/rtl" $sou
   || { tail -20 "$build/xcheck_build.log"; exit 1; }
 vvp -n "$build/xcheck.vvp" | tee "$build/xcheck.log"
 grep -q "^PASS top four-state check" "$build/xcheck.log"
+
+# stores cut by a reset that the load/store unit enters in the cycle of the fall,
+# at both ends of the LSB_DEPTH range
+status=0
+for depth in 24 8; do
+  out="$root/build/top/reset_store/depth$depth"
+  mkdir -p "$out"
+  sed "s/parameter int LSB_DEPTH = [0-9]*;/parameter int LSB_DEPTH = $depth;/" "$root/rtl/oleron_pkg.sv" > "$out/oleron_pkg.sv"
+  grep -q "LSB_DEPTH = $depth;" "$out/oleron_pkg.sv"
+
+  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -Wno-ZERODLY --timescale 1ns/1ps --top-module oleron_tb -Mdir "$out/obj" \
+    "$out/oleron_pkg.sv" $(ls "$root"/rtl/*.sv | grep -v oleron_pkg.sv) "$root/macros/fakeregfile_64x64.sv" \
+    "$root/tests/top/icg_model.sv" "$root/tb/oleron_tb.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+
+  (cd "$root" && "$out/obj/Voleron_tb" +test=reset_store +seed=14) > "$out/run.log" 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$out/run.log" | tail -1)
+  grep -E '^ERROR' "$out/run.log" | sed "s/^/LSB_DEPTH $depth: /"
+  echo "LSB_DEPTH $depth reset_store: ${verdict:-no verdict}"
+  [ "$verdict" = "BENCH PASS" ] || status=1
+done
+exit $status
