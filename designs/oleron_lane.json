@@ -56,7 +56,6 @@
       "+test=counters +seed=6",
       "+test=reset +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=reset_store +seed=14",
       "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload +seed=10"
     ],

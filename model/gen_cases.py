@@ -979,11 +979,14 @@ def reset_sweep_case():
     segment.op("vfadd", 3, 2, 1)
     segment.vst(3)
     segment.vst(2)
+    store_cut_segments(case)
     return case
 
 
 # Resets in which rst_n falls 50 ps after an edge and the LSU enters its own reset
 # later in that cycle, so that a store beat offered at the next edge is not taken.
+# They end the reset sweep, whose run they share, and draw from generators of their
+# own, so that the sweep's earlier segments stay as they were.
 # The cut is swept over a two-beat store at VL = 16 and set at a few points of a
 # 32-beat one, each store alone behind a load of its register. The short store's
 # beats leave at edges 11 and 12 of its segment at both depths and the long store's
@@ -999,9 +1002,8 @@ STORE_WEIGHTS = dict(BASE_WEIGHTS, fma=12, int=12, load=15, store=50, config=0, 
                      vext=1, illegal=1)
 
 
-def reset_store_case():
-    case = Case("reset_store", 31)
-    generator = case.random
+def store_cut_segments(case):
+    generator = random.Random(31)
     for vl, cuts in ((16, SHORT_STORE_CUTS), (256, LONG_STORE_CUTS)):
         for cycle in cuts:
             segment = case.segment(MINIMUM_RESET, QUIET, mode=1, lsu_reset=1,
@@ -1030,7 +1032,6 @@ def reset_store_case():
     segment.vst(1)
     segment.config(256)
     segment.vst(2)
-    return case
 
 
 # The offsets come from a generator of their own, so that the instruction stream
@@ -1154,7 +1155,6 @@ def main():
         reset_case(),
         reset_sweep_case(),
         reset_random_case(),
-        reset_store_case(),
         pair_case(),
         loops_case(),
         random_loops_case(),

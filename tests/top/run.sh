@@ -33,8 +33,8 @@ iverilog -g2012 -gsupported-assertions -o "$build/xcheck.vvp" -I"$root/rtl" $sou
 vvp -n "$build/xcheck.vvp" | tee "$build/xcheck.log"
 grep -q "^PASS top four-state check" "$build/xcheck.log"
 
-# stores cut by a reset that the load/store unit enters in the cycle of the fall,
-# at both ends of the LSB_DEPTH range
+# the reset sweep, which ends with stores cut by a reset that the load/store unit
+# enters in the cycle of the fall, at both ends of the LSB_DEPTH range
 status=0
 for depth in 24 8; do
   out="$root/build/top/reset_store/depth$depth"
@@ -47,10 +47,10 @@ for depth in 24 8; do
     "$out/oleron_pkg.sv" $(ls "$root"/rtl/*.sv | grep -v oleron_pkg.sv) "$root/macros/fakeregfile_64x64.sv" \
     "$root/tests/top/icg_model.sv" "$root/tb/oleron_tb.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-  (cd "$root" && "$out/obj/Voleron_tb" +test=reset_store +seed=14) > "$out/run.log" 2>&1 || true
+  (cd "$root" && "$out/obj/Voleron_tb" +test=reset_sweep +seed=8) > "$out/run.log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$out/run.log" | tail -1)
   grep -E '^ERROR' "$out/run.log" | sed "s/^/LSB_DEPTH $depth: /"
-  echo "LSB_DEPTH $depth reset_store: ${verdict:-no verdict}"
+  echo "LSB_DEPTH $depth reset_sweep: ${verdict:-no verdict}"
   [ "$verdict" = "BENCH PASS" ] || status=1
 done
 exit $status
