@@ -104,22 +104,37 @@ Bank arbiter
 
 In every cycle the arbiter grants each bank one read word and one write.
 
-At a read port a chained read that has waited at least one cycle since its release
-goes first, the longest wait first (waits are counted up to three cycles). Below those,
-the reads of each pipe's front group go first, then the reads that run ahead of their
-pipe's front group. Store and extract reads count as running ahead. Within each of
-these classes the chained reads go first, in order of the cycle in which they were
-released (the earliest released first), then the other reads, oldest instruction
-first. Among reads released in the same cycle the older instruction goes first. A read
-released in cycle ``d`` is one whose RAW wait ended in cycle ``d``.
+At a read port a chained read that has asked for its bank for at least one cycle since
+its release without a grant goes first, the longest wait first (waits are counted up to
+three cycles). A read released while it cannot ask yet, because its buffer slot is
+taken or its read-ahead window is closed, starts to wait only when it asks. A read is released in the cycle in which its RAW
+wait ends.
 
-A front-group read can therefore take a bank from a chained read only in the chained
-read's release cycle. Front-group reads go before reads running ahead because a pipe
-can launch only in a cycle in which the last word of its front group is granted, while
+Below the waiting reads come three classes in turn: the reads of an instruction's
+first group while it is the front of its pipe, the reads of the other front groups,
+and the reads that run ahead of their pipe's front group. Store and extract reads
+count as running ahead. Within each class the chained reads go first and then the
+others, each oldest instruction first. Waiting reads of equal wait are ranked in the
+same way.
+
+A front-group read can therefore take a bank from a chained read only in the first
+cycle in which the chained read asks for it. Front-group reads go before reads running
+ahead because a pipe can launch only in a cycle in which the last word of its front
+group is granted, while
 a read running ahead has up to two groups of slack. In ``vadd v15 = v19 + v4; vfmadd
 v12 = v15 * v13 + v29``, for example, the next ``vadd``'s read of ``v4`` group 0 would
 otherwise lose bank 4 to three reads of the older ``vfmadd`` in turn, and the pair
 would take 35 cycles instead of 33.
+
+A first group goes before the other front groups because the last of its reads is
+held until the pipe may launch (Operand streams and launch), so it cannot be made
+early, and a pipe that loses it waits with no group to launch. In ``vld v26; vadd v10
+= v26 + v7; vfmadd v30 = v10 * v16 + v17; vst v30``, the ``vfmadd``'s reads of
+``v10`` group 13, ``v17`` group 14 and ``v16`` group 15 all fall in bank 7 in the
+cycles in which the next ``vadd`` may launch. With the older instruction's front
+group first, the ``vadd``'s read of ``v7`` group 0 lost bank 7 for four cycles in
+every iteration, which took 36 cycles (88.89%). With the first group first, the
+``vfmadd`` loses at most a cycle there and the loop keeps its full rate.
 
 A read gives way only to a higher-ranked read of another word at its bank. Reads of
 one word by several channels in one cycle are granted together, and the lane captures

@@ -38,9 +38,11 @@ third review, of the changes to bank arbitration and to the reset.
      - Workload run with five registers drawn anew for each iteration, chained rate at
        least 95 (100.00 at both depths). The loops case (``tests/rate/loops.sh``) runs
        that loop on fixed registers (``vld v8``, ``vfmadd v30 = v8 * v16 + v30``,
-       ``vadd v1 = v30 + v11``, ``vst v1``) and five other fixed-register loops at
-       ``LSB_DEPTH`` 8 and 24, each at least 95, and gives 96.97 for that loop. Other
-       fixed choices can run at 94.12 (integration notes, Known weaknesses).
+       ``vadd v1 = v30 + v11``, ``vst v1``) and ten other fixed-register loops at
+       ``LSB_DEPTH`` 8 and 24, each at least 95, and gives 96.97 for that loop. The
+       bench's ``loops_random`` run holds eighty more to 94. An FMA with three sources
+       in one bank phase behind its INT producer can run at 94.12 (integration notes,
+       Known weaknesses).
    * - R3
      - high
      - The same loop retires four instructions per 32 cycles, so a rate against one
@@ -163,9 +165,11 @@ third review, of the changes to bank arbitration and to the reset.
      - With every front-group read ranked before every read running ahead, a chained
        store read of ``v17`` group 0 loses bank 1 in five cycles in a row to the front
        groups of a ``vfnmadd`` and a ``vsub`` and reaches it at ``W+6``.
-     - A chained read that has waited a cycle since its release goes before every
-       read that has not. The bound becomes ``W+n``, or ``W+n+1`` when an unchained
-       front-group read takes the release cycle.
+     - A chained read that has asked for its bank for a cycle since its release goes
+       before every read that has not. The bound becomes ``W+n``, or ``W+n+1`` when an
+       unchained front-group read takes the release cycle. The reads of a first group,
+       which now rank above the other front groups, are front-group reads, so the
+       bound stands.
      - Latency script, cases ``chain_store`` (that sequence, 2 cycles) and
        ``chain_stress`` (seeded random, 3 cycles), limit 4.
    * - T2

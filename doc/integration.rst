@@ -77,7 +77,8 @@ carries elements ``8b`` to ``8b+7``. A load or store of ``VL`` elements moves
   accepted.
 * It returns one store credit per pulse on ``st_credit`` and holds ``st_ready`` high
   while its side of the store link is up. Oleron sends a store beat only while it holds
-  a credit and ``st_ready`` is high. Oleron's count of store credits is sized for
+  a credit and ``st_ready`` is high, apart from the few beats at a reset that Reset
+  below describes. Oleron's count of store credits is sized for
   ``LSB_DEPTH``, so the LSU must never have more than ``LSB_DEPTH`` store credits
   out at a time.
 * It sends a load beat within one cycle of receiving a credit and returns a store
@@ -230,7 +231,10 @@ cycle in which ``ld_ready`` is high. After that rise, the first
 load beat belongs to the first load dispatched after the reset, and the first store
 beat to the first store. The specification defines no reset of the LSU alone, and
 ``st_ready`` must not fall except in a reset of the LSU, so ``rst_n`` must be held low
-whenever the LSU is reset.
+whenever the LSU is reset. The LSU may enter its reset in any cycle in which ``rst_n``
+is low, the first one included. Oleron can then still send a few store beats with
+``st_ready`` low before ``st_valid`` falls. The LSU must ignore them, and a store that
+loses a beat this way sends no completion (Oleron-VPU interface, Links).
 
 Scan
 ----
@@ -383,16 +387,16 @@ The points below are not fixed in this release.
   of the design (Oleron-VPU specification, Chaining latency). The worst measured over
   every case of the latency script is 3 cycles.
 * The sustained rate is measured for the specified workload, with registers drawn
-  anew for each iteration (``sh tests/rate/run.sh``), for six loops on fixed registers
-  (``sh tests/rate/loops.sh``) and for one INT to FMA pair (``sh tests/rate/pair.sh``).
-  No rate is proven as a bound. Four of the six loops take 33 cycles an iteration
-  (96.97%), and the bench's forty random loops on fixed registers are held to 94%.
-  Some other fixed choices run at 94.12% (32 cycles of work in 34), all INT to FMA
-  chains with the FMA's sources in one bank phase, such as ``vadd v18 = v20 + v31;
-  vfmadd v26 = v18 * v24 + v2``. In ``vadd v15 = v19 + v4;
-  vfmadd v12 = v15 * v13 + v29``, for example, the next ``vadd``'s first read meets the
-  ``vfmadd``'s chained front-group read at one bank in every iteration, and the chained
-  read goes first.
+  anew for each iteration (``sh tests/rate/run.sh``), for eleven loops on fixed
+  registers (``sh tests/rate/loops.sh``), for the eighty loops of the bench's
+  ``loops_random`` run and for one INT to FMA pair (``sh tests/rate/pair.sh``). No rate
+  is proven as a bound. The eleven loops run at 96.97% or more, and ``loops_random``
+  holds its loops to 94%. An FMA with its three sources in one bank phase, chained
+  behind the INT instruction that writes its first source, can run at 94.12% (32
+  cycles of work in 34), as in ``vld v24; vadd v22 = v24 + v0; vfmadd v12 = v22 * v6 +
+  v30; vst v12``. Its first group needs three cycles of one bank, and the next
+  ``vfmadd`` can ask for it only once the last reads of the one before are granted,
+  because the two pipes share two instruction slots.
 * Reads of one bank word by two channels are granted together only when no read of
   another word at that bank ranks between them. Otherwise the word is read twice, in
   two cycles. This costs rate alone, and the loops, the pair and the workload never

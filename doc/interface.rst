@@ -195,9 +195,11 @@ that the mask, as it was when the instruction was accepted, leaves unmasked. The
 results are written in every case.
 
 An arithmetic instruction or a load completes once its last group's write is granted
-and, for FMA, once its last flags have reached the top. A store completes once its
-last beat has been sent. ``vext`` waits until every earlier instruction has
-completed, and later instructions wait behind it.
+and, for FMA, once its last flags have reached the top. A store completes once the
+LSU has taken each of its beats, that is, once its last beat has been sent with
+``st_ready`` high and no earlier beat of it was sent with ``st_ready`` low. ``vext``
+waits until every earlier instruction has completed, and later instructions wait
+behind it.
 
 Links
 -----
@@ -207,13 +209,19 @@ while ``cmpl_valid`` is high and ``cmpl_ready`` low.
 
 The load and store links are credited. The load/store unit (LSU) sends a load beat
 only while it holds a load credit, and Oleron sends a store beat only while it holds
-a store credit and ``st_ready`` is high. One pulse on ``ld_credit`` or ``st_credit``
-returns one beat's credit. ``ld_ready`` is high exactly while Oleron's load link is
-out of reset, and every beat that the LSU sends then is accepted. Likewise
+a store credit and ``st_ready`` is high, apart from the beats at a reset described
+below. One pulse on ``ld_credit`` or ``st_credit`` returns one beat's credit.
+``ld_ready`` is high exactly while Oleron's load link is out of reset, and every beat
+that the LSU sends then is accepted. Likewise
 ``st_ready`` is high exactly while the LSU is out of reset. It is a link state and
 not a handshake of each beat: the LSU takes every beat that Oleron sends while it
 is high, and it must not fall except in a reset of the LSU, which comes with a
-reset of Oleron.
+reset of Oleron. Oleron registers ``st_ready`` and stops sending one edge after it
+falls, and beats already on their way to the port still leave. Once the LSU enters
+its reset, in the cycle in which ``rst_n`` falls or later, Oleron can therefore send
+beats with ``st_ready`` low until ``st_valid`` falls with the other outputs (Reset).
+The LSU ignores them, and a store with a beat that was not taken sends no
+completion.
 
 The LSU holds a store buffer of ``LSB_DEPTH`` beats for Oleron, so Oleron never
 holds more than ``LSB_DEPTH`` store credits, and it returns each credit within one
@@ -265,12 +273,20 @@ case                                                 outcome
 read and write of one bank word at one edge          never issued; the macro model asserts on it
 two producers of one register in flight              each group is written in dispatch order
 read of a group behind a pending write (RAW)         returns the newer data
-reads of one bank word by several channels at once   one read, granted to all of them in one command
-                                                     word; their ``cmd_rd_valid`` bits name one
-                                                     ``cmd_rd_bank``
-reads of different words of one bank at once         front-group reads before reads running ahead,
-                                                     and within each chained reads by release, then
-                                                     the oldest (Sequencing and arbitration, Bank arbiter)
+reads of one bank word by several channels at once   one read for all of them that no read of another
+                                                     word at that bank outranks, in one command word
+                                                     whose ``cmd_rd_valid`` bits name one
+                                                     ``cmd_rd_bank``; a channel that such a read
+                                                     outranks reads the word in a later cycle
+reads of different words of one bank at once         chained reads that have asked for the bank for a
+                                                     cycle since their release, the longest wait
+                                                     first; then the first groups of instructions
+                                                     at the front of their pipes, the other front
+                                                     groups and the reads running ahead, in that
+                                                     order, each class chained reads first and
+                                                     then the others, oldest first; waiting reads
+                                                     of equal wait in the same order (Sequencing
+                                                     and arbitration, Bank arbiter)
 load word and result word at one write port          load word first, unless the result's pipe needs
                                                      the slot to launch; a load word waits one cycle
                                                      at most
@@ -281,6 +297,8 @@ full load buffer                                     no credit is outstanding, s
                                                      the in-flight table is full
 store credit withheld                                the store waits; later instructions go on where
                                                      they do not depend on it
+store beat sent while ``st_ready`` is low            not taken; its store sends no completion, and
+                                                     the reset that comes with it ends the store
 credits across a reset of Oleron alone               as in Reset above
 ``vext`` against a pending write                     waits, and returns the newest value
 two ``cntrd`` or ``config`` in a row                 in order; each counter read sees every earlier preset

@@ -74,7 +74,8 @@ buffer of three words and may read up to two groups ahead of its pipe. Colliding
 streams then settle one or two groups apart, and an FMA with three sources in one
 phase keeps one element per cycle. Chained behind the INT instruction that writes its
 first source, as in ``vadd v5 = v24 + v18; vfmadd v10 = v5 * v21 + v29``, it sustains
-96.97% to 99.33% of that rate (run records, Loops on fixed registers). A lane assertion checks that no buffered word is
+99.58% of that rate, and 94.12% or more in every register choice measured so far (run
+records, Loops on fixed registers). A lane assertion checks that no buffered word is
 overwritten before both its elements are used.
 
 A read and a write of one word at the same edge return the old word. The top never
@@ -120,12 +121,15 @@ edge ``W = w + 3``. The scoreboard's counters are registered, so a dependent rea
 ``g`` can be granted from cycle ``w + 1`` and reaches its bank at ``W + 1`` at the
 earliest. The limit is four cycles from ``W`` to that read edge.
 
-At a read port a chained read that has waited a cycle since its release goes before
-every read that has not, and the reads of each pipe's front group go before the reads
-running ahead (Sequencing and arbitration, Bank arbiter). A chained read released in
-cycle ``r`` (at the earliest ``w + 1``) can therefore lose its bank in cycle ``r`` to
-a front-group read of another word. From cycle ``r + 1`` on, only chained reads at its
-bank that were released no later than itself go before it. If ``n`` such reads, its
+At a read port a chained read that has asked for its bank for a cycle since its
+release without a grant goes before every read that has not, the longest wait first,
+and the reads of each pipe's front group, an instruction's first group ahead of the
+others, go before the reads running ahead (Sequencing and arbitration, Bank arbiter).
+The limit is counted for a chained read that asks for its bank from its release. Such
+a read, released in cycle ``r`` (at the earliest ``w + 1``), can lose its bank in cycle
+``r`` to a front-group read of another word, first group or not. From cycle ``r + 1``
+on, only chained reads at its bank that have asked since cycle ``r`` or earlier go
+before it. If ``n`` such reads, its
 own included, are granted from cycle ``r`` up to its own grant, the read reaches its
 bank by ``W + n``, and by ``W + n + 1`` when an unchained front-group read takes its
 release cycle. With no contention it reaches the bank at ``W + 1``.
