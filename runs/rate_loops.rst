@@ -126,3 +126,74 @@ previous one's last read is granted, and its first group then needs two reads of
 bank. A chained read running ahead of its pipe now also waits for front-group reads at
 its bank, so the written latency bound counts those reads too (Oleron-VPU
 specification, Chaining latency). The worst measured over every run stays at 3.
+
+First groups and waiting reads
+------------------------------
+
+Five more loops, at the start of a loop from an idle unit as in the case, ran below
+95% on the order above, and random register choices of the same shapes did too. The
+loops case now holds eleven loops, and ``loops_random`` appends forty chains of three
+shapes from a generator of its own, each instruction's sources in one bank phase and
+registers drawn with repeats, at the limit of 94.
+
+Cycle traces of the arbiter's requests and grants showed two causes.
+
+* An instruction's last first-group read is held until the pipe may launch, and it
+  then ranked below the older instruction's front-group reads. In loop 7 the
+  ``vfmadd``'s reads of ``v10`` group 13, ``v17`` group 14 and ``v16`` group 15 and a
+  waiting store read took bank 7 in the four cycles in which the next ``vadd`` asked
+  for ``v7`` group 0 there, so the INT pipe launched nothing for four cycles.
+* A chained read counted its wait from its release, whether it asked for its bank or
+  not. In ``vld v24; vadd v22 = v24 + v0; vfmadd v12 = v22 * v6 + v30; vst v12`` the
+  ``vadd``'s read of ``v24`` group 14 was released while its buffer was full, asked a
+  cycle later, and went before everything at bank 6, in the cycle in which the next
+  ``vfmadd`` needed that bank for the second of its three first-group reads.
+
+The arbiter (1a6ddc4) ranks the reads of an instruction's first group at the front
+of its pipe above the other front-group reads, below the waiting chained reads. A
+chained read's wait (0876d09) now counts only the cycles in which it asks for its
+bank. Both keep the write-to-read bound, which counts chained reads that ask from
+their release, and a first-group read is a front-group read.
+
+``sh tests/rate/loops.sh`` with the testbench of 3e19b76, the bench's
+``loops_random`` run (``+seed=12``, Verilator), ``sh tests/rate/run.sh``, ``sh
+tests/rate/pair.sh`` and ``sh tests/latency/run.sh`` gave the figures below. Those of
+1a6ddc4 come from the same runs on its RTL, except the latencies, taken on a copy of
+that RTL in a scratch folder with the testbench of 30c36ae.
+
+=====  ==============  ==============  ==============
+loop   30c36ae, 24/8   1a6ddc4, 24/8   0876d09, 24/8
+=====  ==============  ==============  ==============
+1      96.97           96.97           96.97
+2      96.97           96.97           96.97
+3      100.00          100.00          100.00
+4      96.97           100.00          100.00
+5      96.97           96.97           99.58
+6      99.33           99.41           99.41
+7      88.89           100.00          100.00
+8      100.00          100.00          100.00
+9      100.00          100.00          100.00
+10     91.43           96.97           96.97
+11     91.43           96.97           96.97
+=====  ==============  ==============  ==============
+
+====================================  ================  ==============  ==============
+measurement                           30c36ae           1a6ddc4         0876d09
+====================================  ================  ==============  ==============
+``loops_random``, slowest loop, 24/8  91.43 / 91.43     92.18 / 94.12   94.32 / 94.32
+workload, ``LSB_DEPTH`` 8 and 24      99.57, 99.57      100.00, 100.00  100.00, 100.00
+INT to FMA pair (``pair.sh``)         100.00            not run         100.00
+write to dependent read, worst        3                 3               3
+``chain_store``, ``chain_stress``     2, 3              2, 3            2, 3
+issue to operands                     4                 4               4
+====================================  ================  ==============  ==============
+
+Each rate is the same at both depths unless two are given. Loops 8 and 9 ran at
+91.43% and 91.56% in another order of the loops case, and at 100% in this one. On a
+loop harness outside the tree, 560 register choices of the three shapes drawn at
+random, each run 60 times, gave 94.12% or more at both depths on 0876d09 (91.43% on
+30c36ae). The slowest were FMAs with their three sources in one bank phase behind
+their INT producer. Their first group needs three cycles of one bank, and the next
+``vfmadd`` can ask for it only once the last reads of the one before are granted,
+because the two pipes share two instruction slots. That costs two cycles an
+iteration, and it is listed in the integration notes (Known weaknesses).
