@@ -158,8 +158,10 @@ their release, and a first-group read is a front-group read.
 ``sh tests/rate/loops.sh`` with the testbench of 3e19b76, the bench's
 ``loops_random`` run (``+seed=12``, Verilator), ``sh tests/rate/run.sh``, ``sh
 tests/rate/pair.sh`` and ``sh tests/latency/run.sh`` gave the figures below. Those of
-1a6ddc4 come from the same runs on its RTL, except the latencies, taken on a copy of
-that RTL in a scratch folder with the testbench of 30c36ae.
+1a6ddc4 come from the same runs on its RTL, except the workload and the latencies,
+taken with the testbench of 30c36ae on a scratch copy of the RTL that wrote the same
+rule as ``launch_group == 0`` in place of ``role_count == 0``, which is equal for a
+front-group read.
 
 =====  ==============  ==============  ==============
 loop   30c36ae, 24/8   1a6ddc4, 24/8   0876d09, 24/8
