@@ -212,3 +212,14 @@ are a known weakness of the read order. ``loops_random`` is therefore held to 94
 whole percent below 94.12, so that its floor does not rest on the seed that was drawn.
 Mutant 102 on IB, which took one of its loops under 95, may now pass it. The drawn 102
 is caught by the loops run, whose six loops keep the floor of 95.
+
+After the store and arbiter changes
+-----------------------------------
+
+The function check of the top (``--only lock,design,bench,coverage,mutants``) at
+764be40, with the RTL of 0876d09 and the testbench of 3e19b76, gave 12 of 12 runs,
+100% of lines and 99.8% of branches, and 30 of 30 mutants with 18 of 20 control
+mutants caught. The survivors are 94, as above, and 104, which is the mutant numbered
+106 above: ``|(release_wait[first] & ~release_wait[second])`` stuck at 1 in
+``read_before``, one line further down the arbiter. Its argument above still holds,
+and it was not tried against the new loops one pair of channels at a time.

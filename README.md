@@ -16,69 +16,74 @@ The routed top. The lanes are light blue with their register files outlined in d
 blue, the top's own cells grey and its M7 signal wires red. The north strip holds the
 top's cells and the load/store pins, and the red columns over the upper lanes carry the
 lower lanes' nets to their repeaters in the strip. `make top-picture` drew it from the
-final DEFs of the top's present layout (ECO stage at 35d7ee6).
+final DEFs of release 1.1's top (ECO stage at 35d7ee6).
 
 ## Targets and results
 
-This commit changes two things against release 1.0 (99c93a7), both in the top: the bank
-arbiter's order, which lifts loops on fixed registers from as low as 72.73% to 96.97%
-or more while the chaining latency stays within four cycles ([Loops on fixed
-registers](runs/rate_loops.rst)), and a reset that reaches the ports and the macro
-enables at an edge of `clk` ([Reset at a clock edge](runs/reset_edge.rst)). The lane's
-RTL, constraints and flow are unchanged, and its layout is the clean run's. The function
-rows below were measured at 1aa50d8, whose RTL and testbench this commit keeps. The top
-was laid out again from empty folders with `make top-gds top-views` (stages to detailed
-route with the flow of 4567074, the ECO stage and after with that of 35d7ee6) and signed
-off at 35d7ee6 ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
-The steps of `make signoff` were run one by one on that build, not as one run from empty
-folders.
+This commit changes the top's RTL against release 1.1 (30c36ae) in two places. A store
+now completes only when the LSU has taken each of its beats, so a store cut by a reset
+that the LSU enters in the cycle in which `rst_n` falls no longer completes ([Stores cut
+by a reset of the LSU](runs/store_reset.rst)). The bank arbiter now ranks the reads of
+an instruction's first group above the other front-group reads, and a chained read's
+wait counts only while it asks for its bank, which lifts the eleven loops on fixed
+registers to 96.97% or more and the eighty random ones to 94.32% or more ([Loops on
+fixed registers](runs/rate_loops.rst), section First groups and waiting reads). The
+lane's RTL, constraints and flow are unchanged, and its layout is the clean run's. The
+function rows below were measured on the RTL of 0876d09 with the testbench of 3e19b76.
+
+This commit is not signed off. The layout rows give release 1.1's top, laid out from
+the RTL before these changes (35d7ee6), and the top has not yet been laid out and signed
+off with the new RTL. No `make signoff` run from a clean checkout has been made at this
+commit.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with `--release`) | met | lane sign-off at 35d7ee6 |
-| verdict, `oleron_vpu` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met | top sign-off at 35d7ee6 |
-| project scripts in `make signoff` | every one passes | 13 of 13, run one by one; `handoff` failed at 35d7ee6 on `rst_n`'s delay and passed at f9e6b44 | met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
-| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane sign-off at 35d7ee6 |
-| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 35d7ee6 |
-| top setup at SS, both modes | no negative slack at 1.25 ns | +8.7 ps | met | top sign-off at 35d7ee6 |
-| top hold at SS, TT and FF | no negative slack | +10.0 ps at FF | met | top sign-off at 35d7ee6 |
-| flat timing, every lane's own netlist and SPEF | no negative slack | setup +8.7 ps at SS, hold +3.5 ps at FF | met | `make flat-timing`, 35d7ee6 |
-| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | each met; port skew 40.1 ps at SS, IR drop 1.16% VDD and 1.38% VSS in the top, SLVT 6.7% of the whole design | met | top sign-off and `make figures`, 35d7ee6 |
+| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at 35d7ee6; its bench runs the top's RTL, so it must pass again at this commit | open | lane sign-off at 35d7ee6 |
+| verdict, `oleron_vpu` | SIGNOFF PASS | not run on this RTL; SIGNOFF PASS, 30 checks, on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| project scripts in `make signoff` | every one passes | not run on this RTL; 13 of 13 at 35d7ee6 and f9e6b44 | open | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
+| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met (lane unchanged) | lane sign-off at 35d7ee6 |
+| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met (lane unchanged) | lane sign-off at 35d7ee6 |
+| top setup at SS, both modes | no negative slack at 1.25 ns | not run on this RTL; +8.7 ps on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| top hold at SS, TT and FF | no negative slack | not run on this RTL; +10.0 ps at FF on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| flat timing, every lane's own netlist and SPEF | no negative slack | not run on this RTL; setup +8.7 ps at SS, hold +3.5 ps at FF on the RTL of 30c36ae | open | `make flat-timing`, 35d7ee6 |
+| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | not run on this RTL; each met on the RTL of 30c36ae (port skew 40.1 ps at SS, IR drop 1.16% VDD and 1.38% VSS, SLVT 6.7% of the whole design) | open | top sign-off and `make figures`, 35d7ee6 |
 | outlines | top about 2:1, channels at most 12 um; lanes at 54% | 523.962 x 249.750 um, 2.10:1, channels 11.718 and 11.880 um; lane 53.91% at the floorplan | met (fixed settings, unchanged) | floorplan checks on the clean run's placed databases, 99c93a7 |
-| issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 1aa50d8 |
-| producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 1aa50d8 |
-| sustained chained workload | at least 95% | 99.57% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 1aa50d8 |
-| loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (six loops) | met | `tests/rate/loops.sh`, 1aa50d8; [Loops on fixed registers](runs/rate_loops.rst) |
-| testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | function check (`--only lock,design,bench,coverage,mutants`), 1aa50d8 |
-| testbench on netlists | every run passes | 24 of 24 gate-level runs in the top's sign-off | met | top sign-off at 35d7ee6 |
-| coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | function checks, 1aa50d8 |
-| mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% | met, survivors listed | function checks, 1aa50d8; [Mutants](runs/function_mutants.rst) |
-| four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh`, 1aa50d8 |
-| scan shift, 16 chains | pattern back after the traced length | pass, 16 chains of 2,376 and 2,378 flops; lane 2 chains | met | `make scan-top scan-lane`, 35d7ee6 |
-| power at TT, functional workload | none set | top 437.1 mW, lane 52.9 mW | estimate | sign-off runs at 35d7ee6 |
-| `make signoff` wall-clock | about 5 hours aimed at | not run as one at this commit; on the machine of this run the lane's build took 3 h 15 min and the top's stages 4 h 26 min (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
+| issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 3c15669 |
+| producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 3c15669 |
+| sustained chained workload | at least 95% | 100.00% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 3c15669 |
+| loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (eleven loops); the eighty of `loops_random` 94.32% or more, held to 94% | met for the eleven | `tests/rate/loops.sh`, 3c15669; [Loops on fixed registers](runs/rate_loops.rst) |
+| testbench on RTL | every run passes | top 12 of 12 runs | met | function check (`--only lock,design,bench,coverage,mutants`), 764be40 |
+| testbench on netlists | every run passes | not run on this RTL; 24 of 24 gate-level runs on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| coverage | 90% of lines and branches | top 100% and 99.8% | met | function check, 764be40 |
+| mutants | 85% of all, 70% of control | top 100% and 90%, survivors 94 and 104 | met, survivors listed | function check, 764be40; [Mutants](runs/function_mutants.rst) |
+| four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh`, 764be40 |
+| scan shift, 16 chains | pattern back after the traced length | not run on this RTL; pass on the RTL of 30c36ae, 16 chains of 2,376 and 2,378 flops | open | `make scan-top scan-lane`, 35d7ee6 |
+| power at TT, functional workload | none set | top 437.1 mW, lane 52.9 mW on the RTL of 30c36ae | estimate | sign-off runs at 35d7ee6 |
+| `make signoff` wall-clock | about 5 hours aimed at | not run as one; on this machine the lane's build took 3 h 15 min and the top's stages 4 h 26 min at 35d7ee6 (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
 
 ## Signed off and open
 
-Both levels are signed off with this RTL and these constraints: `SIGNOFF PASS
-oleron_lane: 28 passed` and `SIGNOFF PASS oleron_vpu: 30 passed`, with flat timing, the
-scan simulations of the final netlists and the hand-off passing on the same build. The
-lane's layout is the clean run's, since nothing of the lane changed.
+This commit is not signed off. Release 1.1 (Releases) was signed off step by step on
+one build, with `SIGNOFF PASS` at both levels, flat timing, the scan simulations and the
+hand-off passing, but the requirements call the design signed off only when one `make
+signoff` run from a clean checkout passes, and that run was not made for release 1.1
+either.
 
 Open:
 
-- `make signoff` has not been run as one from empty folders at this commit, so its
-  wall-clock time is not measured. It would exceed the 5 hours aimed at: each repairing
-  pass of the top's ECO stage routes the whole top again, and the two passes here took
-  48 minutes each at 14 threads ([Sign-off after the arbiter and reset
-  changes](runs/signoff_mend.rst)).
+- The top is not laid out and signed off with this RTL, and the lane's sign-off, whose
+  bench runs the top's RTL, has not passed at this commit.
+- `make signoff` has not been run as one from empty folders. On this machine it would
+  exceed the 5 hours aimed at: each repairing pass of the top's ECO stage routes the
+  whole top again, and the two passes of release 1.1 took 48 minutes each at 14 threads
+  ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
 - About one in nine lower-row repeater nets still leaves its column under an M7 strap in
   global route, and the ECO stage straightens those that miss the slew limit ([Top
   seventh build](runs/top_seventh_pass.rst), section Column nets).
-- Some fixed register choices of an INT to FMA chain run at 94.12%, under the 95% that
-  the specified workload meets, and reads of one bank word by two channels are not
-  always granted together ([Integration notes](doc/integration.rst), section Known
-  weaknesses).
+- An FMA with its three sources in one bank phase, chained behind the INT instruction
+  that writes its first source, can run at 94.12%, under the 95% that the specified
+  workload meets, and reads of one bank word by two channels are not always granted
+  together ([Integration notes](doc/integration.rst), section Known weaknesses).
 - The testbench sees the reset only at the ports and in the macro model, so the edge at
   which the logic enters reset is not checked ([Reset at a clock edge](runs/reset_edge.rst)).
 - In shift mode the register-file macros see random read and write enables, so the
@@ -90,6 +95,11 @@ Open:
 - Further weaknesses of the flow are kept in [Top closure](runs/top_closure.rst).
 
 ## Releases
+
+This commit is not a release. Release 1.1 completes a store whose last beat the LSU did
+not take when the LSU enters its reset in the cycle in which `rst_n` falls, and runs
+some loops on fixed registers at 88.89% to 91.43% ([Stores cut by a reset of the
+LSU](runs/store_reset.rst), [Loops on fixed registers](runs/rate_loops.rst)).
 
 Release 1.1 is the commit tagged `1.1`. Against release 1.0 it changes the bank
 arbiter's order and the reset, and the top's layout that follows from them (Targets and
