@@ -95,7 +95,11 @@ Store and load streams
 
 The store channel reads one group at a time into a free store buffer word, and the
 top pops each word's two halves, one beat a cycle, while it holds a store credit and
-``st_ready`` is high. Load beats are pushed into the load buffer as they arrive, and a
+``st_ready`` is high. A beat leaves four edges after its pop, and ``st_ready``
+registered at the edge of the beat shows one edge later whether the LSU took it. A
+store completes only when its last beat was taken and none of its beats left with
+``st_ready`` low, which can happen only in the edges before a reset reaches the
+ports. Load beats are pushed into the load buffer as they arrive, and a
 word is ready for its bank write once both halves of it are in. A load credit is returned for
 every beat whose buffer entry is freed by a granted write, one a cycle.
 
