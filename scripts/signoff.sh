@@ -35,7 +35,8 @@ signoff_level() {
 }
 
 # The machine has 15 cores. Both levels' flows run at 8 threads, and the top's
-# ECO passes at 14, by which time the lane's sign-off and scan have ended
+# detailed route and ECO passes at 14, by which time the lane's sign-off and scan
+# have ended
 # (results repeat only at a fixed count); the steps beside them take the rest.
 
 # RTL simulations beside the lane's build, 3 threads each

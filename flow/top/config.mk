@@ -82,11 +82,13 @@ TOP_ECO_SLEW_DRIVE = 12
 TOP_ECO_SPLIT_SPAN = 50
 # setup margin of the threshold-voltage swaps, in ps
 TOP_ECO_VT_MARGIN = 5
-# Threads of the ECO stage's passes. Each pass's detailed route runs its first
-# iterations over the whole top however few nets it changes, 25 to 35 minutes
-# a pass at 8 threads in the clean run of release 1.0, and nothing else of the
-# build runs beside it by then. The result repeats at this count only.
-TOP_ECO_THREADS = 14
+# Threads of the detailed route and of the ECO stage's passes. Each pass's
+# detailed route runs its first iterations over the whole top however few nets
+# it changes, 25 to 35 minutes a pass at 8 threads in the clean run of release
+# 1.0, and the first route took 95 minutes at 8 threads for release 1.1. By the
+# time the top is routed, nothing else of the build runs beside it. The result
+# repeats at this count only.
+TOP_ROUTE_THREADS = 14
 
 # fill and GDS, with the lanes' own GDS
 TOP_FILL_CELLS = $(LANE_FILL_CELLS)

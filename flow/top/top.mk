@@ -6,8 +6,8 @@ include flow/top/config.mk
 # their thread count from it (flow/common/setup.tcl). Results repeat only at a
 # fixed count.
 TOP_OPENROAD = $(OPENROAD)
-# the ECO stage's passes, at their own pinned count (flow/top/config.mk)
-TOP_ECO_OPENROAD = FLOW_THREADS=$(TOP_ECO_THREADS) openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit
+# detailed route and the ECO stage's passes, at their own pinned count (flow/top/config.mk)
+TOP_ROUTE_OPENROAD = FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
 $(TOP_DIR)/%: export DESIGN := $(TOP_DESIGN)
 $(TOP_DIR)/%: export STAGE_DIR := $(TOP_DIR)
@@ -95,10 +95,10 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.sha
 	$(TOP_OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
 
 $(TOP_DIR)/route.sha: FORCE
-	$(call stamp,$(TOP_DIR)/global_route.sha flow/top/route.tcl,$(TOP_ROUTE_ITERATIONS))
+	$(call stamp,$(TOP_DIR)/global_route.sha flow/top/route.tcl,$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.sha
-	$(TOP_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
+	$(TOP_ROUTE_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/route.log
 
 # parasitics of a routed stage's database, for the round after it; the
 # extraction session's own database is not saved
@@ -111,15 +111,15 @@ $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb flow/top/extract.tcl
 $(TOP_DIR)/eco.sha: FORCE
 	$(call stamp,$(TOP_DIR)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/common/eco.tcl flow/top/groute.tcl,\
 	  $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_SHIFT) $(TOP_ECO_SLEW_BUFFER) $(TOP_ECO_SLEW_DRIVE) \
-	  $(TOP_ECO_SPLIT_SPAN) $(TOP_ROUTE_ITERATIONS) $(TOP_ECO_THREADS))
+	  $(TOP_ECO_SPLIT_SPAN) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/eco.sha
 	input=route; \
 	for pass in 1 2 3 4 5; do \
-	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$pass $(TOP_ECO_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco_$$pass.log \
+	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$pass $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/eco_$$pass.log \
 	    || exit 1; \
 	  if grep -q "^eco: nothing to repair" $(TOP_DIR)/eco_$$pass.log; then break; fi; \
-	  EXTRACT_STAGE=eco_$$pass $(TOP_ECO_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/extract_eco_$$pass.log 2>&1 \
+	  EXTRACT_STAGE=eco_$$pass $(TOP_ROUTE_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/extract_eco_$$pass.log 2>&1 \
 	    || exit 1; \
 	  input=eco_$$pass; \
 	done; \

@@ -157,7 +157,7 @@ placed lane and on the top's netlist, and runs the latency, rate, loops and unit
 
 | target | work |
 |---|---|
-| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads at each level (14 in the top's ECO passes) |
+| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks and the hand-off, side by side at 8 flow threads at each level (14 in the top's detailed route and ECO passes) |
 | `make lane-gds lane-views` | the lane to GDS and its timing views |
 | `make top-gds top-views` | the top to GDS, with the lanes merged in, and its views |
 | `make handoff` | the hand-off in build/handoff (see Releases) |
