@@ -841,7 +841,27 @@ def counter_case():
     product_segment(case)
     normalize_segment(case)
     extract_segment(case)
+    result_wait_segment(case)
     return case
+
+
+# An FMA that overwrites the source of an older INT instruction, which reads it only
+# as fast as a slow load allows. The FMA's result words then wait for their bank
+# write behind those reads while its pipe goes on, so that each word must keep its
+# value in the lane's result buffer until it is written.
+SLOW_LOAD = Profile(0, 0, 60, 50)
+
+
+def result_wait_segment(case):
+    segment = case.segment(0, QUIET, mode=1)
+    segment.config(256)
+    load_all(segment, (2, 3, 4, 30))
+    segment = case.segment(0, SLOW_LOAD, mode=1)
+    segment.vld(8)
+    segment.op("vadd", 1, 8, 30)
+    segment.op("vfmadd", 30, 2, 3, 4)
+    segment.vst(1)
+    segment.vst(30)
 
 
 LAST_WRITE_SWEEP = range(30, 50)

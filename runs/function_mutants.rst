@@ -223,3 +223,18 @@ mutants caught. The survivors are 94, as above, and 104, which is the mutant num
 106 above: ``|(release_wait[first] & ~release_wait[second])`` stuck at 1 in
 ``read_before``, one line further down the arbiter. Its argument above still holds,
 and it was not tried against the new loops one pair of channels at a time.
+
+The lane's sign-off at 764be40 caught 15 of 20 control mutants, one fewer than before.
+The new survivor is lane 91, the clock gate of the FMA result buffer's slot 1 high
+half stuck open. That half then takes the pipe's output at every edge, so its word is
+wrong whenever its bank write waits a cycle while the pipe goes on. The old read order
+made some run of the lane's bench list meet such a wait, and the new one does not.
+The ``counters`` case now ends with an FMA that overwrites the source of an older
+``vadd``, which reads it only as fast as a load with 60% gaps allows, so that the
+FMA's writes wait behind those reads. On a scratch copy of the RTL with that gate held
+open, the ``counters`` run then failed at ``LSB_DEPTH`` 24::
+
+  ERROR cycle 5088: segment 10 store beat 47 (beat 1287 of the case) element 0:
+  expected c0f181bb, seen c3f22220
+
+and the true RTL passed at 24 and 8.
