@@ -86,3 +86,7 @@ top_eco2 mend,35d7ee6,threshold-voltage round (extracted; 2 cells swapped to SLV
 top_final mend,35d7ee6,final (extracted; after the threshold-voltage round),8.7,0.0,10.0,,0,
 top_signoff mend,35d7ee6,sign-off (SIGNOFF PASS; 30 passed; port skew 40.1 ps; IR 1.16% and 1.38%; no slew pin),8.7,0.0,10.0,,0,
 top_flat mend,35d7ee6,flat timing func (setup at SS and hold at FF; lanes' own netlists and SPEF; passes),8.7,0.0,3.5,,,
+top_cts_before_repair store,0876d09,clock tree before repair (store completion and arbiter changes; 8 flow threads),-57.5,-9501.4,-145.5,,,
+top_cts store,0876d09,cts (placement estimate; 1435 hold buffers; 1304 cells raised into the strip),25.7,0.0,6.2,,,
+top_gr store,0876d09,global route (CUGR; routed estimate; no repair; 192 of 1632 column nets leave their column; 128 pins over a slew or capacitance limit),-48.7,-14089.7,-6.8,289,,
+top_route store,915f3ce,detailed route (extracted; before the ECO stage; 52 min at 14 threads),-12.0,-232.5,-11.8,,0,
