@@ -38,11 +38,11 @@ commit.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at 35d7ee6; its bench runs the top's RTL, so it must pass again at this commit | open | lane sign-off at 35d7ee6 |
+| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | lane sign-off at 9807147 (its bench runs the top's RTL) |
 | verdict, `oleron_vpu` | SIGNOFF PASS | not run on this RTL; SIGNOFF PASS, 30 checks, on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
 | project scripts in `make signoff` | every one passes | not run on this RTL; 13 of 13 at 35d7ee6 and f9e6b44 | open | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
-| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met (lane unchanged) | lane sign-off at 35d7ee6 |
-| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met (lane unchanged) | lane sign-off at 35d7ee6 |
+| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane sign-off at 9807147 |
+| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 9807147 |
 | top setup at SS, both modes | no negative slack at 1.25 ns | not run on this RTL; +8.7 ps on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
 | top hold at SS, TT and FF | no negative slack | not run on this RTL; +10.0 ps at FF on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
 | flat timing, every lane's own netlist and SPEF | no negative slack | not run on this RTL; setup +8.7 ps at SS, hold +3.5 ps at FF on the RTL of 30c36ae | open | `make flat-timing`, 35d7ee6 |
@@ -52,11 +52,11 @@ commit.
 | producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 3c15669 |
 | sustained chained workload | at least 95% | 100.00% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 3c15669 |
 | loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (eleven loops); the eighty of `loops_random` 94.32% or more, held to 94% | met for the eleven | `tests/rate/loops.sh`, 3c15669; [Loops on fixed registers](runs/rate_loops.rst) |
-| testbench on RTL | every run passes | top 12 of 12 runs | met | function check (`--only lock,design,bench,coverage,mutants`), 764be40 |
+| testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | top function check (`--only lock,design,bench,coverage,mutants`) and lane sign-off, 9807147 |
 | testbench on netlists | every run passes | not run on this RTL; 24 of 24 gate-level runs on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
-| coverage | 90% of lines and branches | top 100% and 99.8% | met | function check, 764be40 |
-| mutants | 85% of all, 70% of control | top 100% and 90%, survivors 94 and 104 | met, survivors listed | function check, 764be40; [Mutants](runs/function_mutants.rst) |
-| four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh`, 764be40 |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | top function check and lane sign-off, 9807147 |
+| mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% (survivors 94 and 104) | met, survivors listed | top function check and lane sign-off, 9807147; [Mutants](runs/function_mutants.rst) |
+| four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh` in CI, 79cad78 |
 | scan shift, 16 chains | pattern back after the traced length | not run on this RTL; pass on the RTL of 30c36ae, 16 chains of 2,376 and 2,378 flops | open | `make scan-top scan-lane`, 35d7ee6 |
 | power at TT, functional workload | none set | top 437.1 mW, lane 52.9 mW on the RTL of 30c36ae | estimate | sign-off runs at 35d7ee6 |
 | `make signoff` wall-clock | about 5 hours aimed at | not run as one; on this machine the lane's build took 3 h 15 min and the top's stages 4 h 26 min at 35d7ee6 (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
@@ -71,8 +71,8 @@ either.
 
 Open:
 
-- The top is not laid out and signed off with this RTL, and the lane's sign-off, whose
-  bench runs the top's RTL, has not passed at this commit.
+- The top is not laid out and signed off with this RTL. The lane's sign-off, whose
+  bench runs the top's RTL and testbench, passed at 9807147.
 - `make signoff` has not been run as one from empty folders. On this machine it would
   exceed the 5 hours aimed at: each repairing pass of the top's ECO stage routes the
   whole top again, and the two passes of release 1.1 took 48 minutes each at 14 threads
