@@ -238,3 +238,6 @@ open, the ``counters`` run then failed at ``LSB_DEPTH`` 24::
   expected c0f181bb, seen c3f22220
 
 and the true RTL passed at 24 and 8.
+
+The lane's sign-off at 9807147 then caught 16 of 20 control mutants and 29 of 30 in
+all. Its survivors are 15, 94, 100, 105 and 107, each listed above with its argument.
