@@ -90,3 +90,5 @@ top_cts_before_repair store,0876d09,clock tree before repair (store completion a
 top_cts store,0876d09,cts (placement estimate; 1435 hold buffers; 1304 cells raised into the strip),25.7,0.0,6.2,,,
 top_gr store,0876d09,global route (CUGR; routed estimate; no repair; 192 of 1632 column nets leave their column; 128 pins over a slew or capacitance limit),-48.7,-14089.7,-6.8,289,,
 top_route store,915f3ce,detailed route (extracted; before the ECO stage; 52 min at 14 threads),-12.0,-232.5,-11.8,,0,
+top_eco_1 store,915f3ce,eco pass 1 (extracted; 42 slew nets (18 column nets); 564 cells new or resized; 1193 nets routed again in 44.8 min at 14 threads),-5.9,-37.5,8.0,,0,
+top_eco_2 store,915f3ce,eco pass 2 (extracted; 8 slew nets; 90 cells new or resized; 204 nets routed again in 41.2 min; 1 slew net left),6.5,0.0,10.0,,0,
