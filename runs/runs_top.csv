@@ -92,3 +92,6 @@ top_gr store,0876d09,global route (CUGR; routed estimate; no repair; 192 of 1632
 top_route store,915f3ce,detailed route (extracted; before the ECO stage; 52 min at 14 threads),-12.0,-232.5,-11.8,,0,
 top_eco_1 store,915f3ce,eco pass 1 (extracted; 42 slew nets (18 column nets); 564 cells new or resized; 1193 nets routed again in 44.8 min at 14 threads),-5.9,-37.5,8.0,,0,
 top_eco_2 store,915f3ce,eco pass 2 (extracted; 8 slew nets; 90 cells new or resized; 204 nets routed again in 41.2 min; 1 slew net left),6.5,0.0,10.0,,0,
+top_eco_3 store,915f3ce,eco pass 3 (extracted; 1 slew net; 3 cells new or resized; 4 nets routed again in 41.0 min; pass 4 found nothing to repair),8.3,0.0,10.0,,0,
+top_eco2 store,915f3ce,threshold-voltage round (extracted; no cell swapped),8.3,0.0,10.0,,,
+top_final store,915f3ce,final (extracted),8.3,0.0,10.0,,0,

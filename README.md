@@ -31,9 +31,12 @@ fixed registers](runs/rate_loops.rst), section First groups and waiting reads). 
 lane's RTL, constraints and flow are unchanged, and its layout is the clean run's. The
 function rows below were measured on the RTL of 0876d09 with the testbench of 3e19b76.
 
-This commit is not signed off. The layout rows give release 1.1's top, laid out from
-the RTL before these changes (35d7ee6), and the top has not yet been laid out and signed
-off with the new RTL. No `make signoff` run from a clean checkout has been made at this
+This commit is not signed off. The top has been laid out again with the new RTL
+(`make top-gds top-views`, the stages at 0876d09 and the detailed route and ECO stage at
+915f3ce), and the flow's own extracted report on its final database reads +8.3 ps setup
+and +10.0 ps hold ([Sign-off after the store and arbiter changes](runs/signoff_store.rst)),
+but its sign-off has not finished. The layout rows below therefore still give release
+1.1's top (35d7ee6). No `make signoff` run from a clean checkout has been made at this
 commit.
 
 | target | limit | measured | status | record |
@@ -71,7 +74,7 @@ either.
 
 Open:
 
-- The top is not laid out and signed off with this RTL. The lane's sign-off, whose
+- The top's new layout is not signed off. The lane's sign-off, whose
   bench runs the top's RTL and testbench, passed at 9807147.
 - `make signoff` has not been run as one from empty folders. On this machine it would
   exceed the 5 hours aimed at: each repairing pass of the top's ECO stage routes the
