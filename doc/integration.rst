@@ -408,8 +408,9 @@ The points below are not fixed in this release.
   register ``u_store.st_data[21]`` into the top's ``st_data[245]`` register, +3.5 ps
   (``make flat-timing``).
 * Each repairing pass of the top's ECO stage routes the whole top again, however few
-  nets it changes. The new layout needed two, of 48 minutes each at 14 threads on the
-  machine of its run, and a rebuild from empty folders takes over 6 hours there.
+  nets it changes. The top's layout on the present RTL needed three, of 41 to 45
+  minutes each at 14 threads on the machine of its run, the last of them for a single
+  net over the slew limit, and a rebuild from empty folders takes over 6 hours there.
 
 Hand-off views
 --------------
