@@ -83,5 +83,14 @@ Sign-off
 
 ``signoff run signoff/oleron_vpu.toml -j 10 --record -D top_dir=build/flowtop/top``
 started at 07:35 on this build, beside ``make flat-timing``, ``make scan-top`` and
-``make figures``. Its result is not in this record yet, and no ``make signoff`` run
-from a clean checkout was made.
+``make figures``, which passed::
+
+  flat func  slow    setup WNS      8.3 ps TNS       0.0 ps  hold WNS    14.4 ps TNS      0.0 ps  unannotated 0  unloaded 3512  PASS
+  flat func  fast    setup WNS    320.6 ps TNS       0.0 ps  hold WNS     2.6 ps TNS      0.0 ps  unannotated 0  unloaded 3512  PASS
+  all 38045 scan flops are on the chains
+  PASS  whole design: SLVT 15663 of 231269 cells, 6.8% (at most 32%)
+
+Flat hold at FF is 2.6 ps, against 3.5 ps for release 1.1. The shift mode passed at
+every corner, and every one of the 16 chains (2,377 to 2,379 flops) gave its pattern
+back after exactly its traced length. The sign-off run's result is not in this record
+yet, and no ``make signoff`` run from a clean checkout was made.

@@ -8,7 +8,7 @@ element-group granularity, and streams loads and stores on credited 256-bit link
 implemented on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C). Each lane partition
 (`oleron_lane`, 120.042 x 82.350 um) holds its slice of the register file in eight
 two-port `fakeregfile_64x64` macros and is hardened once and placed eight times under
-the top (`oleron_vpu`, 523.962 x 249.750 um), 64 macros and 231,470 cells in all.
+the top (`oleron_vpu`, 523.962 x 249.750 um), 64 macros and 231,269 cells in all.
 
 ![Routed top](runs/top_final.png)
 
@@ -16,7 +16,7 @@ The routed top. The lanes are light blue with their register files outlined in d
 blue, the top's own cells grey and its M7 signal wires red. The north strip holds the
 top's cells and the load/store pins, and the red columns over the upper lanes carry the
 lower lanes' nets to their repeaters in the strip. `make top-picture` drew it from the
-final DEFs of release 1.1's top (ECO stage at 35d7ee6).
+final DEFs of the top's layout on the present RTL (ECO stage at 915f3ce).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ commit.
 | lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 9807147 |
 | top setup at SS, both modes | no negative slack at 1.25 ns | not run on this RTL; +8.7 ps on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
 | top hold at SS, TT and FF | no negative slack | not run on this RTL; +10.0 ps at FF on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
-| flat timing, every lane's own netlist and SPEF | no negative slack | not run on this RTL; setup +8.7 ps at SS, hold +3.5 ps at FF on the RTL of 30c36ae | open | `make flat-timing`, 35d7ee6 |
+| flat timing, every lane's own netlist and SPEF | no negative slack | setup +8.3 ps at SS, hold +2.6 ps at FF, both modes pass | met | `make flat-timing` on the new layout, 2601db6 |
 | slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | not run on this RTL; each met on the RTL of 30c36ae (port skew 40.1 ps at SS, IR drop 1.16% VDD and 1.38% VSS, SLVT 6.7% of the whole design) | open | top sign-off and `make figures`, 35d7ee6 |
 | outlines | top about 2:1, channels at most 12 um; lanes at 54% | 523.962 x 249.750 um, 2.10:1, channels 11.718 and 11.880 um; lane 53.91% at the floorplan | met (fixed settings, unchanged) | floorplan checks on the clean run's placed databases, 99c93a7 |
 | issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 3c15669 |
@@ -60,7 +60,7 @@ commit.
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | top function check and lane sign-off, 9807147 |
 | mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% (survivors 94 and 104) | met, survivors listed | top function check and lane sign-off, 9807147; [Mutants](runs/function_mutants.rst) |
 | four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh` in CI, 79cad78 |
-| scan shift, 16 chains | pattern back after the traced length | not run on this RTL; pass on the RTL of 30c36ae, 16 chains of 2,376 and 2,378 flops | open | `make scan-top scan-lane`, 35d7ee6 |
+| scan shift, 16 chains | pattern back after the traced length | pass, 16 chains of 2,377 to 2,379 flops (38,045 scan flops); lane 2 chains | met | `make scan-top` on the new layout, 2601db6; `make scan-lane`, 35d7ee6 |
 | power at TT, functional workload | none set | top 437.1 mW, lane 52.9 mW on the RTL of 30c36ae | estimate | sign-off runs at 35d7ee6 |
 | `make signoff` wall-clock | about 5 hours aimed at | not run as one; on this machine the lane's build took 3 h 15 min and the top's stages 4 h 26 min at 35d7ee6 (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
 
