@@ -252,17 +252,21 @@ pattern through every chain and got it back after exactly the traced length.
 chains               lane chain          flops   lockup   at
                                                  latches  ``scan_out``
 ===================  ==================  ======  =======  ===========
-0, 2, 4 ... 14       chain 0 of lane     2,376   1        as shifted
+0, 2, 4 ... 14       chain 0 of lane     2,377   1        inverted
                      ``k div 2`` (2,101
                      flops)
-1, 3, 5 ... 15       chain 1 of lane     2,378   1        as shifted
+1, 3, 5              chain 1 of lane     2,378   1        as shifted
+                     ``k div 2`` (2,102
+                     flops)
+7, 9, 11 ... 15      chain 1 of lane     2,379   1        inverted
                      ``k div 2`` (2,102
                      flops)
 ===================  ==================  ======  =======  ===========
 
-The chains hold all 38,032 scan flops. The two stages of the reset synchronizer are
+The figures are those of the top's layout on the present RTL. The chains hold all
+38,045 scan flops. The two stages of the reset synchronizer are
 plain ``DFFHQN`` flops on no chain, so that the first stage feeds only the second. A full load of
-the longest chain takes 2,378 shift cycles, or 23.8 µs at 100 MHz.
+the longest chain takes 2,379 shift cycles, or 23.8 µs at 100 MHz.
 
 ======  =============  ===========  ====================================================
 mode    ``scan_mode``  ``scan_en``  effect
@@ -343,7 +347,8 @@ pin's own slew is not an index of the tables, so the top must keep it near the
 values that its clock tree gives (28.0 ps at TT at most, the Clock section).
 Flat timing (``make flat-timing``, the top with every lane's own netlist and
 parasitics) stays the cross-check. On the new layout it passed in both modes at every
-corner, with functional setup +8.7 ps at SS and hold +3.5 ps at FF.
+corner, with functional setup +8.3 ps at SS and hold +2.6 ps at FF on the top's layout of
+the present RTL.
 
 What rests on the register-file model
 -------------------------------------
@@ -404,9 +409,9 @@ The points below are not fixed in this release.
   the arbiter's late request path.
 * The lane's timing view tables its input checks over the input slew alone, not over
   the clock pin's slew, so a change of the top's clock tree must be checked with flat
-  timing too. The smallest flat margin is the hold at FF from lane 7's store data
-  register ``u_store.st_data[21]`` into the top's ``st_data[245]`` register, +3.5 ps
-  (``make flat-timing``).
+  timing too. The smallest flat margin on the top's layout of the present RTL is the
+  hold at FF from lane 4's store data register ``u_store.st_data[14]`` into the top's
+  ``st_data[142]`` register, +2.6 ps (``make flat-timing``).
 * Each repairing pass of the top's ECO stage routes the whole top again, however few
   nets it changes. The top's layout on the present RTL needed three, of 41 to 45
   minutes each at 14 threads on the machine of its run, the last of them for a single
