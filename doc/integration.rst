@@ -346,9 +346,8 @@ adds at that slew (``clk`` 304.1 ps, the data pins 305.2 to 319.9 ps at SS). The
 pin's own slew is not an index of the tables, so the top must keep it near the
 values that its clock tree gives (28.0 ps at TT at most, the Clock section).
 Flat timing (``make flat-timing``, the top with every lane's own netlist and
-parasitics) stays the cross-check. On the new layout it passed in both modes at every
-corner, with functional setup +8.3 ps at SS and hold +2.6 ps at FF on the top's layout of
-the present RTL.
+parasitics) stays the cross-check. On the top's layout of the present RTL it passed in
+both modes at every corner, with functional setup +8.3 ps at SS and hold +2.6 ps at FF.
 
 What rests on the register-file model
 -------------------------------------
