@@ -105,7 +105,7 @@ followed by the ``st_data`` bits in ascending order. The pin placement script re
 the order from ``flow/top/pins.tsv``, which holds every pin with its edge, group and
 place in the order. The positions below were read from the top's final database of the
 clean run of 99c93a7 in a read-only OpenROAD session. The pin order, the pin placement
-script and the outline have not changed since, and in the new layout's final DEF
+script and the outline have not changed since, and in release 1.1's final DEF (35d7ee6)
 ``clk``, ``ld_data[0]``, ``disp_valid``, ``st_data[255]`` and ``scan_out[15]`` stand
 where the table and the text below put them. The other pins were not read again.
 
@@ -320,7 +320,7 @@ both levels                     1.50% (10.48 mV)  1.67% (11.72 mV)  2.5%
 ===========  ========  =======  ================  ================  =====  =============
 
 The lane's row comes from its sign-off run (the same figures as in the clean run of
-99c93a7) and the top's from the top's sign-off run of its new layout. The top's power includes its eight lanes, and the
+99c93a7) and the top's from the top's sign-off run of release 1.1's layout (35d7ee6), which was not repeated on the present RTL's layout. The top's power includes its eight lanes, and the
 last row adds the drops of the two levels. The lane's worst drop is
 at the pins of ``u_bank0.u_macro`` and the top's in the macro band of lane 6 in the
 lower row (327.9, 41.9 µm). The top counts each lane with the 52.9 mW of the lane's own
