@@ -92,5 +92,17 @@ started at 07:35 on this build, beside ``make flat-timing``, ``make scan-top`` a
 
 Flat hold at FF is 2.6 ps, against 3.5 ps for release 1.1. The shift mode passed at
 every corner, and every one of the 16 chains (2,377 to 2,379 flops) gave its pattern
-back after exactly its traced length. The sign-off run's result is not in this record
-yet, and no ``make signoff`` run from a clean checkout was made.
+back after exactly its traced length. The sign-off run ended at 08:58 with::
+
+  fail port_skew/func/SS/clk: 0.063505 ns (at most 0.0625), ld_data_q[2]$_DFF_P_/CLK at 0.8664, mean 0.8029; 21 of 899 port registers over
+  SIGNOFF FAIL oleron_vpu (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
+
+Every other check passed: setup +8.3 ps at SS (``u_sequencer.result_head[0][0]`` to
+``u_scoreboard.war_arith[0][3]``), hold +10.0 ps at FF, IR drop 1.16% on VDD and
+1.38% on VSS, clock slew 27.2 ps at TT, 24 of 24 gate-level runs, DRC, LVS and
+routing. Port skew at TT and FF is 55.4 and 50.3 ps, and release 1.1 gave 40.1 ps at
+SS. The port registers' mean arrival rose from 785.4 to 802.9 ps at SS, and the
+latest, ``ld_data_q[2]``, stands 63.5 ps after it. Its cause was not traced in this
+work. The run's figures are in ``runs/signoff.csv`` (``--record``). The hand-off, the
+clock table of the integration notes and a ``make signoff`` run from a clean
+checkout were not made on this layout.

@@ -34,34 +34,34 @@ function rows below were measured on the RTL of 0876d09 with the testbench of 3e
 This commit is not signed off. The top has been laid out again with the new RTL
 (`make top-gds top-views`, the stages at 0876d09 and the detailed route and ECO stage at
 915f3ce), and the flow's own extracted report on its final database reads +8.3 ps setup
-and +10.0 ps hold ([Sign-off after the store and arbiter changes](runs/signoff_store.rst)),
-but its sign-off has not finished. The layout rows below therefore still give release
-1.1's top (35d7ee6). No `make signoff` run from a clean checkout has been made at this
-commit.
+and +10.0 ps hold ([Sign-off after the store and arbiter changes](runs/signoff_store.rst)).
+Its sign-off fails on one item: the skew of the port registers' clock at SS is 63.5 ps,
+1.0 ps over the specification's 62.5 ps. Flat timing and the scan simulation pass on it.
+No `make signoff` run from a clean checkout has been made at this commit.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
 | verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | lane sign-off at 9807147 (its bench runs the top's RTL) |
-| verdict, `oleron_vpu` | SIGNOFF PASS | not run on this RTL; SIGNOFF PASS, 30 checks, on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| verdict, `oleron_vpu` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, `clocks` failed on port skew at SS (63.5 ps against 62.5 ps, 21 of 899 port registers over) | not met | top sign-off on the new layout, b5cdf82 |
 | project scripts in `make signoff` | every one passes | not run on this RTL; 13 of 13 at 35d7ee6 and f9e6b44 | open | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
 | lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane sign-off at 9807147 |
 | lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 9807147 |
-| top setup at SS, both modes | no negative slack at 1.25 ns | not run on this RTL; +8.7 ps on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
-| top hold at SS, TT and FF | no negative slack | not run on this RTL; +10.0 ps at FF on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| top setup at SS, both modes | no negative slack at 1.25 ns | +8.3 ps | met | top sign-off on the new layout, b5cdf82 |
+| top hold at SS, TT and FF | no negative slack | +10.0 ps at FF | met | top sign-off on the new layout, b5cdf82 |
 | flat timing, every lane's own netlist and SPEF | no negative slack | setup +8.3 ps at SS, hold +2.6 ps at FF, both modes pass | met | `make flat-timing` on the new layout, 2601db6 |
-| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | not run on this RTL; each met on the RTL of 30c36ae (port skew 40.1 ps at SS, IR drop 1.16% VDD and 1.38% VSS, SLVT 6.7% of the whole design) | open | top sign-off and `make figures`, 35d7ee6 |
+| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | each met except port skew at SS, 63.5 ps against 62.5 ps (55.4 ps at TT, 50.3 ps at FF); IR drop 1.16% VDD and 1.38% VSS, clock slew 27.2 ps, SLVT 6.8% of the whole design | not met (port skew) | top sign-off and `make figures` on the new layout, b5cdf82 |
 | outlines | top about 2:1, channels at most 12 um; lanes at 54% | 523.962 x 249.750 um, 2.10:1, channels 11.718 and 11.880 um; lane 53.91% at the floorplan | met (fixed settings, unchanged) | floorplan checks on the clean run's placed databases, 99c93a7 |
 | issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 3c15669 |
 | producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 3c15669 |
 | sustained chained workload | at least 95% | 100.00% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 3c15669 |
 | loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (eleven loops); the eighty of `loops_random` 94.32% or more, held to 94% | met for the eleven | `tests/rate/loops.sh`, 3c15669; [Loops on fixed registers](runs/rate_loops.rst) |
 | testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | top function check (`--only lock,design,bench,coverage,mutants`) and lane sign-off, 9807147 |
-| testbench on netlists | every run passes | not run on this RTL; 24 of 24 gate-level runs on the RTL of 30c36ae | open | top sign-off at 35d7ee6 |
+| testbench on netlists | every run passes | 24 of 24 gate-level runs | met | top sign-off on the new layout, b5cdf82 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | top function check and lane sign-off, 9807147 |
 | mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% (survivors 94 and 104) | met, survivors listed | top function check and lane sign-off, 9807147; [Mutants](runs/function_mutants.rst) |
 | four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh` in CI, 79cad78 |
 | scan shift, 16 chains | pattern back after the traced length | pass, 16 chains of 2,377 to 2,379 flops (38,045 scan flops); lane 2 chains | met | `make scan-top` on the new layout, 2601db6; `make scan-lane`, 35d7ee6 |
-| power at TT, functional workload | none set | top 437.1 mW, lane 52.9 mW on the RTL of 30c36ae | estimate | sign-off runs at 35d7ee6 |
+| power at TT, functional workload | none set | top 437.3 mW, lane 53.0 mW | estimate | top sign-off on the new layout, b5cdf82; lane sign-off, 9807147 |
 | `make signoff` wall-clock | about 5 hours aimed at | not run as one; on this machine the lane's build took 3 h 15 min and the top's stages 4 h 26 min at 35d7ee6 (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
 
 ## Signed off and open
@@ -74,7 +74,11 @@ either.
 
 Open:
 
-- The top's new layout is not signed off. The lane's sign-off, whose
+- The top's new layout fails sign-off on port skew at SS (63.5 ps against 62.5 ps,
+  21 of 899 port registers over, the worst `ld_data_q[2]` at 866.4 ps against a mean
+  of 802.9 ps). The clock tree of the port registers must be balanced again, and the
+  hand-off and the integration notes' clock table were not redone on this layout. The
+  lane's sign-off, whose
   bench runs the top's RTL and testbench, passed at 9807147.
 - `make signoff` has not been run as one from empty folders. On this machine it would
   exceed the 5 hours aimed at: each repairing pass of the top's ECO stage routes the
