@@ -1,12 +1,13 @@
 // Bank arbiter and the lane command register
 // Each read channel and write source asks for one bank, so a grant is its request
 // masked by every higher-priority request to another word of that bank. A chained
-// read that has asked for its bank for a cycle since its release goes before every
-// other read, the longest wait first. Below those come the reads of an instruction's
-// first group at the front of its pipe, then the other front-group reads, then reads
-// running ahead, each class chained reads first and then by age. Load words go first
-// at the write ports unless a pipe needs a result slot to launch. The grants are
-// registered straight into the command word for the lanes.
+// read that has asked for its bank for three cycles since its release goes first.
+// Then come the reads of an instruction's first group at the front of its pipe, the
+// reads that complete a pipe's front group in a cycle in which it may launch, the
+// other waiting chained reads (longest wait first), the other front-group reads and
+// the reads running ahead, each class chained reads first and then by age. Load
+// words go first at the write ports unless a pipe needs a result slot to launch. The
+// grants are registered straight into the command word for the lanes.
 module oleron_arbiter
   import oleron_pkg::*;
 (
@@ -22,6 +23,7 @@ module oleron_arbiter
   input  logic [20:0] read_rank,
   input  logic [6:0]  read_front,
   input  logic [6:0]  read_issue,
+  input  logic [6:0]  read_launch,
   input  logic [9:0]  read_slot,
   input  logic [3:0]  read_store_word,
   input  logic        read_extract_half,
@@ -124,11 +126,11 @@ module oleron_arbiter
     end
   end
 
-  // Read priority, all from registered state. A front-group read may take the bank
-  // from a chained read in the chained read's release cycle only, so the pipe keeps
-  // its launch cycle and the chained read still meets the write-to-read limit. First
-  // groups go before the other front groups because their last read cannot be made
-  // ahead of the launch, so a pipe that loses it waits for its whole first group.
+  // Read priority, all from registered state. A read that lets its pipe launch now
+  // goes before a chained read that has waited less than three cycles, because a
+  // pipe that misses a launch cycle never gets it back, while the chained read still
+  // reaches its bank within the write-to-read limit. First groups go first of all,
+  // because their last read cannot be made ahead of the launch.
   logic [CHANNELS-1:0] read_before [CHANNELS];
 
   always_comb begin
@@ -139,10 +141,14 @@ module oleron_arbiter
                 || (read_rank[3*first +: 3] == read_rank[3*second +: 3] && first < second);
         if (first == second) begin
           read_before[first][second] = 1'b0;
-        end else if (release_wait[first] != release_wait[second]) begin
-          read_before[first][second] = |(release_wait[first] & ~release_wait[second]);
+        end else if (release_wait[first][2] != release_wait[second][2]) begin
+          read_before[first][second] = release_wait[first][2];
         end else if (read_issue[first] != read_issue[second]) begin
           read_before[first][second] = read_issue[first];
+        end else if (read_launch[first] != read_launch[second]) begin
+          read_before[first][second] = read_launch[first];
+        end else if (release_wait[first] != release_wait[second]) begin
+          read_before[first][second] = |(release_wait[first] & ~release_wait[second]);
         end else if (read_front[first] != read_front[second]) begin
           read_before[first][second] = read_front[first];
         end else if (read_chained[first] != read_chained[second]) begin

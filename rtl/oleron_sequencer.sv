@@ -65,6 +65,7 @@ module oleron_sequencer
   output logic [20:0]  read_rank,
   output logic [6:0]   read_front,
   output logic [6:0]   read_issue,
+  output logic [6:0]   read_launch,
   output logic [9:0]   read_slot,
   output logic [3:0]   read_store_word,
   output logic         read_extract_half,
@@ -479,6 +480,52 @@ module oleron_sequencer
 
     for (int channel = 0; channel < 5; channel++) begin
       read_slot[2*channel +: 2] = channel_read_slot[channel];
+    end
+  end
+
+  // A pipe that may launch now and whose front group lacks only reads asked for now,
+  // no two of them at one bank, launches if they are all granted. Those reads are
+  // marked, so that the arbiter can put them ahead of reads that have slack.
+  logic [4:0] arith_read_launch;
+
+  always_comb begin
+    arith_read_launch = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (arith_valid[slot] && int'(arith_pipe[slot]) == pipe && slot_is_front[slot]) begin
+          logic [2:0] lacking;
+          logic       ready;
+          ready = may_launch[pipe];
+          for (int role = 0; role < ROLES; role++) begin
+            int channel;
+            channel = pipe == 1 ? 3 + role : role;
+            lacking[role] = arith_role_use[slot][role] && role_count[slot][role] == launch_group[pipe];
+            if (lacking[role] && !(channel < 5 && arith_read_request[channel < 5 ? channel : 0])) begin
+              ready = 1'b0;
+            end
+          end
+          for (int first = 0; first < ROLES; first++) begin
+            for (int second = first + 1; second < ROLES; second++) begin
+              int first_channel;
+              int second_channel;
+              first_channel = pipe == 1 ? 3 + first : first;
+              second_channel = pipe == 1 ? 3 + second : second;
+              if (first_channel < 5 && second_channel < 5 && lacking[first] && lacking[second]
+                  && arith_read_bank[3*first_channel +: 3] == arith_read_bank[3*second_channel +: 3]
+                  && arith_read_address[6*first_channel +: 6] != arith_read_address[6*second_channel +: 6]) begin
+                ready = 1'b0;
+              end
+            end
+          end
+          for (int role = 0; role < ROLES; role++) begin
+            int channel;
+            channel = pipe == 1 ? 3 + role : role;
+            if (channel < 5 && ready && lacking[role]) begin
+              arith_read_launch[channel < 5 ? channel : 0] = 1'b1;
+            end
+          end
+        end
+      end
     end
   end
 
@@ -982,6 +1029,7 @@ module oleron_sequencer
   assign read_rank = {table_rank[extract_entry], table_rank[store_entry], arith_read_rank};
   assign read_front = {2'b00, arith_read_front};
   assign read_issue = {2'b00, arith_read_issue};
+  assign read_launch = {2'b00, arith_read_launch};
   assign read_extract_half = extract_element[3];
   assign extract_lane = extract_element[2:0];
   assign extract_grant = read_grant[CH_EX];

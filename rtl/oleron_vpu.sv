@@ -240,6 +240,7 @@ module oleron_vpu
   logic [20:0] read_rank;
   logic [6:0]  read_front;
   logic [6:0]  read_issue;
+  logic [6:0]  read_launch;
   logic [9:0]  read_slot;
   logic [3:0]  read_store_word;
   logic        read_extract_half;
@@ -371,6 +372,7 @@ module oleron_vpu
     .read_rank            (read_rank),
     .read_front           (read_front),
     .read_issue           (read_issue),
+    .read_launch          (read_launch),
     .read_slot            (read_slot),
     .read_store_word      (read_store_word),
     .read_extract_half    (read_extract_half),
@@ -434,6 +436,7 @@ module oleron_vpu
     .read_rank         (read_rank),
     .read_front        (read_front),
     .read_issue        (read_issue),
+    .read_launch       (read_launch),
     .read_slot         (read_slot),
     .read_store_word   (read_store_word),
     .read_extract_half (read_extract_half),
