@@ -106,39 +106,58 @@ every beat whose buffer entry is freed by a granted write, one a cycle.
 Bank arbiter
 ------------
 
-In every cycle the arbiter grants each bank one read word and one write.
+In every cycle the arbiter grants each bank one read word and one write. At a read
+port the requests are ranked in six classes:
 
-At a read port a chained read that has asked for its bank for at least one cycle since
-its release without a grant goes first, the longest wait first (waits are counted up to
-three cycles). A read released while it cannot ask yet, because its buffer slot is
-taken or its read-ahead window is closed, starts to wait only when it asks. A read is released in the cycle in which its RAW
-wait ends.
+1. chained reads that have asked for their bank for three cycles since their release
+   without a grant
+2. the reads of an instruction's first group while it is the front of its pipe
+3. *launch* reads, which complete their pipe's front group in a cycle in which the
+   pipe may launch: every read that the group still lacks is asked for in that
+   cycle, and no two of them are for different words of one bank
+4. the other chained reads that have asked for a cycle or two since their release,
+   the longest wait first
+5. the other front-group reads
+6. the reads that run ahead of their pipe's front group, among them every store and
+   extract read
 
-Below the waiting reads come three classes in turn: the reads of an instruction's
-first group while it is the front of its pipe, the reads of the other front groups,
-and the reads that run ahead of their pipe's front group. Store and extract reads
-count as running ahead. Within each class the chained reads go first and then the
-others, each oldest instruction first. Waiting reads of equal wait are ranked in the
-same way.
+Within a class the chained reads go first and then the others, each oldest instruction
+first. A read is released in the cycle in which its RAW wait ends. A read released
+while it cannot ask yet, because its buffer slot is taken or its read-ahead window is
+closed, starts to wait only when it asks. Waits are counted up to three cycles.
 
-A front-group read can therefore take a bank from a chained read only in the first
-cycle in which the chained read asks for it. Front-group reads go before reads running
-ahead because a pipe can launch only in a cycle in which the last word of its front
-group is granted, while
-a read running ahead has up to two groups of slack. In ``vadd v15 = v19 + v4; vfmadd
-v12 = v15 * v13 + v29``, for example, the next ``vadd``'s read of ``v4`` group 0 would
-otherwise lose bank 4 to three reads of the older ``vfmadd`` in turn, and the pair
-would take 35 cycles instead of 33.
+A pipe launches only in a cycle in which the last word of its front group is granted,
+and a launch cycle that is missed is never made up, while a read running ahead has up
+to two groups of slack. That is why front-group reads go before reads running ahead,
+and why launch reads go before chained reads that have not yet waited three cycles.
+In ``vld v21; vadd v2 = v21 + v26; vfmadd v16 = v2 * v18 + v26; vst v16``, the
+``vfmadd``'s first group needs three cycles of bank 2, and the ``vadd``'s chained read
+of ``v21`` group 13, running ahead, asks for bank 2 in the same cycles. With that read
+ahead of the ``vfmadd``'s last read after two cycles of wait, the FMA pipe lost a third
+cycle in most iterations and the loop ran at 92.79% at ``LSB_DEPTH`` 8. Behind it, the
+loop keeps 94.12%. In ``vld v4; vfmadd v2 = v4 * v13 + v5; vadd v14 = v2 + v18; vst
+v14``, the ``vfmadd``'s chained read of ``v4`` running ahead took bank 2 from its own
+last front-group read of ``v5`` after a cycle of wait, and the loop ran at 88.89%;
+with launch reads first it runs at 94.12% to 100%.
 
-A first group goes before the other front groups because the last of its reads is
-held until the pipe may launch (Operand streams and launch), so it cannot be made
-early, and a pipe that loses it waits with no group to launch. In ``vld v26; vadd v10
-= v26 + v7; vfmadd v30 = v10 * v16 + v17; vst v30``, the ``vfmadd``'s reads of
-``v10`` group 13, ``v17`` group 14 and ``v16`` group 15 all fall in bank 7 in the
-cycles in which the next ``vadd`` may launch. With the older instruction's front
-group first, the ``vadd``'s read of ``v7`` group 0 lost bank 7 for four cycles in
-every iteration, which took 36 cycles (88.89%). With the first group first, the
-``vfmadd`` loses at most a cycle there and the loop keeps its full rate.
+First groups go before every other class but the longest waits because the last read
+of a first group is held until the pipe may launch (Operand streams and launch), so it
+cannot be made early, and a pipe that loses it waits with no group to launch. In
+``vld v26; vadd v10 = v26 + v7; vfmadd v30 = v10 * v16 + v17; vst v30``, the
+``vfmadd``'s reads of ``v10`` group 13, ``v17`` group 14 and ``v16`` group 15 all fall
+in bank 7 in the cycles in which the next ``vadd`` may launch. With the older
+instruction's front group first, the ``vadd``'s read of ``v7`` group 0 lost bank 7 for
+four cycles in every iteration, which took 36 cycles (88.89%). With the first group
+first, the ``vfmadd`` loses at most a cycle there and the loop keeps its full rate.
+In ``vadd v30 = v27 + v3; vfmadd v6 = v30 * v22 + v6`` the ``vadd``'s first group reads
+two words of bank 3 and is not a launch read, so with launch reads ahead of first
+groups the ``vadd`` lost two cycles to the ``vfmadd``'s launch reads in every
+iteration and the ``vfmadd``, its consumer, lost them too (88.89%). With first groups
+ahead, the pair runs at 96.97%.
+
+A chained read waits three cycles at most for the reads of the other classes, so a
+chained read alone at its bank always meets the write-to-read limit (Oleron-VPU
+specification, Chaining latency).
 
 A read gives way only to a higher-ranked read of another word at its bank. Reads of
 one word by several channels in one cycle are granted together, and the lane captures

@@ -155,8 +155,7 @@ third review, of the changes to bank arbitration and to the reset.
        one read lands past ``W+4``.
      - Chained reads are granted in order of release. The ``W+2`` bound is corrected
        to ``W+n`` for ``n`` chained reads released in the window. The five-reader case
-       stays within four, and more than four chained readers of one bank in one window
-       is a listed limit of the design.
+       stays within four. Row T1 gives the bound under the present read order.
      - Run ``+test=review`` holds the five-reader sequence, and the latency script
        reports the worst group over it (1 cycle; the worst over every case of the
        script is 3).
@@ -165,13 +164,14 @@ third review, of the changes to bank arbitration and to the reset.
      - With every front-group read ranked before every read running ahead, a chained
        store read of ``v17`` group 0 loses bank 1 in five cycles in a row to the front
        groups of a ``vfnmadd`` and a ``vsub`` and reaches it at ``W+6``.
-     - A chained read that has asked for its bank for a cycle since its release goes
-       before every read that has not. The bound becomes ``W+n``, or ``W+n+1`` when an
-       unchained front-group read takes the release cycle. The reads of a first group,
-       which now rank above the other front groups, are front-group reads, so the
-       bound stands.
-     - Latency script, cases ``chain_store`` (that sequence, 2 cycles) and
-       ``chain_stress`` (seeded random, 3 cycles), limit 4.
+     - A chained read that has asked for its bank for three cycles since its release
+       goes before every read that has not. Before that, first-group reads and reads
+       that let their pipe launch in that cycle may pass it, and in its release cycle
+       any front-group read. A read reaches its bank by ``W+k+1`` when its bank goes
+       to another word in ``k`` cycles, so a chained read alone at its bank meets the
+       limit, and two or more at one bank in one window can exceed it (a listed limit).
+     - Latency script, cases ``chain_store`` (that sequence, 4 cycles) and
+       ``chain_stress`` (seeded random, 4 cycles), limit 4.
    * - T2
      - medium
      - Two channels reading one word are granted in two cycles when a read of another

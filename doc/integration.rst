@@ -385,11 +385,12 @@ The points below are not fixed in this release.
   workload). If the specification's 1.2 mW at full rate holds, a macro read and written
   on every edge at 100 MHz would draw at most an eighth of it, 0.15 mW, or 9.6 mW for
   the 64 macros, which is an estimate that no run has checked.
-* More than four chained reads released at one bank in one window would exceed the
-  four-cycle chaining latency, and so would four when a front-group read of another
-  word takes the bank in the release cycle of the last of them. This is a listed limit
-  of the design (Oleron-VPU specification, Chaining latency). The worst measured over
-  every case of the latency script is 3 cycles.
+* Two or more chained reads released at one bank in one window can exceed the
+  four-cycle chaining latency when first-group or launch reads of other words take the
+  bank in their first cycles of wait. A chained read alone at its bank always meets
+  it. This is a listed limit of the design (Oleron-VPU specification, Chaining
+  latency). The worst measured over every case of the latency script is 4 cycles, at
+  the limit.
 * The sustained rate is measured for the specified workload, with registers drawn
   anew for each iteration (``sh tests/rate/run.sh``), for eleven loops on fixed
   registers (``sh tests/rate/loops.sh``), for the eighty loops of the bench's

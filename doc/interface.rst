@@ -278,15 +278,17 @@ reads of one bank word by several channels at once   one read for all of them th
                                                      whose ``cmd_rd_valid`` bits name one
                                                      ``cmd_rd_bank``; a channel that such a read
                                                      outranks reads the word in a later cycle
-reads of different words of one bank at once         chained reads that have asked for the bank for a
-                                                     cycle since their release, the longest wait
-                                                     first; then the first groups of instructions
-                                                     at the front of their pipes, the other front
-                                                     groups and the reads running ahead, in that
-                                                     order, each class chained reads first and
-                                                     then the others, oldest first; waiting reads
-                                                     of equal wait in the same order (Sequencing
-                                                     and arbitration, Bank arbiter)
+reads of different words of one bank at once         in this order: chained reads that have asked
+                                                     for the bank for three cycles since their
+                                                     release; the first groups of instructions at
+                                                     the front of their pipes; reads that complete
+                                                     their pipe's front group in a cycle in which
+                                                     it may launch; the other waiting chained
+                                                     reads, the longest wait first; the other
+                                                     front groups; the reads running ahead. Each
+                                                     class goes chained reads first and then the
+                                                     others, oldest first (Sequencing and
+                                                     arbitration, Bank arbiter)
 load word and result word at one write port          load word first, unless the result's pipe needs
                                                      the slot to launch; a load word waits one cycle
                                                      at most

@@ -74,8 +74,9 @@ buffer of three words and may read up to two groups ahead of its pipe. Colliding
 streams then settle one or two groups apart, and an FMA with three sources in one
 phase keeps one element per cycle. Chained behind the INT instruction that writes its
 first source, as in ``vadd v5 = v24 + v18; vfmadd v10 = v5 * v21 + v29``, it sustains
-99.58% of that rate, and 94.12% or more in every register choice measured so far (run
-records, Loops on fixed registers). A lane assertion checks that no buffered word is
+99.58% of that rate. Every loop on fixed registers measured so far, of a load, an FMA,
+an INT instruction and a store or of an INT and FMA pair, runs at 94.12% (32 cycles
+of work in 34) or more (run records, Loops on fixed registers). A lane assertion checks that no buffered word is
 overwritten before both its elements are used.
 
 A read and a write of one word at the same edge return the old word. The top never
@@ -121,25 +122,24 @@ edge ``W = w + 3``. The scoreboard's counters are registered, so a dependent rea
 ``g`` can be granted from cycle ``w + 1`` and reaches its bank at ``W + 1`` at the
 earliest. The limit is four cycles from ``W`` to that read edge.
 
-At a read port a chained read that has asked for its bank for a cycle since its
-release without a grant goes before every read that has not, the longest wait first,
-and the reads of each pipe's front group, an instruction's first group ahead of the
-others, go before the reads running ahead (Sequencing and arbitration, Bank arbiter).
-The limit is counted for a chained read that asks for its bank from its release. Such
-a read, released in cycle ``r`` (at the earliest ``w + 1``), can lose its bank in cycle
-``r`` to a front-group read of another word, first group or not. From cycle ``r + 1``
-on, only chained reads at its bank that have asked since cycle ``r`` or earlier go
-before it. If ``n`` such reads, its
-own included, are granted from cycle ``r`` up to its own grant, the read reaches its
-bank by ``W + n``, and by ``W + n + 1`` when an unchained front-group read takes its
-release cycle. With no contention it reaches the bank at ``W + 1``.
+At a read port a chained read that has asked for its bank for three cycles since its
+release goes before every read that has not. Before that it can lose its bank to the
+reads of a first group at the front of its pipe, to reads that let their pipe launch
+in that cycle, to chained reads that have waited longer and, in its release cycle, to
+any front-group read (Sequencing and arbitration, Bank arbiter). The limit is counted
+for a chained read that asks for its bank from its release. Such a read, released in
+cycle ``r`` (at the earliest ``w + 1``), reaches its bank by ``W + k + 1`` if its bank
+goes to another word in ``k`` cycles from ``r`` on, and at ``W + 1`` with no contention.
 
-The limit therefore holds for ``n`` up to 4, or up to 3 when a front-group read takes
-the release cycle. More chained readers of one bank in one window would exceed the
-limit, and that case is a listed limit of the design. The latency script measures the
-worst over every group of its cases, among them a directed case in which front-group
-reads of two instructions meet a chained store read at one bank (``chain_store``) and
-a seeded random case on registers of one bank phase (``chain_stress``).
+The limit therefore holds while a chained read loses its bank in three cycles at most.
+A chained read alone at its bank always meets it, because from its fourth cycle of
+asking only chained reads that have waited as long go before it. Two or more chained
+reads at one bank in one window, behind first-group or launch reads that take the
+bank in their first cycles of wait, can exceed the limit, and that case is a listed
+limit of the design. The latency script measures the worst over every group of its
+cases, among them a directed case in which front-group reads of two instructions meet
+a chained store read at one bank (``chain_store``) and a seeded random case on
+registers of one bank phase (``chain_stress``).
 
 Load and store streams
 ----------------------
