@@ -63,7 +63,7 @@ HEAVY = Profile(30, 30, 30, 50)
 
 class Segment:
     def __init__(self, case, reset_length, profile, seed, mode, abort, abort_value, flags,
-                 load_delay, lsu_reset, reset_offset):
+                 load_delay, lsu_reset, reset_offset, rate_limit):
         self.case = case
         self.reset_length = reset_length
         self.reset_offset = reset_offset
@@ -75,6 +75,7 @@ class Segment:
         self.abort_value = abort_value
         self.flags = flags
         self.load_delay = load_delay
+        self.rate_limit = rate_limit
         self.disp_start = len(case.words)
         self.store_start = len(case.beats)
         self.disp_end = None
@@ -141,6 +142,8 @@ class Segment:
         self.disp_end = len(self.case.words)
         self.store_end = len(self.case.beats)
 
+    # The last word holds the flags in bits 7:0, the load's start delay in 15:8 and
+    # the rate limit in hundredths of a percent in 31:16.
     def fields(self):
         profile = self.profile
         return [
@@ -150,7 +153,7 @@ class Segment:
             self.reset_length | (self.reset_offset << 16), self.abort, self.abort_value,
             profile.dispatch_gap, profile.completion_stall, profile.load_gap,
             profile.credit_delay, self.lsu_reset,
-            self.flags | (self.load_delay << 16),
+            self.flags | (self.load_delay << 8) | (self.rate_limit << 16),
         ]
 
 
@@ -167,9 +170,10 @@ class Case:
 
     # lsu_reset > 0 resets the load/store unit with Oleron, and st_ready then stays low
     # until lsu_reset - 1 cycles after rst_n rises. With reset_offset (ps) rst_n falls
-    # that long before an edge of clk instead of at one.
+    # that long before an edge of clk instead of at one. A rate segment's rate_limit is
+    # in percent, to 0.01.
     def segment(self, reset_length=0, profile=QUIET, mode=1, abort=ABORT_NONE, abort_value=0,
-                flags=0, load_delay=0, lsu_reset=0, reset_offset=0):
+                flags=0, load_delay=0, lsu_reset=0, reset_offset=0, rate_limit=0):
         if not self.segments and not reset_length:
             raise ValueError(f"{self.name}: the first segment needs a reset")
         if not self.segments:
@@ -180,6 +184,13 @@ class Case:
             raise ValueError(f"{self.name}: a segment after an abort needs a reset")
         if reset_offset and not reset_length:
             raise ValueError(f"{self.name}: an offset needs a reset")
+        if flags >> 8 or not 0 <= load_delay < 256:
+            raise ValueError(f"{self.name}: flags {flags:#x} or load delay {load_delay} out of range")
+        hundredths = round(rate_limit * 100)
+        if abs(rate_limit * 100 - hundredths) > 1e-6 or not 0 <= hundredths < 0x10000:
+            raise ValueError(f"{self.name}: rate limit {rate_limit} is not whole hundredths below 655.36")
+        if hundredths and not flags & FLAG_RATE:
+            raise ValueError(f"{self.name}: a rate limit needs a rate segment")
         if flags & FLAG_LSU_AT_FALL and not lsu_reset:
             raise ValueError(f"{self.name}: the load/store unit's fall needs its reset")
         if flags & FLAG_KEEP_REGISTERS:
@@ -194,7 +205,7 @@ class Case:
             self.segments[-1].close()
         seed = self.random.getrandbits(32)
         segment = Segment(self, reset_length, profile, seed, mode, abort, abort_value, flags,
-                          load_delay, lsu_reset, reset_offset)
+                          load_delay, lsu_reset, reset_offset, hundredths)
         self.segments.append(segment)
         return segment
 
@@ -377,7 +388,9 @@ def pair_case():
 # with every link at its full rate: no dispatch gap, no completion stall, and the
 # load/store unit's one-cycle turn-around on both credits. The segment after each
 # loop stores what the loop wrote, so that the data is checked as well as the rate.
-# Every rate segment is held to the specification's chained rate of 95%.
+# The first eleven are held to the specification's chained rate of 95%. The six in
+# FLOOR_LOOPS are held to its floor for loops on fixed registers, 94.12% (32 cycles
+# of work in 34), because some of them run at exactly that rate.
 LOOPS = [
     [("vld", 8), ("vfmadd", 30, 8, 16, 30), ("vadd", 1, 30, 11), ("vst", 1)],
     [("vld", 4), ("vfmadd", 8, 4, 2, 26), ("vadd", 18, 8, 8), ("vst", 18)],
@@ -391,8 +404,17 @@ LOOPS = [
     [("vadd", 30, 27, 3), ("vfmadd", 6, 30, 22, 6)],
     [("vadd", 1, 22, 30), ("vfmadd", 25, 1, 25, 17)],
 ]
+FLOOR_LOOPS = [
+    [("vld", 4), ("vfmadd", 2, 4, 13, 5), ("vadd", 14, 2, 18), ("vst", 14)],
+    [("vld", 4), ("vfmadd", 1, 4, 20, 13), ("vadd", 5, 1, 16), ("vst", 5)],
+    [("vld", 9), ("vfmadd", 22, 9, 24, 18), ("vadd", 2, 22, 28), ("vst", 2)],
+    [("vld", 0), ("vadd", 29, 0, 27), ("vfmadd", 9, 29, 21, 13), ("vst", 9)],
+    [("vld", 27), ("vfmadd", 25, 27, 19, 25), ("vadd", 21, 25, 17), ("vst", 21)],
+    [("vld", 21), ("vadd", 2, 21, 26), ("vfmadd", 16, 2, 18, 26), ("vst", 16)],
+]
 LOOP_ITERATIONS = 60
 LOOP_RATE_LIMIT = 95
+FIXED_LOOP_FLOOR = 94.12
 
 
 def loops_case():
@@ -400,9 +422,10 @@ def loops_case():
     segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
     load_all(segment)
 
-    for loop in LOOPS:
-        segment = case.segment(0, QUIET, mode=1,
-                               flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (LOOP_RATE_LIMIT << 8))
+    limits = [LOOP_RATE_LIMIT] * len(LOOPS) + [FIXED_LOOP_FLOOR] * len(FLOOR_LOOPS)
+    for loop, limit in zip(LOOPS + FLOOR_LOOPS, limits):
+        segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | FLAG_LOAD_TURNAROUND,
+                               rate_limit=limit)
         for _ in range(LOOP_ITERATIONS):
             for name, *registers in loop:
                 if name == "vld":
@@ -420,11 +443,11 @@ def loops_case():
 
 # Forty more loops on fixed registers, drawn at random from three shapes, under the
 # same links as the loops case. Each runs 24 times and is then stored. Some register
-# choices of the INT to FMA shape run at 94.12% (32 cycles of work in 34), so these
-# loops are held to 94, the whole percent below that.
+# choices of the INT to FMA shape run at exactly 94.12%, so these loops are held to
+# the floor for loops on fixed registers and not to 95%.
 RANDOM_LOOPS = 40
 RANDOM_LOOP_ITERATIONS = 24
-RANDOM_LOOP_RATE_LIMIT = 94
+RANDOM_LOOP_RATE_LIMIT = FIXED_LOOP_FLOOR
 
 # Then forty INT and FMA chains, behind a load and ahead of a store or alone, with
 # the FMA's first source the INT result or the INT's first source the FMA result.
@@ -436,8 +459,8 @@ PHASE_LOOPS = 40
 
 
 def loop_segments(case, loop):
-    segment = case.segment(0, QUIET, mode=1,
-                           flags=FLAG_RATE | FLAG_LOAD_TURNAROUND | (RANDOM_LOOP_RATE_LIMIT << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | FLAG_LOAD_TURNAROUND,
+                           rate_limit=RANDOM_LOOP_RATE_LIMIT)
     for _ in range(RANDOM_LOOP_ITERATIONS):
         for name, *registers in loop:
             if name == "vld":
@@ -501,13 +524,13 @@ def review_case():
     load_all(segment)
 
     # R1: same-phase sources, each repeated for the occupancy check
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for _ in range(6):
         segment.op("vadd", 4, 2, 10)
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for _ in range(6):
         segment.op("vfmadd", 3, 1, 9, 17)
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for index in range(6):
         segment.op("vfmadd", 11 + index % 2, 1, 9, 17)
         segment.op("vsub", 20, 4, 28)
@@ -518,7 +541,7 @@ def review_case():
     segment.vst(20)
 
     # R2: the chained loop on fixed registers, also the rate script's bubble test
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for _ in range(12):
         segment.vld(1)
         segment.op("vfmadd", 2, 1, 3, 2)
@@ -538,7 +561,7 @@ def review_case():
     segment.vst(17)
 
     # R5: a streaming load whose writes meet both result writes in one phase
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for _ in range(6):
         segment.vld(1)
         segment.op("vfmadd", 9, 2, 3, 9)
@@ -571,7 +594,7 @@ def review_case():
 
     # An INT to FMA chain whose three FMA operands share one bank phase. The FMA's
     # reads ahead hold the full rate only if they give way to its own front group.
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for _ in range(8):
         segment.op("vadd", 3, 5, 9)
         segment.op("vfmadd", 20, 3, 11, 11)
@@ -1103,10 +1126,10 @@ def product_segment(case):
     # Independent instructions on one stream follow each other without a bubble, so
     # these segments are held to 100 and not to the chained 95. The sources share one
     # bank phase, which works only when the next instruction reads ahead.
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (100 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=100)
     for index in range(8):
         segment.op("vfmadd", 17 + index % 2, 20, 28, 4)
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (100 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=100)
     for index in range(8):
         segment.op("vxor", 19 + index % 3, 1, 9)
     segment.vst(17)
@@ -1114,7 +1137,7 @@ def product_segment(case):
 
     # A full-length store reads the groups beyond its short producer at once, without
     # waiting for that producer to retire behind the store ahead.
-    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | (95 << 8))
+    segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE, rate_limit=95)
     for index in range(8):
         segment.config(16)
         segment.op("vadd", 10 + index % 2, 1, 9)

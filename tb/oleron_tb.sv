@@ -21,7 +21,8 @@ module oleron_tb;
   localparam real RESET_SETUP_NS = 0.05;
 
   // segment fields, with the fall of rst_n before an edge (ps) in the upper half of
-  // F_RESET_LENGTH
+  // F_RESET_LENGTH. F_FLAGS holds the flags in bits 7:0, the load's start delay in
+  // 15:8 and a rate segment's limit in hundredths of a percent in 31:16.
   localparam int F_DISP_START = 0;
   localparam int F_DISP_COUNT = 1;
   localparam int F_STORE_START = 2;
@@ -849,7 +850,7 @@ module oleron_tb;
     load_seed = field[F_LOAD_SEED];
     load_mode = field[F_LOAD_MODE];
     load_gap = field[F_LOAD_GAP];
-    load_start = cycle + longint'(field[F_FLAGS][31:16]);
+    load_start = cycle + longint'(field[F_FLAGS][15:8]);
     cmpl_stall = field[F_CMPL_STALL];
     credit_delay = field[F_CREDIT_DELAY];
     junk_credits = field[F_FLAGS][0];
@@ -939,6 +940,7 @@ module oleron_tb;
 
   task automatic report_rates();
     real best;
+    int limit;
     best = 0.0;
     for (int stream = 1; stream < 5; stream++) begin
       int count;
@@ -961,9 +963,13 @@ module oleron_tb;
     if (test_name == "workload") begin
       $display("FIGURE chain_rate_pct %0.2f", best);
     end
-    if (field[F_FLAGS][15:8] != 0 && best < real'(field[F_FLAGS][15:8])) begin
-      fail($sformatf("segment %0d: busiest stream at %0.2f pct of one instruction per 32 cycles, below %0d",
-                     segment, best, field[F_FLAGS][15:8]));
+
+    // The rate is rounded to two decimals like the limit, so that 32 cycles of work
+    // in 34 (94.1176) meets a limit of 94.12.
+    limit = int'(field[F_FLAGS][31:16]);
+    if (limit != 0 && $rtoi(best * 100.0 + 0.5) < limit) begin
+      fail($sformatf("segment %0d: busiest stream at %0.2f pct of one instruction per 32 cycles, below %0d.%02d",
+                     segment, best, limit / 100, limit % 100));
     end
   endtask
 
