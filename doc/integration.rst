@@ -392,16 +392,17 @@ The points below are not fixed in this release.
   latency). The worst measured over every case of the latency script is 4 cycles, at
   the limit.
 * The sustained rate is measured for the specified workload, with registers drawn
-  anew for each iteration (``sh tests/rate/run.sh``), for eleven loops on fixed
+  anew for each iteration (``sh tests/rate/run.sh``), for seventeen loops on fixed
   registers (``sh tests/rate/loops.sh``), for the eighty loops of the bench's
   ``loops_random`` run and for one INT to FMA pair (``sh tests/rate/pair.sh``). No rate
-  is proven as a bound. The eleven loops run at 96.97% or more, and ``loops_random``
-  holds its loops to 94%. An FMA with its three sources in one bank phase, chained
-  behind the INT instruction that writes its first source, can run at 94.12% (32
-  cycles of work in 34), as in ``vld v24; vadd v22 = v24 + v0; vfmadd v12 = v22 * v6 +
-  v30; vst v12``. Its first group needs three cycles of one bank, and the next
-  ``vfmadd`` can ask for it only once the last reads of the one before are granted,
-  because the two pipes share two instruction slots.
+  is proven as a bound. Every loop on fixed registers measured runs at 94.12% (32
+  cycles of work in 34) or more, and the loops case and ``loops_random`` hold their
+  loops to that floor. Two loops of the loops case and two of ``loops_random`` run at
+  94.12%, below the 95% that the specified workload meets, as in ``vld v21; vadd v2 =
+  v21 + v26; vfmadd v16 = v2 * v18 + v26; vst v16``. The ``vfmadd``'s first group needs
+  two or three cycles of one bank, and the next ``vfmadd`` can ask for it only once the
+  last reads of the one before are granted, because the two pipes share two
+  instruction slots.
 * Reads of one bank word by two channels are granted together only when no read of
   another word at that bank ranks between them. Otherwise the word is read twice, in
   two cycles. This costs rate alone, and the loops, the pair and the workload never

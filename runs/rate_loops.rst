@@ -199,3 +199,74 @@ their INT producer. Their first group needs three cycles of one bank, and the ne
 ``vfmadd`` can ask for it only once the last reads of the one before are granted,
 because the two pipes share two instruction slots. That costs two cycles an
 iteration, and it is listed in the integration notes (Known weaknesses).
+
+Launch reads
+------------
+
+Five more loops on fixed registers still ran below 94.12% after those changes, the
+slowest at 88.89% (36 cycles an iteration), and a scratch sweep of 1,728 loops found
+a sixth at 92.79% at ``LSB_DEPTH`` 8. Cycle traces of the arbiter showed the same
+cause in each. A pipe missed a launch because the last read of its front group lost
+its bank to a read with slack: a read running ahead that had waited a cycle or two as
+a chained read, or the first group of the other pipe. A missed launch cycle is never
+made up. The class order that the earlier changes tuned cannot tell these reads
+apart, so each new class had moved the loss to other register choices.
+
+The sequencer (6e42827) now marks a *launch* read, which completes its pipe's front
+group in a cycle in which the pipe may launch: every read that the group lacks is
+asked for, and no two of them are for different words of one bank. The arbiter puts
+launch reads after first groups and before the chained reads that have waited less
+than three cycles. A chained read that has waited three cycles still goes first, so
+a chained read alone at its bank keeps the write-to-read limit. We tried three
+other places for the class on the loop harness. With launch reads above first
+groups, loops 10 and 11 fell to 88.89%, because the ``vadd``'s first group reads two
+words of one bank and lost it to the ``vfmadd``'s launch reads. With chained reads
+after two cycles of wait above launch reads, loop 17 stayed at 92.79% at depth 8.
+With launch reads below every waiting read, loop 12 stayed at 88.89%.
+
+The loops case now holds loops 12 to 17 to the floor of 94.12% and the first eleven to
+95%, and ``loops_random`` holds its eighty loops to 94.12% in place of 94%. The bench
+takes a rate limit to a hundredth of a percent (4558690). ``sh tests/rate/loops.sh``
+on the RTL before the change (0e9e7a1) and on 6e42827, with the testbench of 4558690,
+gave the figures below.
+
+=====  =====================================================================  =============  =============
+loop   instructions                                                           0e9e7a1, 24/8  6e42827, 24/8
+=====  =====================================================================  =============  =============
+6      ``vadd v24 = v20 + v29; vfmadd v6 = v24 * v8 + v0``                    99.41          96.97
+12     ``vld v4; vfmadd v2 = v4 * v13 + v5; vadd v14 = v2 + v18; vst v14``    88.89          100.00 / 94.12
+13     ``vld v4; vfmadd v1 = v4 * v20 + v13; vadd v5 = v1 + v16; vst v5``     91.43          97.05 / 96.97
+14     ``vld v9; vfmadd v22 = v9 * v24 + v18; vadd v2 = v22 + v28; vst v2``   100.00         100.00
+15     ``vld v0; vadd v29 = v0 + v27; vfmadd v9 = v29 * v21 + v13; vst v9``   92.50          95.56
+16     ``vld v27; vfmadd v25 = v27 * v19 + v25; vadd v21 = v25 + v17; vst     94.12 / 91.43  97.21 / 96.97
+       v21``
+17     ``vld v21; vadd v2 = v21 + v26; vfmadd v16 = v2 * v18 + v26; vst v16`` 94.12 / 92.79  94.12
+=====  =====================================================================  =============  =============
+
+The other loops gave the same figures on both RTLs (96.97% to 100%). Loop 14 ran at
+91.43% at depth 24 after a reset in the report of this bug but at 100% behind the
+loops before it in this case, so the case does not show its loss.
+
+====================================  ===============  ===============
+measurement                           0e9e7a1          6e42827
+====================================  ===============  ===============
+``loops_random``, slowest loop, 24/8  94.32 / 94.32    94.12 / 94.12
+workload, ``LSB_DEPTH`` 8 and 24      100.00, 100.00   100.00, 100.00
+INT to FMA pair (``pair.sh``)         100.00           100.00
+write to dependent read, worst        3                4
+``chain_store``, ``chain_stress``     2, 3             4, 4
+issue to operands                     4                4
+====================================  ===============  ===============
+
+On the loop harness outside the tree, 864 loops of the three shapes drawn at random
+behind random traffic and 864 more each after a reset, half of them with one bank
+phase per instruction, ran at 94.12% or more at both depths on 6e42827. On 0e9e7a1
+three ran below it at depth 8 (slowest 92.79%) and one at depth 24 (89.09%). The
+write-to-read latency now reaches the limit of 4 in ``chain_store`` and
+``chain_stress``, against 2 and 3 before, because a chained read can now wait up to
+three cycles for first-group and launch reads. Two or more chained reads at one bank
+in one window can exceed it, which is listed in the integration notes (Known
+weaknesses). The slowest loops are still held by two instruction slots shared by both
+pipes. An FMA whose first group reads two or three words of one bank cannot read it
+ahead, because the next ``vfmadd`` enters only once the last reads of the one before
+are granted, so such loops lose two cycles an iteration (94.12%).
