@@ -56,6 +56,10 @@ TOP_HOLD_MARGIN = 10
 # the top's registers clocked this long after the lane clock pins, on the
 # mean at the fast corner (inside the 110 to 190 ps that the lane views allow)
 TOP_LANE_CLOCK_LEAD = 150
+# Port registers are held this close to the mean clock arrival on the tree's
+# estimate at SS. On the first layout of the present RTL the route took the
+# latest of them 17 ps further out, and the sign-off allows 62.5 ps.
+TOP_PORT_CLOCK_WINDOW = 25
 
 # routing
 # The top uses 15% of its routing resources, so it reserves less than the

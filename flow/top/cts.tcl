@@ -20,6 +20,11 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 lane_clock_build $lane_clock_driver $lane_clock_pins $clock_buffer
 set_propagated_clock [all_clocks]
 lane_clock_lead [$lane_clock_driver getNet] $::env(TOP_LANE_CLOCK_LEAD)
+
+# port registers' clock stages
+source flow/top/port_clock.tcl
+port_clock_balance $::env(TOP_PORT_CLOCK_WINDOW)
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
