@@ -126,12 +126,17 @@ module oleron_arbiter
     end
   end
 
-  // Read priority, all from registered state. A read that lets its pipe launch now
-  // goes before a chained read that has waited less than three cycles, because a
-  // pipe that misses a launch cycle never gets it back, while the chained read still
-  // reaches its bank within the write-to-read limit. First groups go first of all,
-  // because their last read cannot be made ahead of the launch.
+  // Read priority. A read that lets its pipe launch now goes before a chained read
+  // that has waited less than three cycles, because a pipe that misses a launch cycle
+  // never gets it back, while the chained read still reaches its bank within the
+  // write-to-read limit. First groups go first of all, because their last read cannot
+  // be made ahead of the launch. Every class but the launch marks comes from
+  // registered state. The marks come late in the cycle, so the classes above and
+  // below them are ranked first and the marks only pick between the two results.
   logic [CHANNELS-1:0] read_before [CHANNELS];
+  logic [CHANNELS-1:0] read_above_launch [CHANNELS];
+  logic [CHANNELS-1:0] read_before_above [CHANNELS];
+  logic [CHANNELS-1:0] read_before_below [CHANNELS];
 
   always_comb begin
     for (int first = 0; first < CHANNELS; first++) begin
@@ -139,22 +144,37 @@ module oleron_arbiter
         logic older;
         older = read_rank[3*first +: 3] < read_rank[3*second +: 3]
                 || (read_rank[3*first +: 3] == read_rank[3*second +: 3] && first < second);
+        read_above_launch[first][second] = release_wait[first][2] != release_wait[second][2]
+                                           || read_issue[first] != read_issue[second];
+        if (release_wait[first][2] != release_wait[second][2]) begin
+          read_before_above[first][second] = release_wait[first][2];
+        end else begin
+          read_before_above[first][second] = read_issue[first];
+        end
+        if (release_wait[first] != release_wait[second]) begin
+          read_before_below[first][second] = |(release_wait[first] & ~release_wait[second]);
+        end else if (read_front[first] != read_front[second]) begin
+          read_before_below[first][second] = read_front[first];
+        end else if (read_chained[first] != read_chained[second]) begin
+          read_before_below[first][second] = read_chained[first];
+        end else begin
+          read_before_below[first][second] = older;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int first = 0; first < CHANNELS; first++) begin
+      for (int second = 0; second < CHANNELS; second++) begin
         if (first == second) begin
           read_before[first][second] = 1'b0;
-        end else if (release_wait[first][2] != release_wait[second][2]) begin
-          read_before[first][second] = release_wait[first][2];
-        end else if (read_issue[first] != read_issue[second]) begin
-          read_before[first][second] = read_issue[first];
+        end else if (read_above_launch[first][second]) begin
+          read_before[first][second] = read_before_above[first][second];
         end else if (read_launch[first] != read_launch[second]) begin
           read_before[first][second] = read_launch[first];
-        end else if (release_wait[first] != release_wait[second]) begin
-          read_before[first][second] = |(release_wait[first] & ~release_wait[second]);
-        end else if (read_front[first] != read_front[second]) begin
-          read_before[first][second] = read_front[first];
-        end else if (read_chained[first] != read_chained[second]) begin
-          read_before[first][second] = read_chained[first];
         end else begin
-          read_before[first][second] = older;
+          read_before[first][second] = read_before_below[first][second];
         end
       end
     end

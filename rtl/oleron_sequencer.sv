@@ -485,7 +485,11 @@ module oleron_sequencer
 
   // A pipe that may launch now and whose front group lacks only reads asked for now,
   // no two of them at one bank, launches if they are all granted. Those reads are
-  // marked, so that the arbiter can put them ahead of reads that have slack.
+  // marked, so that the arbiter can put them ahead of reads that have slack. A
+  // front-group read asks whenever it is current, its slot is free and its RAW wait
+  // is over, so the mark is built from those terms and not from the request, and the
+  // result slot freed by this cycle's write comes in last. This keeps the mark off the
+  // request path, which already runs into the grants.
   logic [4:0] arith_read_launch;
 
   always_comb begin
@@ -495,12 +499,13 @@ module oleron_sequencer
         if (arith_valid[slot] && int'(arith_pipe[slot]) == pipe && slot_is_front[slot]) begin
           logic [2:0] lacking;
           logic       ready;
-          ready = may_launch[pipe];
+          ready = front_valid[pipe] && !launched_last[pipe];
           for (int role = 0; role < ROLES; role++) begin
             int channel;
             channel = pipe == 1 ? 3 + role : role;
             lacking[role] = arith_role_use[slot][role] && role_count[slot][role] == launch_group[pipe];
-            if (lacking[role] && !(channel < 5 && arith_read_request[channel < 5 ? channel : 0])) begin
+            if (lacking[role] && !(channel < 5 && role_current[slot][role] && sb_raw_ok[3*slot+role]
+                                   && channel_fill[channel < 5 ? channel : 0] != 2'd3)) begin
               ready = 1'b0;
             end
           end
@@ -517,6 +522,7 @@ module oleron_sequencer
               end
             end
           end
+          ready = ready && (!result_valid[pipe][result_tail[pipe]] || write_grant[pipe]);
           for (int role = 0; role < ROLES; role++) begin
             int channel;
             channel = pipe == 1 ? 3 + role : role;
