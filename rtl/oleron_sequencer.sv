@@ -331,6 +331,7 @@ module oleron_sequencer
   logic [3:0] result_wait [PIPES][RESULT_SLOTS];
   logic [1:0] result_head [PIPES];
   logic [1:0] result_tail [PIPES];
+  logic       result_head_ready [PIPES];
 
   logic       may_launch [PIPES];
   logic       launch [PIPES];
@@ -487,9 +488,11 @@ module oleron_sequencer
   // no two of them at one bank, launches if they are all granted. Those reads are
   // marked, so that the arbiter can put them ahead of reads that have slack. A
   // front-group read asks whenever it is current, its slot is free and its RAW wait
-  // is over, so the mark is built from those terms and not from the request, and the
-  // result slot freed by this cycle's write comes in last. This keeps the mark off the
-  // request path, which already runs into the grants.
+  // is over, so the mark is built from those terms and not from the request. With
+  // every result slot taken, a head result ready for its write stands in for the
+  // write grant that frees a slot. Both keep the mark off the request and write-grant
+  // paths, which already run into the grants. A mark set while that write loses its
+  // port only reorders reads for a cycle.
   logic [4:0] arith_read_launch;
 
   always_comb begin
@@ -522,7 +525,7 @@ module oleron_sequencer
               end
             end
           end
-          ready = ready && (!result_valid[pipe][result_tail[pipe]] || write_grant[pipe]);
+          ready = ready && (!result_valid[pipe][result_tail[pipe]] || result_head_ready[pipe]);
           for (int role = 0; role < ROLES; role++) begin
             int channel;
             channel = pipe == 1 ? 3 + role : role;
@@ -718,7 +721,6 @@ module oleron_sequencer
 
   logic [2:0] result_head_entry [PIPES];
   logic [3:0] result_head_group [PIPES];
-  logic       result_head_ready [PIPES];
   logic [1:0] result_write_request;
   logic [5:0] result_write_bank;
   logic [11:0] result_write_address;
