@@ -114,7 +114,9 @@ port the requests are ranked in six classes:
 2. the reads of an instruction's first group while it is the front of its pipe
 3. *launch* reads, which complete their pipe's front group in a cycle in which the
    pipe may launch: every read that the group still lacks is asked for in that
-   cycle, and no two of them are for different words of one bank
+   cycle, and no two of them are for different words of one bank. With all four
+   result slots taken, a pipe whose oldest result is ready for its write counts as
+   free to launch, although that write can still lose its port in the cycle.
 4. the other chained reads that have asked for a cycle or two since their release,
    the longest wait first
 5. the other front-group reads
