@@ -412,6 +412,13 @@ FLOOR_LOOPS = [
     [("vld", 27), ("vfmadd", 25, 27, 19, 25), ("vadd", 21, 25, 17), ("vst", 21)],
     [("vld", 21), ("vadd", 2, 21, 26), ("vfmadd", 16, 2, 18, 26), ("vst", 16)],
 ]
+# Two loops at full rate under the bank arbiter's read order, held to 95: the first
+# falls to 94.12% when the INT pipe's second read loses its launch mark, the second
+# to 94.19% when a chained read's wait counts for the wrong reads.
+ORDER_LOOPS = [
+    [("vadd", 30, 26, 27), ("vfmadd", 13, 30, 4, 15)],
+    [("vld", 19), ("vadd", 27, 19, 25), ("vfmadd", 11, 27, 19, 27), ("vst", 11)],
+]
 LOOP_ITERATIONS = 60
 LOOP_RATE_LIMIT = 95
 FIXED_LOOP_FLOOR = 94.12
@@ -422,8 +429,9 @@ def loops_case():
     segment = case.segment(MINIMUM_RESET, QUIET, mode=1)
     load_all(segment)
 
-    limits = [LOOP_RATE_LIMIT] * len(LOOPS) + [FIXED_LOOP_FLOOR] * len(FLOOR_LOOPS)
-    for loop, limit in zip(LOOPS + FLOOR_LOOPS, limits):
+    limits = ([LOOP_RATE_LIMIT] * len(LOOPS) + [FIXED_LOOP_FLOOR] * len(FLOOR_LOOPS)
+              + [LOOP_RATE_LIMIT] * len(ORDER_LOOPS))
+    for loop, limit in zip(LOOPS + FLOOR_LOOPS + ORDER_LOOPS, limits):
         segment = case.segment(0, QUIET, mode=1, flags=FLAG_RATE | FLAG_LOAD_TURNAROUND,
                                rate_limit=limit)
         for _ in range(LOOP_ITERATIONS):

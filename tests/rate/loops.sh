@@ -22,7 +22,9 @@ loops="95 vld v8; vfmadd v30 = v8 * v16 + v30; vadd v1 = v30 + v11; vst v1
 94.12 vld v9; vfmadd v22 = v9 * v24 + v18; vadd v2 = v22 + v28; vst v2
 94.12 vld v0; vadd v29 = v0 + v27; vfmadd v9 = v29 * v21 + v13; vst v9
 94.12 vld v27; vfmadd v25 = v27 * v19 + v25; vadd v21 = v25 + v17; vst v21
-94.12 vld v21; vadd v2 = v21 + v26; vfmadd v16 = v2 * v18 + v26; vst v16"
+94.12 vld v21; vadd v2 = v21 + v26; vfmadd v16 = v2 * v18 + v26; vst v16
+95 vadd v30 = v26 + v27; vfmadd v13 = v30 * v4 + v15
+95 vld v19; vadd v27 = v19 + v25; vfmadd v11 = v27 * v19 + v27; vst v11"
 count=$(echo "$loops" | wc -l)
 status=0
 
