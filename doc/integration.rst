@@ -55,9 +55,11 @@ slew at every pin               the cells' 320 ps, and the lane      the cells' 
                                 view's limit at lane input pins      view's limit at lane input pins
 ==============================  ===================================  ===================================
 
-In the top's sign-off run (``signoff run signoff/oleron_vpu.toml``) the 899 port
-registers stand within 40.1 ps of their mean clock arrival at SS, 32.1 ps at TT and
-27.7 ps at FF, against 62.5 ps. The five flow-control outputs
+In the top's sign-off run of release 1.1 (``signoff run signoff/oleron_vpu.toml``),
+whose layout the present hand-off holds, the 899 port registers stand within 40.1 ps
+of their mean clock arrival at SS, 32.1 ps at TT and 27.7 ps at FF, against 62.5 ps.
+The layout of 0876d09 gave 63.5 ps at SS, and that of the present RTL has not yet been
+signed off. The five flow-control outputs
 ``disp_ready``, ``cmpl_valid``, ``ld_ready``, ``ld_credit`` and ``st_valid`` are a
 register ANDed with the units' registered reset, so that they fall at an edge of
 ``clk``, one edge before the logic behind them enters reset.

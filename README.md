@@ -23,45 +23,47 @@ final DEFs of the top's layout on the present RTL (ECO stage at 915f3ce).
 This commit changes the top's RTL against release 1.1 (30c36ae) in two places. A store
 now completes only when the LSU has taken each of its beats, so a store cut by a reset
 that the LSU enters in the cycle in which `rst_n` falls no longer completes ([Stores cut
-by a reset of the LSU](runs/store_reset.rst)). The bank arbiter now ranks the reads of
-an instruction's first group above the other front-group reads, and a chained read's
-wait counts only while it asks for its bank, which lifts the eleven loops on fixed
-registers to 96.97% or more and the eighty random ones to 94.32% or more ([Loops on
-fixed registers](runs/rate_loops.rst), section First groups and waiting reads). The
-lane's RTL, constraints and flow are unchanged, and its layout is the clean run's. The
-function rows below were measured on the RTL of 0876d09 with the testbench of 3e19b76.
+by a reset of the LSU](runs/store_reset.rst)). The bank arbiter ranks its reads in six
+classes, among them the *launch* reads that complete a pipe's front group in a cycle in
+which it may launch, so that every loop on fixed registers measured runs at 94.12% or
+more ([Loops on fixed registers](runs/rate_loops.rst), section Launch reads). The
+top's clock tree stage now takes one buffer stage off the port registers' leaves that
+stand furthest from the mean arrival ([Layout after the launch reads](runs/layout_launch.rst)).
+The lane's RTL, constraints and flow are unchanged, and its layout is the clean run's.
+The function rows below were measured on the RTL of 5c5f94e with the testbench of
+3988e92.
 
-This commit is not signed off. The top has been laid out again with the new RTL
-(`make top-gds top-views`, the stages at 0876d09 and the detailed route and ECO stage at
-915f3ce), and the flow's own extracted report on its final database reads +8.3 ps setup
-and +10.0 ps hold ([Sign-off after the store and arbiter changes](runs/signoff_store.rst)).
-Its sign-off fails on one item: the skew of the port registers' clock at SS is 63.5 ps,
-1.0 ps over the specification's 62.5 ps. Flat timing and the scan simulation pass on it.
-No `make signoff` run from a clean checkout has been made at this commit.
+This commit is not signed off. The top's layout of the present RTL had reached
+detailed routing when this commit was made (clock tree +23.1 ps setup and +8.9 ps
+hold, global route -62.3 ps setup with an overflow of 231), and no top sign-off, flat
+timing or scan simulation has been run on it. The top's rows below that come from a
+layout are those of the layout of 0876d09, the RTL before the launch reads, whose
+sign-off failed on port skew at SS (63.5 ps against 62.5 ps). No `make signoff` run
+from a clean checkout has been made at this commit.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | lane sign-off at 9807147 (its bench runs the top's RTL) |
-| verdict, `oleron_vpu` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, `clocks` failed on port skew at SS (63.5 ps against 62.5 ps, 21 of 899 port registers over) | not met | top sign-off on the new layout, b5cdf82 |
+| verdict, `oleron_lane` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | lane sign-off at 5c5f94e (its bench runs the top's RTL) |
+| verdict, `oleron_vpu` | SIGNOFF PASS | not run on this RTL; the layout of 0876d09 gave SIGNOFF FAIL, `clocks` failed on port skew at SS (63.5 ps against 62.5 ps) | not met | top sign-off on 0876d09's layout, b5cdf82 |
 | project scripts in `make signoff` | every one passes | not run on this RTL; 13 of 13 at 35d7ee6 and f9e6b44 | open | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
-| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane sign-off at 9807147 |
-| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 9807147 |
-| top setup at SS, both modes | no negative slack at 1.25 ns | +8.3 ps | met | top sign-off on the new layout, b5cdf82 |
-| top hold at SS, TT and FF | no negative slack | +10.0 ps at FF | met | top sign-off on the new layout, b5cdf82 |
-| flat timing, every lane's own netlist and SPEF | no negative slack | setup +8.3 ps at SS, hold +2.6 ps at FF, both modes pass | met | `make flat-timing` on the new layout, 2601db6 |
-| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | each met except port skew at SS, 63.5 ps against 62.5 ps (55.4 ps at TT, 50.3 ps at FF); IR drop 1.16% VDD and 1.38% VSS, clock slew 27.2 ps, SLVT 6.8% of the whole design | not met (port skew) | top sign-off and `make figures` on the new layout, b5cdf82 |
+| lane setup at SS, both modes | no negative slack at 1.25 ns | +142.8 ps | met | lane sign-off at 5c5f94e |
+| lane hold at SS, TT and FF | no negative slack | +7.6 ps at FF | met | lane sign-off at 5c5f94e |
+| top setup at SS, both modes | no negative slack at 1.25 ns | not measured on this RTL's layout; +8.3 ps on 0876d09's | open | top sign-off on 0876d09's layout, b5cdf82 |
+| top hold at SS, TT and FF | no negative slack | not measured on this RTL's layout; +10.0 ps at FF on 0876d09's | open | top sign-off on 0876d09's layout, b5cdf82 |
+| flat timing, every lane's own netlist and SPEF | no negative slack | not run on this RTL's layout; setup +8.3 ps at SS, hold +2.6 ps at FF on 0876d09's | open | `make flat-timing` on 0876d09's layout, 2601db6 |
+| slew, capacitance, clock-pin slew, port skew, IR drop, routing, DRC, LVS, layers, SLVT share | as in the specification | not run on this RTL's layout; on 0876d09's each met except port skew at SS (63.5 ps against 62.5 ps) | open | top sign-off and `make figures` on 0876d09's layout, b5cdf82 |
 | outlines | top about 2:1, channels at most 12 um; lanes at 54% | 523.962 x 249.750 um, 2.10:1, channels 11.718 and 11.880 um; lane 53.91% at the floorplan | met (fixed settings, unchanged) | floorplan checks on the clean run's placed databases, 99c93a7 |
-| issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 3c15669 |
-| producer write to dependent read | at most 4 cycles | 3 (model 4) over seven cases; `chain_store` 2, `chain_stress` 3 | met | `tests/latency/run.sh`, 3c15669 |
-| sustained chained workload | at least 95% | 100.00% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 3c15669 |
-| loops on fixed registers | at least 95% each | 96.97% to 100% at `LSB_DEPTH` 8 and 24 (eleven loops); the eighty of `loops_random` 94.32% or more, held to 94% | met for the eleven | `tests/rate/loops.sh`, 3c15669; [Loops on fixed registers](runs/rate_loops.rst) |
-| testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | top function check (`--only lock,design,bench,coverage,mutants`) and lane sign-off, 9807147 |
-| testbench on netlists | every run passes | 24 of 24 gate-level runs | met | top sign-off on the new layout, b5cdf82 |
-| coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | top function check and lane sign-off, 9807147 |
-| mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 100% and 90% (survivors 94 and 104) | met, survivors listed | top function check and lane sign-off, 9807147; [Mutants](runs/function_mutants.rst) |
+| issue to operands | at most 4 cycles | 4 (model 4) | met | `tests/latency/run.sh`, 5c5f94e |
+| producer write to dependent read | at most 4 cycles | 4 (model 4) over seven cases; `chain_store` 4, `chain_stress` 4 | met, at the limit | `tests/latency/run.sh`, 5c5f94e |
+| sustained chained workload | at least 95% | 100.00% at `LSB_DEPTH` 8 and 24 | met | `tests/rate/run.sh`, 3988e92 |
+| loops on fixed registers | at least 95% each | nineteen loops at `LSB_DEPTH` 8 and 24: thirteen at 96.97% to 100%, six held to the specification's floor at 94.12% to 100% (loop 12 at 94.12% at depth 8, loop 17 at 94.12% at both); the eighty of `loops_random` 94.12% or more, held to 94.12% | not met for two loops, each at the floor | `tests/rate/loops.sh` and the bench's `loops_random` run, 3988e92; [Loops on fixed registers](runs/rate_loops.rst) |
+| testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | top function check (`--only lock,design,bench,coverage,mutants`), 3988e92, and lane sign-off, 5c5f94e |
+| testbench on netlists | every run passes | not run on this RTL's layout; 24 of 24 gate-level runs on 0876d09's | open | top sign-off on 0876d09's layout, b5cdf82 |
+| coverage | 90% of lines and branches | lane 100% and 100%, top TOPCOV | met | top function check, 3988e92, and lane sign-off, 5c5f94e |
+| mutants | 85% of all, 70% of control | lane 96.7% and 80%, top TOPMUT | met, survivors listed | top function check, 3988e92, and lane sign-off, 5c5f94e; [Mutants](runs/function_mutants.rst) |
 | four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh` in CI, 79cad78 |
-| scan shift, 16 chains | pattern back after the traced length | pass, 16 chains of 2,377 to 2,379 flops (38,045 scan flops); lane 2 chains | met | `make scan-top` on the new layout, 2601db6; `make scan-lane`, 35d7ee6 |
-| power at TT, functional workload | none set | top 437.3 mW, lane 53.0 mW | estimate | top sign-off on the new layout, b5cdf82; lane sign-off, 9807147 |
+| scan shift, 16 chains | pattern back after the traced length | not run on this RTL's layout; pass on 0876d09's, 16 chains of 2,377 to 2,379 flops; lane 2 chains | open (top) | `make scan-top` on 0876d09's layout, 2601db6; `make scan-lane`, 35d7ee6 |
+| power at TT, functional workload | none set | top 437.3 mW on 0876d09's layout, lane 53.0 mW | estimate | top sign-off on 0876d09's layout, b5cdf82; lane sign-off, 5c5f94e |
 | `make signoff` wall-clock | about 5 hours aimed at | not run as one; on this machine the lane's build took 3 h 15 min and the top's stages 4 h 26 min at 35d7ee6 (6 h 57 min for all of `make signoff` at 99c93a7, on another machine) | not met | [Sign-off after the arbiter and reset changes](runs/signoff_mend.rst) |
 
 ## Signed off and open
@@ -74,23 +76,29 @@ either.
 
 Open:
 
-- The top's new layout fails sign-off on port skew at SS (63.5 ps against 62.5 ps,
-  21 of 899 port registers over, the worst `ld_data_q[2]` at 866.4 ps against a mean
-  of 802.9 ps). The clock tree of the port registers must be balanced again, and the
-  hand-off and the integration notes' clock table were not redone on this layout. The
-  lane's sign-off, whose
-  bench runs the top's RTL and testbench, passed at 9807147.
+- The top's layout of the present RTL is not finished: detailed routing, the ECO stage,
+  the final stage and the views, then the top's sign-off, flat timing, the scan
+  simulation, the figures, the hand-off and the integration notes' clock table and
+  port figures. The port registers' clock step ([Layout after the launch
+  reads](runs/layout_launch.rst)) took the port skew on the tree's estimate from
+  44.5 ps to 23.8 ps on 0876d09's clock tree database, and to 29.5 ps on this RTL's
+  own tree, but the routed figure that the sign-off judges has not been measured.
 - `make signoff` has not been run as one from empty folders. On this machine it would
   exceed the 5 hours aimed at: each repairing pass of the top's ECO stage routes the
-  whole top again, and the two passes of release 1.1 took 48 minutes each at 14 threads
-  ([Sign-off after the arbiter and reset changes](runs/signoff_mend.rst)).
-- About one in nine lower-row repeater nets still leaves its column under an M7 strap in
-  global route, and the ECO stage straightens those that miss the slew limit ([Top
+  whole top again, and the passes of the last two layouts took 41 to 48 minutes each
+  at 14 threads ([Sign-off after the store and arbiter changes](runs/signoff_store.rst)).
+- The write-to-dependent-read latency reaches its limit of 4 in the latency script's
+  directed cases, and two or more chained reads at one bank in one window, behind
+  first-group or launch reads, can exceed it. Two loops on fixed registers run at the
+  floor of 94.12%, under the 95% that the specified workload meets ([Integration
+  notes](doc/integration.rst), section Known weaknesses).
+- Top mutant 26 (the age order of IA against a read of equal rank) survives the
+  function check with no test that catches it ([Mutants](runs/function_mutants.rst)).
+- About one in eight lower-row repeater nets still leaves its column under an M7 strap
+  in global route, and the ECO stage straightens those that miss the slew limit ([Top
   seventh build](runs/top_seventh_pass.rst), section Column nets).
-- An FMA with its three sources in one bank phase, chained behind the INT instruction
-  that writes its first source, can run at 94.12%, under the 95% that the specified
-  workload meets, and reads of one bank word by two channels are not always granted
-  together ([Integration notes](doc/integration.rst), section Known weaknesses).
+- Reads of one bank word by two channels are not always granted together ([Integration
+  notes](doc/integration.rst), section Known weaknesses).
 - The testbench sees the reset only at the ports and in the macro model, so the edge at
   which the logic enters reset is not checked ([Reset at a clock edge](runs/reset_edge.rst)).
 - In shift mode the register-file macros see random read and write enables, so the
@@ -105,7 +113,7 @@ Open:
 
 This commit is not a release. Release 1.1 completes a store whose last beat the LSU did
 not take when the LSU enters its reset in the cycle in which `rst_n` falls, and runs
-some loops on fixed registers at 88.89% to 91.43% ([Stores cut by a reset of the
+some loops on fixed registers below 94.12%, the slowest at 88.89% ([Stores cut by a reset of the
 LSU](runs/store_reset.rst), [Loops on fixed registers](runs/rate_loops.rst)).
 
 Release 1.1 is the commit tagged `1.1`. Against release 1.0 it changes the bank
