@@ -241,3 +241,47 @@ and the true RTL passed at 24 and 8.
 
 The lane's sign-off at 9807147 then caught 16 of 20 control mutants and 29 of 30 in
 all. Its survivors are 15, 94, 100, 105 and 107, each listed above with its argument.
+
+After the launch reads
+----------------------
+
+The launch reads (6e42827) and their rewrite (1615c88, 5c5f94e) move the top's draw.
+The function check of 5c5f94e (``--only lock,design,bench,coverage,mutants``) with the
+testbench of 4558690 caught 29 of 30 mutants and 17 of 20 control mutants. Its
+survivors were 26, 94, 102 and 107:
+
+* 102, ``read_launch[4]`` stuck at 0 in one instance of ``read_launch[first] !=
+  read_launch[second]`` in ``read_before``, so that IB's launch mark is lost in one
+  comparison.
+* 107, ``!read_released[channel]`` inverted in the arbiter's ``release_wait``, so that
+  the wait counts for the reads that are not released chained reads.
+* 26, ``read_rank[9]`` inverted on one side of the equal-rank comparison in
+  ``read_before_below``, so that the lowest bit of IA's rank is inverted against one
+  other channel.
+* 94, the arbiter's reset of ``cmd_st_pop`` stuck off, as above.
+
+We ran the loop harness outside the tree with the check's own mutant bench
+(``+signoff_mutant=N``) over the 1,728 random loops of the scratch sweep and the
+loops of the loops case. Under 102, ``vadd v30 = v26 + v27; vfmadd v13 = v30 * v4 +
+v15`` fell from 100% to 94.12%, and under 107 ``vld v19; vadd v27 = v19 + v25;
+vfmadd v11 = v27 * v19 + v27; vst v11`` fell from 100% to 94.19%. Mutant 107 also
+lengthens the write-to-read latency, which the latency script shows on a hand-made
+copy of the RTL (``chain_store`` 6, ``workload`` 5), but the bench cannot see it at the
+ports. The loops case now ends with these two loops, held to 95% (3988e92), and both
+run at 100% at ``LSB_DEPTH`` 24 and 8 on the true RTL. The loops run of the mutant
+bench fails under 102 and 107 and passes with no mutant on::
+
+  ERROR cycle 38626: segment 35: busiest stream at 94.12 pct of one instruction per 32 cycles, below 95.00
+  ERROR cycle 40644: segment 37: busiest stream at 94.19 pct of one instruction per 32 cycles, below 95.00
+
+The function check of 3988e92 then gave 12 of 12 runs, 100% of lines and 99.8% of
+branches, and 29 of 30 mutants with 19 of 20 control mutants caught. The survivors are
+26 and 94. Mutant 26 changed no rate in any of the 3,456 loop runs of the harness and
+no run failed under it. IA and IB of one instruction share a rank, and the comparison
+it changes is one of IA against another channel, so it can make IA's read pass an
+older store or extract read of one rank lower in the classes below the launch reads.
+Such a read has two groups of slack, so we expect no rate or data to change, but no
+proof was run and it stays a survivor.
+
+The lane's sign-off at 5c5f94e caught 29 of 30 mutants and 16 of 20 control mutants,
+with the survivors 15, 94, 100, 105 and 107 listed above.

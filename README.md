@@ -59,8 +59,8 @@ from a clean checkout has been made at this commit.
 | loops on fixed registers | at least 95% each | nineteen loops at `LSB_DEPTH` 8 and 24: thirteen at 96.97% to 100%, six held to the specification's floor at 94.12% to 100% (loop 12 at 94.12% at depth 8, loop 17 at 94.12% at both); the eighty of `loops_random` 94.12% or more, held to 94.12% | not met for two loops, each at the floor | `tests/rate/loops.sh` and the bench's `loops_random` run, 3988e92; [Loops on fixed registers](runs/rate_loops.rst) |
 | testbench on RTL | every run passes | top 12 of 12 runs, lane 10 of 10 | met | top function check (`--only lock,design,bench,coverage,mutants`), 3988e92, and lane sign-off, 5c5f94e |
 | testbench on netlists | every run passes | not run on this RTL's layout; 24 of 24 gate-level runs on 0876d09's | open | top sign-off on 0876d09's layout, b5cdf82 |
-| coverage | 90% of lines and branches | lane 100% and 100%, top TOPCOV | met | top function check, 3988e92, and lane sign-off, 5c5f94e |
-| mutants | 85% of all, 70% of control | lane 96.7% and 80%, top TOPMUT | met, survivors listed | top function check, 3988e92, and lane sign-off, 5c5f94e; [Mutants](runs/function_mutants.rst) |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.8% | met | top function check, 3988e92, and lane sign-off, 5c5f94e |
+| mutants | 85% of all, 70% of control | lane 96.7% and 80%, top 96.7% and 95% (survivors 26 and 94) | met, survivors listed | top function check, 3988e92, and lane sign-off, 5c5f94e; [Mutants](runs/function_mutants.rst) |
 | four-state simulation | no control output unknown after reset | pass | met | `tests/top/run.sh` in CI, 79cad78 |
 | scan shift, 16 chains | pattern back after the traced length | not run on this RTL's layout; pass on 0876d09's, 16 chains of 2,377 to 2,379 flops; lane 2 chains | open (top) | `make scan-top` on 0876d09's layout, 2601db6; `make scan-lane`, 35d7ee6 |
 | power at TT, functional workload | none set | top 437.3 mW on 0876d09's layout, lane 53.0 mW | estimate | top sign-off on 0876d09's layout, b5cdf82; lane sign-off, 5c5f94e |
