@@ -38,7 +38,7 @@ third review, of the changes to bank arbitration and to the reset.
      - Workload run with five registers drawn anew for each iteration, chained rate at
        least 95 (100.00 at both depths). The loops case (``tests/rate/loops.sh``) runs
        that loop on fixed registers (``vld v8``, ``vfmadd v30 = v8 * v16 + v30``,
-       ``vadd v1 = v30 + v11``, ``vst v1``) and ten other fixed-register loops at
+       ``vadd v1 = v30 + v11``, ``vst v1``) and twelve other fixed-register loops at
        ``LSB_DEPTH`` 8 and 24, each at least 95, and gives 96.97 for that loop. Six
        more fixed-register loops and the eighty of the bench's ``loops_random`` run
        are held to 94.12. An FMA whose first group reads two or three words of one

@@ -394,7 +394,7 @@ The points below are not fixed in this release.
   latency). The worst measured over every case of the latency script is 4 cycles, at
   the limit.
 * The sustained rate is measured for the specified workload, with registers drawn
-  anew for each iteration (``sh tests/rate/run.sh``), for seventeen loops on fixed
+  anew for each iteration (``sh tests/rate/run.sh``), for nineteen loops on fixed
   registers (``sh tests/rate/loops.sh``), for the eighty loops of the bench's
   ``loops_random`` run and for one INT to FMA pair (``sh tests/rate/pair.sh``). No rate
   is proven as a bound. Every loop on fixed registers measured runs at 94.12% (32

@@ -228,7 +228,8 @@ The loops case now holds loops 12 to 17 to the floor of 94.12% and the first ele
 95%, and ``loops_random`` holds its eighty loops to 94.12% in place of 94%. The bench
 takes a rate limit to a hundredth of a percent (4558690). ``sh tests/rate/loops.sh``
 on the RTL before the change (0e9e7a1) and on 6e42827, with the testbench of 4558690,
-gave the figures below.
+gave the figures below. Loops 18 and 19, held to 95%, came later for two mutants of the
+arbiter (Mutants, section After the launch reads), and run at 100% at both depths.
 
 =====  =====================================================================  =============  =============
 loop   instructions                                                           0e9e7a1, 24/8  6e42827, 24/8
