@@ -95,3 +95,7 @@ top_eco_2 store,915f3ce,eco pass 2 (extracted; 8 slew nets; 90 cells new or resi
 top_eco_3 store,915f3ce,eco pass 3 (extracted; 1 slew net; 3 cells new or resized; 4 nets routed again in 41.0 min; pass 4 found nothing to repair),8.3,0.0,10.0,,0,
 top_eco2 store,915f3ce,threshold-voltage round (extracted; no cell swapped),8.3,0.0,10.0,,,
 top_final store,915f3ce,final (extracted),8.3,0.0,10.0,,0,
+top_cts_before_repair launch first,6e42827,clock tree before repair (estimate; run stopped with no repair step after 50 min),-113.1,-35071.2,-122.9,,,
+top_cts_before_repair launch,5c5f94e,clock tree before repair (estimate; 8 flow threads),-85.2,-25318.8,-114.3,,,
+top_cts launch,5c5f94e,cts (estimate; 1298 hold buffers; port registers at most 29.5 ps from the mean),23.1,0.0,8.9,,,
+top_gr launch,5c5f94e,global route (estimate; 207 of 1632 column nets leave their column),-62.3,-23662.8,-3.7,231,,
