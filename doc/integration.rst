@@ -8,8 +8,9 @@ facing the load and store pins. It has one functional clock, ``clk`` at 800 MHz,
 the load and store streams run on that clock, so no link crosses a clock boundary. The
 block routes signals on M1 to M7 and uses M8 and M9 for power only.
 
-The layout figures below come from the top's layout with the present RTL (Sign-off
-after the arbiter and reset changes, in the run records) and from the lane's clean
+The layout figures below come from the top's layout of 0876d09, the RTL before the
+launch reads (Sign-off after the store and arbiter changes, in the run records), unless
+they name release 1.1's, and from the lane's clean
 run of 99c93a7, whose RTL, constraints and flow the lane keeps. Each table or
 paragraph names the step or the read-only session that gave its figures.
 
@@ -265,7 +266,7 @@ chains               lane chain          flops   lockup   at
                      flops)
 ===================  ==================  ======  =======  ===========
 
-The figures are those of the top's layout on the present RTL. The chains hold all
+The figures are those of the top's layout of 0876d09. The chains hold all
 38,045 scan flops. The two stages of the reset synchronizer are
 plain ``DFFHQN`` flops on no chain, so that the first stage feeds only the second. A full load of
 the longest chain takes 2,379 shift cycles, or 23.8 µs at 100 MHz.
@@ -348,7 +349,7 @@ adds at that slew (``clk`` 304.1 ps, the data pins 305.2 to 319.9 ps at SS). The
 pin's own slew is not an index of the tables, so the top must keep it near the
 values that its clock tree gives (28.0 ps at TT at most, the Clock section).
 Flat timing (``make flat-timing``, the top with every lane's own netlist and
-parasitics) stays the cross-check. On the top's layout of the present RTL it passed in
+parasitics) stays the cross-check. On the top's layout of 0876d09 it passed in
 both modes at every corner, with functional setup +8.3 ps at SS and hold +2.6 ps at FF.
 
 What rests on the register-file model
@@ -412,11 +413,11 @@ The points below are not fixed in this release.
   the arbiter's late request path.
 * The lane's timing view tables its input checks over the input slew alone, not over
   the clock pin's slew, so a change of the top's clock tree must be checked with flat
-  timing too. The smallest flat margin on the top's layout of the present RTL is the
+  timing too. The smallest flat margin on the top's layout of 0876d09 is the
   hold at FF from lane 4's store data register ``u_store.st_data[14]`` into the top's
   ``st_data[142]`` register, +2.6 ps (``make flat-timing``).
 * Each repairing pass of the top's ECO stage routes the whole top again, however few
-  nets it changes. The top's layout on the present RTL needed three, of 41 to 45
+  nets it changes. The top's layout of 0876d09 needed three, of 41 to 45
   minutes each at 14 threads on the machine of its run, the last of them for a single
   net over the slew limit, and a rebuild from empty folders takes over 6 hours there.
 

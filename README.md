@@ -16,7 +16,8 @@ The routed top. The lanes are light blue with their register files outlined in d
 blue, the top's own cells grey and its M7 signal wires red. The north strip holds the
 top's cells and the load/store pins, and the red columns over the upper lanes carry the
 lower lanes' nets to their repeaters in the strip. `make top-picture` drew it from the
-final DEFs of the top's layout on the present RTL (ECO stage at 915f3ce).
+final DEFs of the top's layout of 0876d09, the RTL before the launch reads (ECO stage
+at 915f3ce).
 
 ## Targets and results
 
