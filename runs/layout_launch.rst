@@ -74,7 +74,23 @@ after 1,298 hold buffers. Global route followed::
   global_route: setup WNS -62.3 ps, TNS -23662.8 ps, hold WNS -3.7 ps, TNS -10.8 ps, cell area 84051.4 um2, utilization 66.5%
   global_route: 120 pins over their slew or capacitance limit
 
-with a wire overflow of 231. Detailed route started at 19:00.
+with a wire overflow of 231. Detailed route started at 19:00, beside a CI run, and
+took 51 minutes at 14 threads with no violation left. Its extraction read much worse
+than the global route's estimate, the reverse of the layout of 0876d09::
+
+  eco_1_before: setup WNS -83.4 ps, TNS -33810.7 ps, hold WNS -15.5 ps, TNS -52.2 ps, cell area 84051.4 um2, utilization 66.5%
+  eco: 32 nets over the slew limit, 8 of them column nets
+
+The worst endpoints are the in-flight table's entry fields (``entry_value``,
+``entry_tag``), from the scoreboard's ``head`` through the slot-free logic, which we
+did not trace further. The ECO stage's first pass repaired it on that extraction::
+
+  eco_1_repaired: setup WNS 7.0 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps, cell area 84099.3 um2, utilization 66.5%
+  eco: 713 cells new or resized
+
+with 352 hold buffers, and its detailed route of 1,553 nets started at 20:04. The
+rest of the ECO stage, the final stage, the GDS and views, and every check on this
+layout had not run when this record was written.
 
 =====================  ====================  ===================
 figure                 0876d09               this layout
@@ -85,4 +101,8 @@ routed estimate setup  -48.7 ps              -62.3 ps
 routed estimate TNS    -14,089.7 ps          -23,662.8 ps
 routed estimate hold   -6.8 ps               -3.7 ps
 wire overflow          289                   231
+extracted route setup  -12.0 ps              -83.4 ps
+extracted route TNS    -232.5 ps             -33,810.7 ps
+extracted route hold   -11.8 ps              -15.5 ps
+detailed route         52 min, 14 threads    51 min, 14 threads
 =====================  ====================  ===================

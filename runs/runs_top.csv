@@ -99,3 +99,5 @@ top_cts_before_repair launch first,6e42827,clock tree before repair (estimate; r
 top_cts_before_repair launch,5c5f94e,clock tree before repair (estimate; 8 flow threads),-85.2,-25318.8,-114.3,,,
 top_cts launch,5c5f94e,cts (estimate; 1298 hold buffers; port registers at most 29.5 ps from the mean),23.1,0.0,8.9,,,
 top_gr launch,5c5f94e,global route (estimate; 207 of 1632 column nets leave their column),-62.3,-23662.8,-3.7,231,,
+top_route launch,5c5f94e,detailed route (extracted; before the ECO stage; 51 min at 14 threads),-83.4,-33810.7,-15.5,,0,
+top_eco_1 launch,5c5f94e,eco pass 1 repair (on the extraction with estimates for new cells; 32 slew nets; 713 cells new or resized; 352 hold buffers; its detailed route not finished at this commit),7.0,0.0,10.0,,,

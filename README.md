@@ -34,10 +34,12 @@ The lane's RTL, constraints and flow are unchanged, and its layout is the clean 
 The function rows below were measured on the RTL of 5c5f94e with the testbench of
 3988e92.
 
-This commit is not signed off. The top's layout of the present RTL had reached
-detailed routing when this commit was made (clock tree +23.1 ps setup and +8.9 ps
-hold, global route -62.3 ps setup with an overflow of 231), and no top sign-off, flat
-timing or scan simulation has been run on it. The top's rows below that come from a
+This commit is not signed off. The top's layout of the present RTL was in its ECO
+stage when this commit was made: clock tree +23.1 ps setup and +8.9 ps hold, global
+route -62.3 ps setup with an overflow of 231, detailed route -83.4 ps setup and
+-15.5 ps hold on its extraction, and the first ECO pass's repair +7.0 ps and +10.0 ps
+ahead of its detailed route ([Layout after the launch reads](runs/layout_launch.rst)).
+No top sign-off, flat timing or scan simulation has been run on it. The top's rows below that come from a
 layout are those of the layout of 0876d09, the RTL before the launch reads, whose
 sign-off failed on port skew at SS (63.5 ps against 62.5 ps). No `make signoff` run
 from a clean checkout has been made at this commit.
@@ -77,7 +79,7 @@ either.
 
 Open:
 
-- The top's layout of the present RTL is not finished: detailed routing, the ECO stage,
+- The top's layout of the present RTL is not finished: the ECO stage's detailed routes,
   the final stage and the views, then the top's sign-off, flat timing, the scan
   simulation, the figures, the hand-off and the integration notes' clock table and
   port figures. The port registers' clock step ([Layout after the launch
